@@ -6,8 +6,11 @@ LAYOUT := laypnr
 SIMULATOR := poppy
 EQUIV := eqcheck
 
-# The stock flow runs on the router's own executable
+# The stock flow runs on the router's own executable, and the layout hooks
+# source its repair settings before each repair
 export OPENROAD_EXE := $(shell command -v $(LAYOUT))
+export LESATH_TOOL_TCL := $(abspath tools/repair.tcl)
+TOOL_SETTINGS := tools/tools.mk tools/repair.tcl
 
 export FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
