@@ -8,6 +8,10 @@ create_clock -name vclk_fir -period $core_period
 create_clock -name vclk_ffe -period $core_period
 create_clock -name vclk_ring -period $ring_period
 
+# Ports timed against the neighbour clocks, as {direction clock ports max
+# min}, filled in by the edge pieces for neighbours.sdc
+set neighbour_ports {}
+
 # Uncertainty
 set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks {clk_core vclk_fir vclk_ffe}]
 set_clock_uncertainty -setup [expr {0.03 * $ring_period}] [get_clocks {clk_ring vclk_ring}]
