@@ -12,8 +12,12 @@ export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_ENABLE_INVERTER = INVx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Repair margins, in ps
+# Hold is repaired to zero on the estimates of the tree and the global
+# route, and to a margin in the ECO on sign-off's own parasitics, so that
+# the hold buffers serve ends that miss.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 0
+export ECO_HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # Global route

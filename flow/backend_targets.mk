@@ -16,7 +16,7 @@ publish = mkdir -p $(SIGNOFF_VIEWS); \
     cmp -s $$file $(SIGNOFF_VIEWS)/$$(basename $$file) || cp $$file $(SIGNOFF_VIEWS)/; \
   done
 
-BACKEND_SETTINGS = flow/config.mk flow/backend.mk tools/tools.mk
+BACKEND_SETTINGS = flow/config.mk flow/backend.mk $(TOOL_SETTINGS)
 BACKEND_STAGE = @$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # Each stage runs in a make of its own, so that its content stamp is taken
@@ -86,3 +86,60 @@ $(ECO_RESULTS)/$(TOP).gds: $(call content_stamp,eco,$(addprefix $(LAYOUT_RESULTS
 	$(ORFS_ECO) do-6_report do-gds
 	diff -q -I '^#' $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/$(TOP).def
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Hold buffers by stage and endpoint class
+# Each stage's database is read in a session of its own, and the buffers
+# that it adds are those whose names the stage before lacks.
+HOLD_DIR = $(LAYOUT_WORK)/hold
+HOLD_STAGES = cts:$(LAYOUT_RESULTS)/4_cts.odb grt:$(LAYOUT_RESULTS)/5_1_grt.odb \
+  route:$(LAYOUT_RESULTS)/6_final.odb eco:$(ECO_RESULTS)/6_final.odb
+
+.PHONY: hold_report hold_causes
+hold_report:
+	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	previous=""; \
+	for stage in $(HOLD_STAGES); do \
+	  label=$${stage%%:*}; \
+	  HOLD_REPORT=$(HOLD_DIR)/hold_buffers.rpt HOLD_LABEL=$$label HOLD_DATABASE=$${stage#*:} \
+	  HOLD_PREVIOUS=$$previous HOLD_NAMES_OUT=$(HOLD_DIR)/$$label.names \
+	    $(LAYOUT) -no_init -exit scripts/hold_buffers.tcl > $(HOLD_DIR)/$$label.log 2>&1 \
+	    || { tail -3 $(HOLD_DIR)/$$label.log; exit 1; }; \
+	  previous=$(HOLD_DIR)/$$label.names; \
+	done
+	cat $(HOLD_DIR)/hold_buffers.rpt
+
+# Hold misses of the tree's database without its hold buffers, at each
+# corner alone and at both in one session, as the flow times them
+hold_causes:
+	mkdir -p $(HOLD_DIR)
+	rm -f $(HOLD_DIR)/hold_causes.rpt
+	for corners in slow fast "slow fast"; do \
+	  $(ORFS) LOG_DIR=$(abspath $(HOLD_DIR)) RUN_LOG_NAME_STEM=hold_causes_$${corners// /_} \
+	    HOLD_DATABASE=$(abspath $(LAYOUT_RESULTS)/4_cts.odb) HOLD_SDC=$(abspath $(LAYOUT_SDC)) \
+	    HOLD_CORNERS="$$corners" HOLD_MARGIN_PS=0 HOLD_LABEL="$$corners" \
+	    HOLD_REPORT=$(abspath $(HOLD_DIR))/hold_causes.rpt RUN_SCRIPT=$(abspath scripts/hold_causes.tcl) run \
+	    > /dev/null || exit 1; \
+	done
+	cat $(HOLD_DIR)/hold_causes.rpt
+
+# Hold slack at the ends of the hold buffers, at SS and FF on sign-off's
+# parasitics of the same layout
+HOLD_SPEF_DIR = $(SIGNOFF_RUN)/parasitics
+ECO_HOLD_MARGIN = $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN = //p' flow/backend.mk)
+
+.PHONY: hold_account
+hold_account:
+	cmp -s $(ECO_RESULTS)/$(TOP).def $(SIGNOFF_VIEWS)/$(TOP).def || \
+	  { echo "hold_account: the sign-off views are not the ECO's layout"; exit 1; }
+	for file in $(HOLD_SPEF_DIR)/SS.spef $(HOLD_SPEF_DIR)/FF.spef; do \
+	  [ $$file -nt $(SIGNOFF_VIEWS)/$(TOP).def ] || { echo "hold_account: $$file is older than the layout"; exit 1; }; \
+	done
+	mkdir -p $(HOLD_DIR)
+	for corner in slow:SS fast:FF; do \
+	  $(ORFS) LOG_DIR=$(abspath $(HOLD_DIR)) RUN_LOG_NAME_STEM=hold_account_$${corner%%:*} \
+	    HOLD_DATABASE=$(abspath $(ECO_RESULTS)/6_final.odb) HOLD_SDC=$(abspath $(LAYOUT_SDC)) \
+	    HOLD_SPEF=$(abspath $(HOLD_SPEF_DIR))/$${corner#*:}.spef HOLD_CORNER=$${corner%%:*} \
+	    HOLD_REPORT=$(abspath $(HOLD_DIR))/hold_ends_$${corner#*:}.tsv \
+	    RUN_SCRIPT=$(abspath scripts/hold_account.tcl) run > /dev/null || exit 1; \
+	done
+	python3 scripts/hold_summary.py $(ECO_HOLD_MARGIN) $(HOLD_DIR)/hold_ends_SS.tsv $(HOLD_DIR)/hold_ends_FF.tsv

@@ -318,6 +318,7 @@ source $::env(LESATH_SDC)
 set_propagated_clock [all_clocks]
 
 # Repair at both corners
+source_env_var_if_exists LESATH_TOOL_TCL
 set report $::env(REPORTS_DIR)/4_cts_repair.rpt
 file delete $report
 report_tree_timing $report "before repair"

@@ -44,6 +44,12 @@ proc write_result {} {
   orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
 }
 
+# Hold margin
+# Sign-off's parasitics leave the ECO within a picosecond of sign-off, so
+# its margin is the allowance for the chip's flat timing, where hold inside
+# a block reads a few picoseconds worse than alone.
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
@@ -72,6 +78,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+source_env_var_if_exists LESATH_TOOL_TCL
 repair_design_helper
 repair_timing_helper
 

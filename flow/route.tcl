@@ -13,6 +13,9 @@ if {![info exists ::routing_layers_set]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set ::routing_layers_set 1
 
+  # Settings of the repair that follows the route
+  source_env_var_if_exists LESATH_TOOL_TCL
+
   # Capacity adjustments
   # M2 shares its tracks with the followpin rails and most pin access, so it
   # gets the largest cut.
