@@ -1,8 +1,9 @@
 # Lesath-NLEC limits, from the specification
 kind = "block"
 kit = "asap7"
-# ceiling: twice the planned 50,000 cells
-cells = 100000
+# ceiling: twice the planned size, corrected after trial synthesis to about
+# 32,000 cells at NUM_PRODUCTS = 10
+cells = 64000
 
 # static IR drop per rail
 [limits]
@@ -102,3 +103,8 @@ max = 5
 [[goal]]
 figure = "bench_weight_lag_symbols"
 max = 8
+
+# outline frozen at RTL freeze: 2:1 at 54% utilization, die 152.28 x 76.14 um
+[[goal]]
+figure = "die_area_um2"
+max = 11595
