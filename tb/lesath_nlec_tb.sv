@@ -325,12 +325,15 @@ module lesath_nlec_tb;
 
   localparam real RING_HIGH_NS = 4.003;
   localparam real RING_LOW_NS = 4.004;
+  localparam real RING_FAST_NS = 3.495;
   localparam real WATCHDOG_NS = 1_500_000.0;
   localparam int POLL_LIMIT = 400;
 
   string test_name = "workload";
   int    seed = 1;
   real   core_period = 1.0;
+  real   ring_high_ns = RING_HIGH_NS;
+  real   ring_low_ns = RING_LOW_NS;
 
   // clocks, resets and ports
   logic clk_core = 1'b0;
@@ -481,6 +484,7 @@ module lesath_nlec_tb;
   bit [7:0]     expect_data = '0;
   byte unsigned reply_bytes[$];
   byte unsigned last_reply[$];
+  byte unsigned earlier_reply[$];
   int           replies = 0;
 
   always @(posedge clk_ring) ring_taken = '{rst_ring_n, ring_in_frame, ring_in_data};
@@ -506,6 +510,7 @@ module lesath_nlec_tb;
                        data, expect_data, ring_index));
       if (frame === 1'b1) reply_bytes.push_back(data);
       else if (reply_bytes.size() > 0) begin
+        earlier_reply = last_reply;
         last_reply = reply_bytes;
         reply_bytes = {};
         replies++;
@@ -619,6 +624,8 @@ module lesath_nlec_tb;
 
   mb_access_t mb_current;
   longint     mb_issue = 0;
+  longint     mb_landing_limit = -1;
+  int         acknowledge_bounds = 0;
 
   task automatic set_payload(bit write, bit [15:0] addr, bit [15:0] data);
     if (shadow[MB_ADDR_LO] != addr[7:0]) ring_write(MB_ADDR_LO, addr[7:0]);
@@ -644,6 +651,59 @@ module lesath_nlec_tb;
     end
     shadow[MB_CMD] = {7'h0, write};
     mailbox_accesses++;
+  endtask
+
+  // MB_CMD and then an MB_STATUS read after a single idle cycle. Returns the
+  // command's code, the status and the time of the ring edge that takes the
+  // read's first byte.
+  task automatic ring_command_and_status(input byte unsigned command, output byte unsigned code,
+                                         output byte unsigned status, output real first_byte_ns);
+    byte unsigned frames[2][4] = '{'{8'h00, 8'h80 | 8'(MB_CMD), command, 8'hee},
+                                   '{8'h00, 8'(MB_STATUS), 8'h5a, 8'hee}};
+    int replies_seen;
+    wait (!master_busy);
+    @(negedge clk_ring);
+    replies_seen = replies;
+    for (int f = 0; f < 2; f++) begin
+      for (int i = 0; i < 4; i++) begin
+        ring_in_frame <= 1'b1;
+        ring_in_data <= frames[f][i];
+        if (f == 1 && i == 0) begin
+          @(posedge clk_ring);
+          first_byte_ns = $realtime;
+        end
+        @(negedge clk_ring);
+      end
+      ring_in_frame <= 1'b0;
+      ring_in_data <= 8'($urandom);
+      @(negedge clk_ring);
+    end
+    repeat (2) @(negedge clk_ring);
+    if (replies != replies_seen + 2 || earlier_reply.size() != 4 || last_reply.size() != 4)
+      fail("MB_CMD and MB_STATUS frames one idle cycle apart did not both come back");
+    code = earlier_reply[3];
+    status = last_reply[2];
+  endtask
+
+  // DONE in the read right behind MB_CMD has passed the two synchronizer flops and
+  // the DONE register, so the acknowledge was already high at the ring edge that
+  // took the read's first byte. The access lands before the acknowledge rises, so
+  // before the last core edge at or before that ring edge.
+  task automatic mb_watched_start_body(bit write, bit [15:0] addr, bit [15:0] data);
+    byte unsigned code, status;
+    real first_byte_ns;
+    set_payload(write, addr, data);
+    mb_current = '{write, addr, data};
+    scoreboard.open_access();
+    mb_issue = core_cycle;
+    ring_command_and_status({7'h0, write}, code, status, first_byte_ns);
+    if (code != CODE_DONE) fail($sformatf("MB_CMD for %h gave code %h", addr, code));
+    shadow[MB_CMD] = {7'h0, write};
+    mailbox_accesses++;
+    if (status[STATUS_DONE]) begin
+      mb_landing_limit = longint'($floor(first_byte_ns / core_period + 0.5 + 1.0e-6)) - 1;
+      acknowledge_bounds++;
+    end
   endtask
 
   task automatic read_status(output byte unsigned status);
@@ -691,12 +751,14 @@ module lesath_nlec_tb;
       fail($sformatf("%s of %h (data %h): ERROR is %b, expected %b",
                      mb_current.write ? "write" : "read", mb_current.addr, mb_current.data,
                      status[STATUS_ERROR], refused));
+    if (mb_landing_limit >= 0 && mb_landing_limit < done_cycle) done_cycle = mb_landing_limit;
+    mb_landing_limit = -1;
     scoreboard.resolve(mb_current, mb_issue + 1, done_cycle, 0, !mb_current.write && !refused, rdata);
     wait_not_busy();
   endtask
 
   // One process runs every mailbox access, for the same reason as the ring master.
-  typedef enum int {MB_ACCESS, MB_START, MB_FINISH, MB_ABANDON} mb_op_e;
+  typedef enum int {MB_ACCESS, MB_WATCHED, MB_START, MB_FINISH, MB_ABANDON} mb_op_e;
 
   mb_op_e    agent_op;
   bit        agent_write;
@@ -711,6 +773,10 @@ module lesath_nlec_tb;
     case (agent_op)
       MB_ACCESS: begin
         mb_start_body(agent_write, agent_addr, agent_data, agent_flag);
+        mb_finish_body(agent_rdata);
+      end
+      MB_WATCHED: begin
+        mb_watched_start_body(agent_write, agent_addr, agent_data);
         mb_finish_body(agent_rdata);
       end
       MB_START: mb_start_body(agent_write, agent_addr, agent_data, agent_flag);
@@ -736,6 +802,11 @@ module lesath_nlec_tb;
   task automatic mb_write(bit [15:0] addr, bit [15:0] data);
     bit [15:0] unused;
     mb_call(MB_ACCESS, 1, addr, data, 0, unused);
+  endtask
+
+  task automatic mb_watched_write(bit [15:0] addr, bit [15:0] data);
+    bit [15:0] unused;
+    mb_call(MB_WATCHED, 1, addr, data, 0, unused);
   endtask
 
   task automatic mb_read(bit [15:0] addr, output bit [15:0] data);
@@ -1503,6 +1574,35 @@ module lesath_nlec_tb;
 
     // same-word read and write
     test_same_word();
+
+    // SEL writes against the acknowledge
+    test_select_landing();
+  endtask
+
+  // A SEL write lands before the core raises the acknowledge. The ring clock runs at
+  // 6.99 ns here because at 8 ns the ring edge that first samples the acknowledge
+  // comes one to two core cycles after it, which leaves the landing edge free by one.
+  // A large weight on product 0 shows the selection in every residual of the burst.
+  task automatic test_select_landing();
+    bit [15:0] selections[2] = '{16'h0000, 16'h0011};
+    source.rate = RATE_IDLE;
+    wait_core(10);
+    mb_write(ADDR_ADAPT_EN, 16'h0000);
+    for (int p = 0; p < NUM_LANES; p++) mb_write(weight_addr(p, 0), 16'h1fff);
+    mb_write(ADDR_LANE_EN, 16'h000f);
+    ring_high_ns = RING_FAST_NS;
+    ring_low_ns = RING_FAST_NS;
+    source.symbols = SYMBOLS_RANDOM;
+    source.samples = SAMPLES_ECHO;
+    source.rate = RATE_FULL;
+    acknowledge_bounds = 0;
+    for (int round = 0; round < 3; round++)
+      for (int p = 0; p < NUM_LANES; p++) mb_watched_write(sel_addr(p, 0), selections[round % 2]);
+    source.rate = RATE_IDLE;
+    ring_high_ns = RING_HIGH_NS;
+    ring_low_ns = RING_LOW_NS;
+    $display("%0d of 12 SEL writes bounded by their acknowledge", acknowledge_bounds);
+    if (acknowledge_bounds < 6) fail("too few SEL writes were bounded by their acknowledge");
   endtask
 
   // Two frames with a single idle cycle between them
@@ -1602,9 +1702,9 @@ module lesath_nlec_tb;
         #(ring_phase);
         forever begin
           clk_ring = 1'b1;
-          #(RING_HIGH_NS);
+          #(ring_high_ns);
           clk_ring = 1'b0;
-          #(RING_LOW_NS);
+          #(ring_low_ns);
         end
       end
     join_none
