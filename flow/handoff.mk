@@ -9,8 +9,9 @@ HANDOFF_FROM ?= gds
 HANDOFF_RESULTS = $(if $(filter eco,$(HANDOFF_FROM)),$(ECO_RESULTS),$(LAYOUT_RESULTS))
 HANDOFF_DATABASE = $(HANDOFF_RESULTS)/6_final.odb
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _SS.lib _FF.lib _TT.lib _SS.spef _FF.spef) \
-  $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+HANDOFF_MODELS = $(foreach mode,func shift,$(foreach corner,SS FF TT,$(call handoff_model,$(corner),$(mode))))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _SS.spef _FF.spef) \
+  $(addprefix $(HANDOFF_DIR)/,$(addsuffix .lib,$(HANDOFF_MODELS)) func.sdc shift.sdc)
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --rtl rtl/$(TOP).sv --top $(TOP) --views $(HANDOFF_DIR)
 
@@ -21,30 +22,44 @@ handoff: $(HANDOFF_FROM)
 	$(BACKEND_STAGE) $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK)
 
-# The check must fail on a LEF that lacks one pin
+# The check must fail on a LEF that lacks one pin, and on a shift model whose
+# scan input has lost its checks
 handoff_check_fault: handoff
 	python3 scripts/drop_lef_pin.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/missing_pin.lef 'fir_rx_sample[17]'
 	$(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/missing_pin.lef > $(HANDOFF_WORK)/missing_pin.log; \
 	  status=$$?; cat $(HANDOFF_WORK)/missing_pin.log; \
 	  [ $$status -eq 1 ] && grep -q 'FAIL lef: .*missing.*fir_rx_sample\[17\]' $(HANDOFF_WORK)/missing_pin.log
+	mkdir -p $(HANDOFF_WORK)/missing_arcs
+	python3 scripts/drop_lib_arcs.py $(HANDOFF_DIR)/$(TOP)_shift_SS.lib \
+	  $(HANDOFF_WORK)/missing_arcs/$(TOP)_shift_SS.lib 'scan_in[3]'
+	$(HANDOFF_CHECK) --replace $(HANDOFF_WORK)/missing_arcs/$(TOP)_shift_SS.lib > $(HANDOFF_WORK)/missing_arcs.log; \
+	  status=$$?; cat $(HANDOFF_WORK)/missing_arcs.log; \
+	  [ $$status -eq 1 ] && grep -q 'FAIL lib shift SS: .*scan_in\[3\] lacks hold_rising, setup_rising' \
+	    $(HANDOFF_WORK)/missing_arcs.log
 
 $(HANDOFF_DIR) $(HANDOFF_WORK):
 	mkdir -p $@
 
-# Every view of the layout is redone when the final database, its SDC or
-# GDS, or the script changes content.
-HANDOFF_INPUTS = $(call content_stamp,handoff,$(HANDOFF_DATABASE) $(HANDOFF_RESULTS)/6_final.sdc \
-  $(HANDOFF_RESULTS)/$(TOP).gds flow/handoff.tcl)
+# Every view of the layout is redone when the final database, its GDS or
+# the script changes content, and a mode's timing models also when its
+# constraints do.
+HANDOFF_INPUTS := $(call content_stamp,handoff,$(HANDOFF_DATABASE) $(HANDOFF_RESULTS)/$(TOP).gds flow/handoff.tcl)
+
+# Name of the timing model of a corner and mode. The functional models keep
+# the plain names.
+handoff_model = $(TOP)_$(if $(filter shift,$(2)),shift_)$(1)
 
 # One session of the place-and-route tool with the platform's settings.
-# Arguments: corner (none for the abstract and netlist), SPEF, outputs.
+# Arguments: corner and mode (none for the abstract and netlist), SPEF, outputs.
 # A session that fails removes its outputs, so that the next make does not
 # take a partial view as up to date.
-handoff_session = $(ORFS) LOG_DIR=$(abspath $(HANDOFF_WORK)) RUN_LOG_NAME_STEM=handoff_$(or $(1),layout) \
-  HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(abspath $(2)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-  HANDOFF_DATABASE=$(abspath $(HANDOFF_DATABASE)) HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/model.sdc) \
-  RUN_SCRIPT=$(abspath flow/handoff.tcl) run \
-  || { rm -f $(3); exit 1; }
+handoff_session = $(ORFS) LOG_DIR=$(abspath $(HANDOFF_WORK)) \
+  RUN_LOG_NAME_STEM=handoff_$(if $(1),$(call handoff_model,$(1),$(2)),layout) \
+  HANDOFF_CORNER=$(1) HANDOFF_LIBRARY=$(if $(1),$(call handoff_model,$(1),$(2))) \
+  HANDOFF_SDC=$(if $(2),$(abspath $(HANDOFF_WORK)/model_$(2).sdc)) HANDOFF_SPEF=$(abspath $(3)) \
+  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+  HANDOFF_DATABASE=$(abspath $(HANDOFF_DATABASE)) RUN_SCRIPT=$(abspath flow/handoff.tcl) run \
+  || { rm -f $(4); exit 1; }
 
 # GDS
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_INPUTS) | $(HANDOFF_DIR)
@@ -52,23 +67,47 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_INPUTS) | $(HANDOFF_DIR)
 
 # Abstract and netlist
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(HANDOFF_INPUTS) | $(HANDOFF_DIR) $(HANDOFF_WORK)
-	$(call handoff_session,,,$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v)
+	$(call handoff_session,,,,$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v)
 
-# Timing views, one session a corner
-# The model reads the flow's final SDC without its driving cells. The TT
-# parasitics are equal to the others and stay in the work folder.
-$(HANDOFF_WORK)/model.sdc: $(HANDOFF_INPUTS) | $(HANDOFF_WORK)
-	grep -v '^set_driving_cell' $(HANDOFF_RESULTS)/6_final.sdc > $@
+# Timing models, one session a corner and mode
+# Each reads its mode's constraints as handed off, without their driving
+# cells. The final database's own SDC is not used, because the layout flow
+# times the port budgets there against a reference register. Only the
+# functional parasitics are handed off, since every corner and mode has the
+# same extraction.
+$(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/%.sdc | $(HANDOFF_WORK)
+	grep -v '^\s*set_driving_cell' $< > $@.new
+	! grep -n set_driving_cell $@.new
+	mv $@.new $@
 
-$(HANDOFF_DIR)/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP)_SS.spef &: $(HANDOFF_WORK)/model.sdc | $(HANDOFF_DIR)
-	$(call handoff_session,SS,$(HANDOFF_DIR)/$(TOP)_SS.spef,$(HANDOFF_DIR)/$(TOP)_SS.*)
+$(HANDOFF_DIR)/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP)_SS.spef &: $(HANDOFF_INPUTS) $(HANDOFF_WORK)/model_func.sdc | $(HANDOFF_DIR)
+	$(call handoff_session,SS,func,$(HANDOFF_DIR)/$(TOP)_SS.spef,$(HANDOFF_DIR)/$(TOP)_SS.*)
 
-$(HANDOFF_DIR)/$(TOP)_FF.lib $(HANDOFF_DIR)/$(TOP)_FF.spef &: $(HANDOFF_WORK)/model.sdc | $(HANDOFF_DIR)
-	$(call handoff_session,FF,$(HANDOFF_DIR)/$(TOP)_FF.spef,$(HANDOFF_DIR)/$(TOP)_FF.*)
+$(HANDOFF_DIR)/$(TOP)_FF.lib $(HANDOFF_DIR)/$(TOP)_FF.spef &: $(HANDOFF_INPUTS) $(HANDOFF_WORK)/model_func.sdc | $(HANDOFF_DIR)
+	$(call handoff_session,FF,func,$(HANDOFF_DIR)/$(TOP)_FF.spef,$(HANDOFF_DIR)/$(TOP)_FF.*)
 
-$(HANDOFF_DIR)/$(TOP)_TT.lib: $(HANDOFF_WORK)/model.sdc | $(HANDOFF_DIR)
-	$(call handoff_session,TT,$(HANDOFF_WORK)/$(TOP)_TT.spef,$(HANDOFF_DIR)/$(TOP)_TT.lib)
+$(HANDOFF_DIR)/$(TOP)_TT.lib: $(HANDOFF_INPUTS) $(HANDOFF_WORK)/model_func.sdc | $(HANDOFF_DIR)
+	$(call handoff_session,TT,func,$(HANDOFF_WORK)/$(TOP)_TT.spef,$@)
+
+$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_WORK)/model_shift.sdc | $(HANDOFF_DIR)
+	$(call handoff_session,$*,shift,$(HANDOFF_WORK)/$(TOP)_shift_$*.spef,$@)
 
 # Constraints by mode, with their pieces written in
-$(HANDOFF_DIR)/%.sdc: $(call content_stamp,handoff_constraints,constraints/*.sdc) | $(HANDOFF_DIR)
-	$(call flatten_sdc,constraints/$*.sdc,$@)
+# Each mode's file is redone when it, a piece or the sign-off's arrival
+# procedures, which it sources, change content.
+HANDOFF_PIECES = $(filter-out constraints/func.sdc constraints/shift.sdc,$(wildcard constraints/*.sdc))
+SDC_ARRIVAL_PROCS = /opt/signoff/sdc.tcl
+
+$(HANDOFF_DIR)/func.sdc: $(call content_stamp,handoff_func,constraints/func.sdc $(HANDOFF_PIECES) $(SDC_ARRIVAL_PROCS)) \
+    | $(HANDOFF_DIR)
+	$(call flatten_sdc,constraints/func.sdc,$@)
+
+$(HANDOFF_DIR)/shift.sdc: $(call content_stamp,handoff_shift,constraints/shift.sdc $(HANDOFF_PIECES) $(SDC_ARRIVAL_PROCS)) \
+    | $(HANDOFF_DIR)
+	$(call flatten_sdc,constraints/shift.sdc,$@)
+
+# Pin table of the integration notes, from the hand-off abstract and the
+# constraints of both modes
+.PHONY: pin_table
+pin_table: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+	tclsh scripts/pin_table.tcl $^ doc/pin_table.rst

@@ -27,27 +27,49 @@ if {$corner eq ""} {
     # Libraries of one corner
     # A session holds exactly one corner. With several loaded, the fast
     # corner's model took the slow clock-to-output, which hides hold misses
-    # at the top.
+    # at the top, and the virtual clocks would not take this corner's
+    # register arrival.
     set corner_libraries [dict get {SS WC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES} $corner]
     foreach library [concat $::env($corner_libraries) $::env(ADDITIONAL_LIBS)] {
         read_liberty $library
     }
     read_db $::env(HANDOFF_DATABASE)
-    set top [[ord::get_db_block] getName]
-
-    # Constraints
-    # The SDC comes without set_driving_cell, because the model would count
-    # the clock port's driver into every arc.
-    read_sdc $::env(HANDOFF_SDC)
 
     # Parasitics
     # The kit's extraction rules hold a single model, so every corner gets
-    # the same resistance and capacitance.
+    # the same resistance and capacitance. They are read before the
+    # constraints, which measure the clock arrival at the registers.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(HANDOFF_SPEF)
     read_spef $::env(HANDOFF_SPEF)
 
+    # Constraints of the mode, with the tree built
+    # The constraints then propagate the clocks and give the virtual clocks
+    # this corner's mean register arrival. The SDC comes without
+    # set_driving_cell, because the model would count the clock port's
+    # driver into every arc.
+    if {[llength [sta::scenes]] != 1} {
+        utl::error FLW 950 "The session holds [llength [sta::scenes]] corners."
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(HANDOFF_SDC)
+    foreach clock [all_clocks] {
+        if {[$clock is_virtual]} {
+            continue
+        }
+        if {![$clock is_propagated]} {
+            utl::error FLW 951 "Clock [get_name $clock] is not propagated."
+        }
+        set arrival [mean_clock_arrival [get_name $clock]]
+        if {$arrival <= 0} {
+            utl::error FLW 952 "No clock tree seen on [get_name $clock]."
+        }
+        utl::info FLW 953 [format "Mean arrival of %s at its registers: %.1f ps." [get_name $clock] $arrival]
+    }
+    set library $::env(HANDOFF_LIBRARY)
+    write_sdc [file join $::env(HANDOFF_WORK) $library.sdc]
+
     # Timing model
-    write_timing_model -library_name ${top}_$corner $out_dir/${top}_$corner.lib
+    write_timing_model -library_name $library $out_dir/$library.lib
 }

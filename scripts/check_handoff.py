@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Agreement of the hand-off views with the top module's ports."""
+"""Agreement of the hand-off views with the top module's ports, and the arcs of each
+timing model against the ports' clocks."""
 import argparse
 import re
 import sys
@@ -8,6 +9,19 @@ from pathlib import Path
 # Nominal conditions of the ASAP7 corners (volts, degrees C)
 CORNERS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
 SPEED_ORDER = ["SS", "TT", "FF"]
+
+# Timing models by mode, named as the hand-off writes them
+MODES = {"func": "", "shift": "shift_"}
+CLOCKS = ("clk_core", "clk_ring")
+
+# Clock of each port's arcs: scan chains 0 to 7 shift on clk_core and chain 8
+# on clk_ring
+PORT_CLOCKS = [
+    (re.compile(r"^(fir_|ffe_|rst_core_n$|scan_(in|out)\[[0-7]\]$)"), "clk_core"),
+    (re.compile(r"^(ring_|rst_ring_n$|scan_(in|out)\[8\]$)"), "clk_ring"),
+]
+# Held by case analysis in both modes, so no model times it
+UNTIMED = {"scan_en"}
 
 PHYSICAL_ONLY = re.compile(r"^\s*(FILLER\w*|FILLERxp5\w*|DECAP\w*|TAPCELL\w*)\s+\S+\s*\(", re.M)
 
@@ -73,6 +87,7 @@ def liberty_view(path):
     # Walk the groups by brace depth, so that a bus's bits and each pin's
     # direction are read from the group that holds them.
     pins = {}
+    arcs = {}
     clock_to_output = []
     stack = []
     for token in re.finditer(r"(\w+)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{|\}|(\w+)\s*:\s*\"?([^;\"]*)\"?\s*;|values\s*\(\s*\"([^\"]*)\"", text):
@@ -89,8 +104,14 @@ def liberty_view(path):
                     pins[bit] = attrs.get("direction", "missing")
             elif kind == "pin" and not (stack and stack[-1]["kind"] == "bus"):
                 pins[name] = attrs.get("direction", "missing")
-            elif kind == "timing" and attrs.get("timing_type") in ("rising_edge", "falling_edge"):
-                clock_to_output.extend(attrs.get("first_values", []))
+            elif kind == "timing":
+                owner = next((entry for entry in reversed(stack) if entry["kind"] == "pin"), None)
+                if owner is None:
+                    raise ValueError(f"{path}: timing group outside a pin")
+                arc = (attrs.get("related_pin", ""), attrs.get("timing_type", "combinational"))
+                arcs.setdefault(owner["name"], set()).add(arc)
+                if arc[1] in ("rising_edge", "falling_edge"):
+                    clock_to_output.extend(attrs.get("first_values", []))
             elif kind in ("cell_rise", "cell_fall") and stack and "first" in group:
                 stack[-1]["attrs"].setdefault("first_values", []).append(group["first"])
         elif token[3] and stack:
@@ -102,6 +123,7 @@ def liberty_view(path):
         "voltage": float(voltage[1]) if voltage else None,
         "temperature": float(temperature[1]) if temperature else None,
         "pins": pins,
+        "arcs": arcs,
         "clock_to_output": sum(clock_to_output) / len(clock_to_output) if clock_to_output else None,
     }
 
@@ -119,6 +141,44 @@ def verilog_ports(path, top):
             for bit in expand(name.strip().lstrip("\\"), msb, lsb):
                 ports[bit] = match[1]
     return ports, len(PHYSICAL_ONLY.findall(module[1]))
+
+
+def port_clock(bit):
+    for pattern, clock in PORT_CLOCKS:
+        if pattern.search(bit):
+            return clock
+    return None
+
+
+# Every port but the clocks and the held ones needs its checks or its
+# clock-to-output arc against its own clock
+def check_arcs(label, ports, arcs):
+    problems = []
+    for bit, direction in sorted(ports.items()):
+        found = arcs.get(bit, set())
+        if bit in CLOCKS:
+            continue
+        if bit in UNTIMED:
+            if found:
+                problems.append(f"{label}: {bit} has arcs {sorted(found)}, but it is held by case analysis")
+            continue
+        clock = port_clock(bit)
+        if clock is None:
+            problems.append(f"{label}: {bit} has no clock in the check's table")
+            continue
+        wanted = {(clock, "setup_rising"), (clock, "hold_rising")} if direction == "input" else {(clock, "rising_edge")}
+        missing = wanted - found
+        if missing:
+            problems.append(f"{label}: {bit} lacks {', '.join(kind for _, kind in sorted(missing))} against {clock}")
+        other = sorted(arc for arc in found if arc[0] != clock)
+        if other:
+            problems.append(f"{label}: {bit} has arcs against another clock, {other}")
+    for clock in CLOCKS:
+        kinds = {kind for _, kind in arcs.get(clock, set())}
+        for kind in ("min_clock_tree_path", "max_clock_tree_path", "minimum_period"):
+            if kind not in kinds:
+                problems.append(f"{label}: {clock} has no {kind} arc")
+    return problems
 
 
 def compare(label, reference, found):
@@ -141,10 +201,17 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--lef", help="LEF to check in place of the one in --views")
+    parser.add_argument("--replace", action="append", default=[],
+                        help="view to check in place of the one of the same name in --views")
     args = parser.parse_args()
 
     views = Path(args.views)
-    lef = Path(args.lef) if args.lef else views / f"{args.top}.lef"
+    replaced = {Path(path).name: Path(path) for path in args.replace}
+
+    def view(name):
+        return replaced.get(name, views / name)
+
+    lef = Path(args.lef) if args.lef else view(f"{args.top}.lef")
     results = []
 
     def check(name, action):
@@ -168,6 +235,7 @@ def main():
         return 1
 
     lef_signals = {}
+    clock_to_output = {}
 
     def check_lef():
         signals, supplies = lef_pins(lef, args.top)
@@ -179,42 +247,46 @@ def main():
 
     check("lef", check_lef)
 
-    speeds = {}
-    for corner, (voltage, temperature) in CORNERS.items():
-        path = views / f"{args.top}_{corner}.lib"
+    for mode, prefix in MODES.items():
+        speeds = {}
+        for corner, (voltage, temperature) in CORNERS.items():
+            expected = f"{args.top}_{prefix}{corner}"
+            path = view(f"{expected}.lib")
 
-        def check_liberty(path=path, corner=corner, voltage=voltage, temperature=temperature):
-            view = liberty_view(path)
-            problems = compare(f"Liberty {path.name}", ports, view["pins"])
-            expected = f"{args.top}_{corner}"
-            if view["library"] != expected:
-                problems.append(f"Liberty {path.name}: library {view['library']}, expected {expected}")
-            if view["voltage"] is None or abs(view["voltage"] - voltage) > 1e-3:
-                problems.append(f"Liberty {path.name}: nom_voltage {view['voltage']}, {corner} is {voltage}")
-            if view["temperature"] is None or abs(view["temperature"] - temperature) > 1e-3:
-                problems.append(f"Liberty {path.name}: nom_temperature {view['temperature']}, {corner} is {temperature}")
-            if view["clock_to_output"] is None:
-                problems.append(f"Liberty {path.name}: no clock-to-output arc")
-            else:
-                speeds[corner] = view["clock_to_output"]
-            return problems
+            def check_liberty(path=path, corner=corner, voltage=voltage, temperature=temperature,
+                              expected=expected, speeds=speeds):
+                model = liberty_view(path)
+                problems = compare(f"Liberty {path.name}", ports, model["pins"])
+                if model["library"] != expected:
+                    problems.append(f"Liberty {path.name}: library {model['library']}, expected {expected}")
+                if model["voltage"] is None or abs(model["voltage"] - voltage) > 1e-3:
+                    problems.append(f"Liberty {path.name}: nom_voltage {model['voltage']}, {corner} is {voltage}")
+                if model["temperature"] is None or abs(model["temperature"] - temperature) > 1e-3:
+                    problems.append(f"Liberty {path.name}: nom_temperature {model['temperature']}, {corner} is {temperature}")
+                problems += check_arcs(f"Liberty {path.name}", ports, model["arcs"])
+                if model["clock_to_output"] is None:
+                    problems.append(f"Liberty {path.name}: no clock-to-output arc")
+                else:
+                    speeds[corner] = model["clock_to_output"]
+                return problems
 
-        check(f"lib {corner}", check_liberty)
+            check(f"lib {mode} {corner}", check_liberty)
 
-    # A model written with several corners loaded gets the slow corner's
-    # clock-to-output at every corner, so the corners must come out in order.
-    def check_order():
-        if len(speeds) != len(SPEED_ORDER):
-            return ["clock-to-output order: not every corner could be read"]
-        values = [speeds[corner] for corner in SPEED_ORDER]
-        if not all(slower > faster for slower, faster in zip(values, values[1:])):
-            return [f"clock-to-output is not slowest at SS and fastest at FF: {speeds}"]
-        return []
+        # A model written with several corners loaded gets the slow corner's
+        # clock-to-output at every corner, so the corners must come out in order.
+        def check_order(speeds=speeds):
+            if len(speeds) != len(SPEED_ORDER):
+                return ["clock-to-output order: not every corner could be read"]
+            values = [speeds[corner] for corner in SPEED_ORDER]
+            if not all(slower > faster for slower, faster in zip(values, values[1:])):
+                return [f"clock-to-output is not slowest at SS and fastest at FF: {speeds}"]
+            return []
 
-    check("corner order", check_order)
+        check(f"corner order {mode}", check_order)
+        clock_to_output[mode] = speeds
 
     def check_verilog():
-        path = views / f"{args.top}.v"
+        path = view(f"{args.top}.v")
         found, physical = verilog_ports(path, args.top)
         reference = lef_signals if lef_signals else ports
         problems = compare(f"Verilog {path.name} against the LEF", reference, found)
@@ -232,8 +304,9 @@ def main():
                 print(f"FAIL {name}: {problem}")
         else:
             print(f"PASS {name}")
-    print(f"{len(ports)} port bits; clock-to-output mean (ps): "
-          + ", ".join(f"{corner} {value:.1f}" for corner, value in speeds.items()))
+    for mode, speeds in clock_to_output.items():
+        print(f"{len(ports)} port bits; {mode} clock-to-output mean (ps): "
+              + ", ".join(f"{corner} {value:.1f}" for corner, value in speeds.items()))
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 
