@@ -70,9 +70,11 @@ ci: bench place layout_check equivalence early own_check_faults
 .PHONY: own_checks
 own_checks: vt_share scan_flush xcheck own_check_faults own_check_faults_scripts
 
-# Whole sign-off from a clean checkout, the ECO stage included
+# Whole sign-off from a clean checkout, the ECO stage included, then the
+# hold buffers by stage and the hold slack at their ends on its parasitics
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory handoff handoff_check_fault HANDOFF_FROM=eco
 	$(MAKE) --no-print-directory own_checks
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory hold_report hold_account

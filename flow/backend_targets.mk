@@ -96,7 +96,8 @@ HOLD_STAGES = cts:$(LAYOUT_RESULTS)/4_cts.odb grt:$(LAYOUT_RESULTS)/5_1_grt.odb 
 
 .PHONY: hold_report hold_causes
 hold_report:
-	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)
+	rm -f $(HOLD_DIR)/hold_buffers.rpt $(HOLD_DIR)/*.names
 	previous=""; \
 	for stage in $(HOLD_STAGES); do \
 	  label=$${stage%%:*}; \
