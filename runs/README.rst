@@ -83,6 +83,15 @@ fill and taps, macros aside.
      - 0
      - 33,971 placed
      - 11,595 die
+   * - r08 hold repair at its cause
+     - SIGNOFF PASS after recording
+     - +35.2 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0
+     - 32,505 placed
+     - 11,595 die
 
 The records below give the paths and report lines behind each row.
 
@@ -92,5 +101,6 @@ The records below give the paths and report lines behind each row.
 - ``r05_first_signoff.rst``: the first whole sign-off and what it failed.
 - ``r06_signoff_pass.rst``: the second whole sign-off, which passed, and the two mutants that still survive.
 - ``r07_clean_signoff.rst``: ``make signoff`` from a clean checkout with the ECO stage and the own checks.
+- ``r08_hold_repair.rst``: hold buffers by stage and endpoint class, their three causes and fixes, and the two mutants of the SEL write guard.
 
 Pictures: ``r03_placed.png`` (placed block) and ``r05_routed.png`` (routed block).
