@@ -12,8 +12,12 @@ Hand-off views
 
 ``make handoff`` builds the views from the final database into
 ``build/handoff`` and checks that they agree with each other and with the RTL's
-ports (``scripts/check_handoff.py``). ``make handoff HANDOFF_FROM=eco`` takes
-them from the ECO's database instead.
+ports, and that every timing model times each port against its clock
+(``scripts/check_handoff.py``). ``make handoff HANDOFF_FROM=eco`` takes
+them from the ECO's database instead, which is what ``make signoff`` hands
+off. The ECO's database passed the release sign-off (run r09). The main
+flow's database was last judged by the sign-off in run r06, on an earlier
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -26,47 +30,251 @@ them from the ECO's database instead.
      - ``lesath_nlec.lef``: 188 signal pins, VDD and VSS on M8 and M9
    * - netlist
      - ``lesath_nlec.v``, without fill, tap and decap cells
-   * - Liberty
-     - ``lesath_nlec_SS.lib``, ``_TT.lib``, ``_FF.lib``, each written in a session of its own
+   * - Liberty, functional mode
+     - ``lesath_nlec_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - Liberty, scan shift
+     - ``lesath_nlec_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
    * - parasitics
      - ``lesath_nlec_SS.spef``, ``_FF.spef``
    * - constraints
      - ``func.sdc``, ``shift.sdc``
 
-The Liberty models are for the functional mode, where ``scan_en`` is held at
-0, so they have no arcs on ``scan_en``. They carry the block's own 5% derates,
-so a top that derates them again counts OCV twice on the block's paths. The
-kit has one set of RC rules, so the SS and FF parasitics are the same
-extraction.
+The kit has one set of RC rules, so the SS and FF parasitics are the same
+extraction, and the TT and shift sessions extract the same again.
 
-Pins and clocks
-===============
+Timing models
+-------------
 
-Pin sides and order follow the specification's floorplan: ``fir_tx_*`` beside
-the delay macro on the west edge, ``fir_rx_sample`` below it in lane order
-with lane 0 at the top, ``ffe_*`` on the east edge in lane order, ``ring_*``
-mid-north, and clocks, resets and scan mid-south. Signals use M2 to M7. M8
-and M9 carry VDD and VSS, and the block's supply pins are its M9 straps.
+Each Liberty model is written in a session of its own, with exactly one
+corner's libraries loaded. The session reads the routed database and its
+extraction, marks the clock tree as built and then reads the mode's hand-off
+SDC without its ``set_driving_cell`` lines. The clocks are therefore
+propagated, and the virtual clocks take this corner's mean register arrival. The driving cells
+are left out because the model would count the clock port's driver into
+every arc.
 
-The port budgets are counted from the mean clock arrival at the block's port
-registers (176 ps at SS and 106 ps at FF in run r05). The top must deliver
-``clk_core`` and ``clk_ring`` so that its neighbours' virtual clocks line up
-with those arrivals. ``rst_core_n`` and ``rst_ring_n`` are synchronous to
-their own clocks and are budgeted at half a period each.
+Every model has the following arcs, each against the block's own clock of
+the pin (``clk_core`` for ``fir_``, ``ffe_``, ``rst_core_n`` and chains 0 to 7,
+``clk_ring`` for ``ring_``, ``rst_ring_n`` and chain 8):
 
-``clk_core`` and ``clk_ring`` are asynchronous, and the only crossings inside
-the block are the mailbox request, acknowledge and core-ready (each through a
-two-flop synchronizer) with their held payload and result. The constraints
-bound every crossing path to 1 ns.
+- setup and hold on every data input, ``scan_in`` and the resets included
+- a clock-to-output arc on every output, ``scan_out`` included, as a pair of
+  timing groups of which the one with an ``sdf_cond`` holds the early times
+- minimum period, minimum pulse width and the clock tree's shortest and
+  longest insertion on ``clk_core`` and ``clk_ring``
+
+There is no arc on ``scan_en`` in either mode, because both modes hold it by
+case analysis, and no combinational arc through the block. The shift models
+differ from the functional ones only in the minimum period, which carries the
+mode's setup uncertainty, and by less than a picosecond in the clock tree.
+None of the arcs depends on the clock period, and the scan inputs and outputs
+are timed in both modes.
+
+What the models contain was settled on the database of run r07 by writing
+the SS functional model again with one thing changed at a time and comparing
+every table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the constraints
+     - In the setup and hold arcs
+     - In the clock-to-output and insertion arcs
+     - In the minimum period
+   * - 5% derates (10% on the macros)
+     - yes: without them the arcs were 7 to 27 ps smaller
+     - no: unchanged to the last digit
+     - yes
+   * - clock uncertainty
+     - no: unchanged
+     - no: unchanged
+     - yes, exactly the setup uncertainty
+   * - the tree's latency
+     - yes: with ideal clocks setup grew by 85 to 199 ps and hold fell by 96 to 228 ps
+     - yes: with ideal clocks the arcs fell by 89 to 181 ps and the insertion to 0
+     - only through the skew (6 ps or less)
+   * - port budgets and the virtual clocks' latency
+     - no: other budgets gave the same model
+     - no
+     - no
+
+So the arcs count from the block's clock pins, with the block's own derates
+applied to the checks only. Timed on the same database at SS, with no input
+slew and no load, the path from ``clk_core`` to ``ffe_res[0]`` took 433.9 ps
+with the derates and 413.3 ps without, and the model's arc for it reads
+414.0 ps.
+
+The chip's top must add its own clock uncertainty and its usual 5% early and
+late derates on cell and net delays. Those derates also reach the block's
+clock-to-output arcs, which carry none. The top must not add a check derate
+on the block, which would count the block's derates twice, nor a latency for
+the block's clock tree, which is in every arc. The block's pins are driven by
+the top's real cells, so no ``set_driving_cell`` is needed. The models leave
+out the bounds on the clock crossings, which act only inside the block. No
+top-level timing run has read these models yet.
+
+Pins
+====
+
+Pin sides and order follow the Lesath-NLEC specification (Floorplan and
+clocking):
+``fir_tx_*`` beside the delay macro on the west edge, ``fir_rx_sample`` above
+and below it in lane order with lane 0 at the top, ``ffe_*`` on the east edge
+in lane order, ``ring_*`` mid-north, and clocks, resets and scan mid-south.
+Signal pins are on M4 (west and east) and M5 (north and south), and signals
+route on M2 to M7. VDD and VSS each have seven vertical M9 straps of 1.6 um
+and five horizontal M8 straps in the LEF. Sign-off fed each rail at its M9
+straps.
+
+The table below is generated from the hand-off LEF of run r09 and from both
+modes' constraints. Positions are the pin centres in um from the die's lower
+left corner, along the pin's edge. A budget gives the ``-max`` and ``-min``
+delays of the constraints in ps. For an input they are the latest and the
+earliest time after the reference clock's edge at which new data arrives.
+For an output they are the time that the receiver needs the data before its
+edge and the time that it needs it held after the edge. The driver and the
+load are what the block's sign-off assumed at each pin.
+
+.. include:: pin_table.rst
+
+The reference clocks ``vclk_fir``, ``vclk_ffe`` and ``vclk_ring`` stand for
+the neighbours' clocks. Each takes the mean clock arrival at the block's port
+registers as its source latency, ``clk_core``'s for the first two and
+``clk_ring``'s for the ring. The resets and scan are budgeted against their
+own real clock, at the port register nearest that mean. So a budget counts
+from the moment the clock reaches the block's port registers on average. At
+the top the models' arcs are exact and replace the budgets, which closed the
+block alone.
+
+Clocks
+======
+
+``clk_core`` runs at 1 GHz and ``clk_ring`` at 125 MHz in the functional mode,
+and both at 100 MHz in scan shift. The table gives each clock's mean arrival
+at the port registers and the largest distance of a port register from that
+mean. These figures come from the sign-off's clocks check of run r09, with a
+``BUFx2_ASAP7_75t_R`` driving each clock port as the constraints set, and
+are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - SS: mean, largest distance (ps)
+     - TT: mean, largest distance (ps)
+     - FF: mean, largest distance (ps)
+   * - ``clk_core``
+     - 165
+     - 176.6, 10.8
+     - 131.4, 7.2
+     - 106.1, 5.2
+   * - ``clk_ring``
+     - 21
+     - 95.2, 1.1
+     - 71.2, 0.9
+     - 57.4, 0.7
+
+The budgets assume that each neighbour clocks its registers at these mean
+arrivals, counted from the same edge at the block's clock pin. A top whose
+tree clocks the FIR later than that takes the difference out of the FIR's
+350 ps, and one that clocks the equalizer earlier takes it out of the
+block's 500 ps. ``clk_core`` and ``clk_ring`` are
+asynchronous, and the only crossings inside the block are the mailbox
+request, acknowledge and core-ready (each through a two-flop synchronizer)
+with their held payload and result. The constraints bound every crossing
+path to 1 ns.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_ring_n`` are synchronous to their own clocks and
+active low. Each acts on its own domain only, from the first edge at which it
+is sampled low. The other domain keeps running and sees the effects below
+through the mailbox handshake. The Lesath-NLEC interface description
+(Resets, Mailbox handshake) gives the exact edges.
+
+``rst_core_n`` alone
+--------------------
+
+At every edge that samples it low, no ``fir_`` transfer is taken and
+``ffe_res_valid`` is cleared. The core clears its configuration (lanes and
+adaptation off, D = 16, STEP, SEL and weights 0), clears the four tables and
+the delay buffer in a sweep of 128 cycles, and takes ``fir_`` transfers again
+from edge R+130, where R is the first edge with the reset sampled high. The
+``ffe_res`` bus is not reset, so the equalizer must read it only with
+``ffe_res_valid``.
+
+The ring side keeps forwarding frames. Its READY bit falls once core-ready
+has passed the two-flop synchronizer, and from then on it refuses MB_CMD
+writes with code 0x03 and withdraws a pending request with ABORTED set. The
+core clears its acknowledge and, after the reset, ignores the request until
+it has seen it low, so no access is performed twice. The core's result registers
+have no reset, so a read that completed just before the reset is never
+reported as cleared data.
+
+``rst_ring_n`` alone
+--------------------
+
+At every edge that samples it low, ``ring_out_frame`` is cleared, no frame is
+taken and the mailbox request is dropped. The ring-side registers (MB_ADDR,
+MB_WDATA, MB_CMD, MB_RDATA and the status bits) are cleared. A frame that was
+passing through at the reset is neither executed nor forwarded, so the next
+node sees it cut short, and a frame that starts in the first cycle after the
+reset is taken. The ring is broken at this block while the reset lasts.
+
+The core keeps filtering with its configuration unchanged, and sees the
+request fall through its synchronizer. An access that it had already captured
+is completed but not acknowledged, so a table or configuration write can
+still take effect, and its result is not reported. An acknowledge that was
+high falls once the core sees the request low, and until the ring side sees
+that, BUSY reads 1 for a few ring cycles after the reset.
 
 Scan
 ====
 
-Nine chains of ASAP7 SDFH flops: chains 0 to 7 on ``clk_core`` and chain 8 on
-``clk_ring``. SDFH has only an inverted output, so every flop inverts and a
-chain of odd length returns the complement of what was shifted in. In shift
-mode both clocks run at 100 MHz with ``scan_en`` high, and every lane clock
-gate is open through its test enable.
+The block has nine chains of ASAP7 SDFH flops. In shift ``scan_en`` is held
+high, both clocks run at 100 MHz and every lane clock gate is open through its
+test enable. Chains 0 to 7 shift on ``clk_core`` and chain 8 on ``clk_ring``,
+so the test controller must pulse both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - At ``scan_out``
+   * - 0
+     - ``clk_core``
+     - 532
+     - as shifted in
+   * - 1 to 7
+     - ``clk_core``
+     - 531 each
+     - complemented
+   * - 8
+     - ``clk_ring``
+     - 94
+     - as shifted in
+
+SDFH has only an inverted output, so every flop inverts and a bit leaves a
+chain complemented when the chain has an odd number of flops. The lengths
+were counted twice in run r09. The layout flow's stitch reported each chain
+as it wired it after global placement, and the scan flush check traced each
+chain again in the final netlist, from ``scan_out`` back through buffers,
+inverters and QN-to-SI links to its ``scan_in``. Both gave the numbers above,
+4,343 flops, every scan flop of the block. The trace also found 48 inverters
+on the links of chains 0 to 7, added after stitching. Every chain holds an
+even number of them, so they do not change the polarity, and the trace's
+inversion of each chain equals the parity of its flop count. The flush check shifted a pattern
+through every chain of that netlist in simulation.
+
+Both modes hold ``scan_en`` constant, so no view times a change of it. The
+constraints give it half a ``clk_core`` period against the mean arrival, but
+sign-off does not time that budget. The chip's test controller must therefore
+change ``scan_en`` only while both clocks are stopped, or the top must time it
+on the flat netlist.
 
 SRAM power statement
 ====================
@@ -96,19 +304,25 @@ sign-off derates them by 10%).
 The Liberty figure is almost all internal power on the two clock pins, which
 toggle every cycle, so it does not follow read or write activity. The sign-off
 adds the requirements' figures on top of it, which makes the block's total of
-61.7 mW (42.6 mW of it in macros) and its IR drop of 2.74% conservative.
-These figures come from the sign-off's power check on the workload run in
-run r05.
+61.5 mW (42.6 mW of it in macros) and its IR drop of 2.73% conservative.
+These figures come from the sign-off's power check of run r09, on the
+workload run at TT.
 
-The design also assumes of the production macro that a read and a masked
-write of the same word on one edge return the stored data for the unwritten
-groups. The written group is always forwarded in the logic, so its value on
-that read is never used.
+The closure also rests on these assumptions about the production macros:
+
+- A read and a masked write of the same word on one edge return the stored
+  data for the unwritten groups. The written group is always forwarded in the
+  logic, so its value on that read is never used.
+- Their delays are at most 10% longer at SS and at most 10% shorter at FF
+  than the typical view's (read data 218 ps after the clock), as sign-off
+  derates them, and their setup and hold checks are no larger than the
+  typical view's.
+- They keep the outlines of the kit's LEF (8.36 x 33.6 um and 8.36 x 28.0 um)
+  with all pins on the same edge on M4, and separate read and write clock
+  pins, both tied to ``clk_core``.
 
 Open items
 ==========
 
-- No shift-mode timing model is written.
-- The views come from the ECO's database when ``make signoff`` builds them, and
-  from the main flow's with a plain ``make handoff``. Both passed the sign-off
-  (runs r06 and r07).
+- The pin table is regenerated by hand with ``make pin_table`` after a
+  hand-off, and no check compares it with the LEF.

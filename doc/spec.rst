@@ -157,8 +157,8 @@ Macro area is 4 x 280.9 + 234.1 = 1,357.7 um2 (LEF outlines 8.36 x 33.6 and
 growth of every flop to its scan twin (DFFHQNx1 0.29 um2 to SDFHx1 0.36 um2)
 and the macros, at 54% of the core: 274 rows, a core of 147.96 x 73.98 um and
 a die of 152.28 x 76.14 um (11,594.6 um2), both exactly 2:1. Utilization is
-53.99% at the floorplan and 56.97% on the routed block, after the tree, hold
-buffers and repair.
+53.99% at the floorplan and 56.32% on the routed block of the release run
+(r09), after the tree, hold buffers and repair.
 
 RTL freeze
 ----------
@@ -205,3 +205,8 @@ register tree rather than on a separate macro tree, so that the macros are
 clocked with their flops and hold into them stays small. Each lane's clock
 gates sit at the root of its adaptation registers. ``clk_ring`` has a small
 tree of its own near the ring node.
+
+Hold is repaired to zero on the estimated wires of the tree and the global
+route, and to 5 ps in the ECO on extracted wires. The 5 ps leave room for
+the chip's flat timing, in which hold inside a block reads a few picoseconds
+worse than in the block alone.

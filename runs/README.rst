@@ -92,6 +92,15 @@ fill and taps, macros aside.
      - 0
      - 32,505 placed
      - 11,595 die
+   * - r09 release 1.0, clean checkout
+     - SIGNOFF PASS, release run passed
+     - +35.2 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0
+     - 32,505 placed
+     - 11,595 die
 
 The records below give the paths and report lines behind each row.
 
@@ -102,5 +111,6 @@ The records below give the paths and report lines behind each row.
 - ``r06_signoff_pass.rst``: the second whole sign-off, which passed, and the two mutants that still survive.
 - ``r07_clean_signoff.rst``: ``make signoff`` from a clean checkout with the ECO stage and the own checks.
 - ``r08_hold_repair.rst``: hold buffers by stage and endpoint class, their three causes and fixes, and the two mutants of the SEL write guard.
+- ``r09_release.rst``: the release run from a clean checkout, with the worst setup and hold endpoints.
 
-Pictures: ``r03_placed.png`` (placed block) and ``r05_routed.png`` (routed block).
+Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png`` and ``r09_routed.png`` (routed block of r05 and of the release).
