@@ -15,15 +15,24 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _SS.spef _FF.spef
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --rtl rtl/$(TOP).sv --top $(TOP) --views $(HANDOFF_DIR)
 
+# Pin table regenerated from a LEF and the hand-off constraints, then
+# compared row by row with the committed one
+# Arguments: LEF, regenerated table.
+pin_table_compare = rm -f $(2) && tclsh scripts/pin_table.tcl $(1) $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(2) \
+  && python3 scripts/compare_pin_table.py doc/pin_table.rst $(2)
+
 # The views are made in a make of their own, so that their content stamps
 # are taken on the final database as the layout left it.
 .PHONY: handoff handoff_check_fault
 handoff: $(HANDOFF_FROM)
 	$(BACKEND_STAGE) $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_WORK)
+	$(call pin_table_compare,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_WORK)/pin_table.rst)
 
 # The check must fail on a LEF that lacks one pin, and on a shift model whose
-# scan input has lost its checks
+# scan input has lost its checks. The pin table comparison must fail on a LEF
+# with one pin moved to the opposite edge.
 handoff_check_fault: handoff
 	python3 scripts/drop_lef_pin.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/missing_pin.lef 'fir_rx_sample[17]'
 	$(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/missing_pin.lef > $(HANDOFF_WORK)/missing_pin.log; \
@@ -36,6 +45,12 @@ handoff_check_fault: handoff
 	  status=$$?; cat $(HANDOFF_WORK)/missing_arcs.log; \
 	  [ $$status -eq 1 ] && grep -q 'FAIL lib shift SS: .*scan_in\[3\] lacks hold_rising, setup_rising' \
 	    $(HANDOFF_WORK)/missing_arcs.log
+	python3 scripts/move_lef_pin.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/moved_pin.lef 'ffe_res[5]'
+	{ $(call pin_table_compare,$(HANDOFF_WORK)/moved_pin.lef,$(HANDOFF_WORK)/moved_pin.rst); } \
+	  > $(HANDOFF_WORK)/moved_pin.log; \
+	  status=$$?; cat $(HANDOFF_WORK)/moved_pin.log; \
+	  [ $$status -eq 1 ] && grep -q 'FAIL pin table: .*disagrees with the hand-off at .*ffe_res\[5\]' \
+	    $(HANDOFF_WORK)/moved_pin.log
 
 $(HANDOFF_DIR) $(HANDOFF_WORK):
 	mkdir -p $@

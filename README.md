@@ -92,7 +92,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 | `make model`, `make sim` | the reference model through the linter; every bench run in the simulator |
 | `make synth`, `make floorplan`, `make place` | one stage each, redone when its inputs' content changes |
 | `make cts route final gds` | clock tree to GDS; `make eco` adds the scripted ECO stage |
-| `make handoff` | the hand-off views and their check; `make pin_table` then regenerates the pin table of the integration notes |
+| `make handoff` | the hand-off views, their check and the comparison of the committed pin table with one regenerated from them; `make pin_table` rewrites the table of the integration notes |
 | `make signoff` | everything to GDS, the ECO, the hand-off views, the own checks and the whole sign-off, then `hold_report` and `hold_account` |
 | `make hold_report`, `make hold_causes`, `make hold_account` | hold buffers by stage and endpoint class; the tree's hold misses without them at each corner; the hold slack at their ends on sign-off's parasitics |
 
