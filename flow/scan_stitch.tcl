@@ -1,4 +1,4 @@
-# Scan chains stitched by location after global placement
+# Scan chains stitched by clock gate and location after global placement
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -34,11 +34,15 @@ proc pass_input { inst } {
   return [expr { [llength $inputs] == 1 ? [lindex $inputs 0] : "" }]
 }
 
-# Follows a net back through buffers, inverters and clock gates
-proc source_of { net } {
+# Follows a net back through buffers, inverters and clock gates, or up to
+# the first cell whose master matches stop
+proc source_of { net { stop "" } } {
   for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
     set driver [net_driver $net]
     if { $driver eq "" || [string match *dbBTerm* $driver] } {
+      return $driver
+    }
+    if { $stop ne "" && [string match $stop [[[$driver getInst] getMaster] getName]] } {
       return $driver
     }
     set input [pass_input [$driver getInst]]
@@ -54,20 +58,26 @@ proc is_scan_flop { inst } {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
-# Clock domain of every scan flop
+# Clock domain and clock gate of every scan flop
+# A flop that no gate drives has the gate "", so the ungated flops of each
+# clock form one group.
 set flops {}
 set domain {}
+set gate {}
 set receivers {}
 foreach inst [$block getInsts] {
   if { ![is_scan_flop $inst] } {
     continue
   }
-  set root [source_of [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set root [source_of $clock_net]
   if { $root eq "" || ![string match *dbBTerm* $root] } {
     utl::error FLW 931 "The clock of [$inst getName] comes from no clock port."
   }
   lappend flops $inst
   dict set domain $inst [$root getName]
+  set gate_pin [source_of $clock_net ICG*]
+  dict set gate $inst [expr { [string match *dbBTerm* $gate_pin] ? "" : [[$gate_pin getInst] getName] }]
 }
 
 # Synchronizers
@@ -109,30 +119,50 @@ foreach inst $flops {
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-  dict lappend units [dict get $domain $inst] [list $x $y $members]
+  dict lappend units [dict get $domain $inst] [list $x $y $members [dict get $gate $inst]]
 }
+set gated_flops [lsearch -all -inline -not -exact [dict values $gate] {}]
+utl::info FLW 942 "[llength [lsort -unique $gated_flops]] clock gates drive [llength $gated_flops] scan flops."
+
 foreach clock [dict keys $units] {
   if { $clock ni {clk_core clk_ring} } {
     utl::error FLW 934 "Scan flops on clock $clock have no chain."
   }
 }
 
-# A chain climbs its slab band by band, turning at each band's end and
-# crossing the slab's full width, so that a macro in the slab costs one hop
-# over its width rather than one over its height. The last flop drives
-# scan_out through a buffer, so the long wire back to the south pins loads no
-# functional net.
+# Chain order
+# A shift path between two clock branches needs hold buffers, because the
+# branches' arrivals differ. A chain therefore takes its ungated flops first
+# and then the flops of one gate after another, the group whose centre lies
+# highest first, so that it ends near the scan_out pins. Within a group it
+# climbs its slab band by band, turning at each band's end and crossing the
+# slab's full width, so that a macro in the slab costs one hop over its width
+# rather than one over its height. The last flop drives scan_out through a
+# buffer, so the wire to the south pins loads no functional net.
 proc chain_order { slab band_height } {
-  set keyed {}
+  set groups {}
   foreach unit $slab {
     lassign $unit x y
     set band [expr { int(floor($y / $band_height)) }]
     set along [expr { $band % 2 ? -$x : $x }]
-    lappend keyed [list $band $along $unit]
+    dict lappend groups [lindex $unit 3] [list $band $along $unit]
+  }
+  set gated {}
+  dict for {gate keyed} $groups {
+    if { $gate ne "" } {
+      set heights [lmap entry $keyed { lindex $entry 2 1 }]
+      lappend gated [list [expr { [tcl::mathop::+ {*}$heights] / [llength $heights] }] $gate]
+    }
+  }
+  set order [lmap entry [lsort -real -decreasing -index 0 $gated] { lindex $entry 1 }]
+  if { [dict exists $groups ""] } {
+    set order [linsert $order 0 ""]
   }
   set members {}
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend members {*}[lindex $entry 2 2]
+  foreach gate $order {
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $groups $gate]]] {
+      lappend members {*}[lindex $entry 2 2]
+    }
   }
   return $members
 }
@@ -234,6 +264,7 @@ foreach members $chains {
   set net [port_net $block "scan_in\[$chain\]"]
   set length 0.0
   set longest 0.0
+  set changes 0
   set previous ""
   foreach inst $members {
     set si [$inst findITerm SI]
@@ -246,6 +277,9 @@ foreach members $chains {
       set hop [expr { (abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / double($dbu) }]
       set length [expr { $length + $hop }]
       set longest [expr { max($longest, $hop) }]
+      if { [dict get $gate $previous] ne [dict get $gate $inst] } {
+        incr changes
+      }
     }
     set previous $inst
   }
@@ -258,8 +292,8 @@ foreach members $chains {
   if { [dict exists $second_stage [lindex $members end]] } {
     utl::error FLW 936 "Chain $chain ends on a synchronizer's first stage."
   }
-  utl::info FLW 937 [format "Chain %d on %s: %d flops, %.0f um flop to flop, longest hop %.1f um." \
-    $chain $clocks [llength $members] $length $longest]
+  utl::info FLW 937 [format "Chain %d on %s: %d flops, %d clock group changes, %.0f um flop to flop, longest hop %.1f um." \
+    $chain $clocks [llength $members] $changes $length $longest]
   incr chain
 }
 
