@@ -20,6 +20,7 @@ include flow/layout.mk
 include flow/backend_targets.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/proofs.mk
 include tools/checks.mk
 include tools/sim.mk
 
@@ -68,7 +69,7 @@ ci: bench place layout_check equivalence early own_check_faults
 
 # Own checks of what the sign-off does not judge
 .PHONY: own_checks
-own_checks: vt_share scan_flush xcheck own_check_faults own_check_faults_scripts
+own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault
 
 # Whole sign-off from a clean checkout, the ECO stage included, then the
 # hold buffers by stage and the hold slack at their ends on its parasitics

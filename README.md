@@ -111,8 +111,11 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 - Mutant 100 (the SEL write guard's `register_done` stuck at 0 in lane 2)
   survives in the sign-off, which cannot finish its proof. It only repeats a
   write of the same value, and a proof on scratch copies of the RTL showed it
-  equivalent. That proof is not kept in the repository
-  (`runs/r08_hold_repair.rst`).
+  equivalent (`runs/r08_hold_repair.rst`). `make proofs` now proves it in the
+  repository, with a miter of the RTL and the mutant that compares every
+  output and register at every step and closes by induction on two invariants
+  of the original RTL (`tests/formal`). The sign-off still lists the mutant as
+  a survivor, because its own proof runs out of time.
 - The bench reaches the phase at which the acknowledge bounds a SEL write
   only with the ring clock at 6.99 ns, faster than the interface's 125 MHz.
 - With several corners loaded, the flow reads the port registers' clock at
