@@ -117,6 +117,7 @@ module lesath_nlec #(
   nlec_delay_line u_delay (
     .clk         (clk_core),
     .rst         (rst),
+    .scan_en     (scan_en),
     .sweep       (sweep),
     .sweep_addr  (sweep_addr),
     .tx_valid    (tx_valid),

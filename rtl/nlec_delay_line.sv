@@ -1,13 +1,15 @@
 // Transmit symbol buffer and the six-symbol window of each pair. Symbol n of all
 // four pairs is written at position n mod 256 of the macro, and a streaming read
 // keeps one symbol of look-ahead beside the window flops, so the window of the
-// current cycle is either held or shifted by one. After a new bulk delay the read
+// current cycle is either held or shifted by one. The macro is read only when
+// the fetch reaches a new word. After a new bulk delay the read
 // restarts seven symbols behind its new place, and the window catches up by taking
 // two symbols in cycles with a new symbol and one in the others. That takes at
 // most eleven cycles whatever the traffic.
 module nlec_delay_line (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        sweep,
   input  logic [6:0]  sweep_addr,
   input  logic        tx_valid,
@@ -35,6 +37,8 @@ module nlec_delay_line (
   logic        shift;
   logic        double_shift;
   logic        gain;
+  logic        ram_ren;
+  logic        clock_window;
   logic [63:0] ram_rdata;
   logic [15:0] fetched;
   logic [15:0] fetched_next;
@@ -98,15 +102,21 @@ module nlec_delay_line (
 
   assign reload_done = behind == 3'd1 && gain;
 
+  // The read data keeps its word until the fetch moves to the next one, so
+  // the macro is read only then, after a jump, and through the sweep, whose
+  // last reads leave the cleared word.
+  assign ram_ren = sweep || jumping || fetch_next[7:2] != fetch_pos[7:2];
+
   nlec_sram_64x64 u_ram (
-    .clk   (clk),
-    .ren   (1'b1),
-    .raddr (fetch_next[7:2]),
-    .rdata (ram_rdata),
-    .wen   (ram_wen),
-    .waddr (ram_waddr),
-    .wdata (ram_wdata),
-    .wmask (ram_wmask)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (ram_ren),
+    .raddr   (fetch_next[7:2]),
+    .rdata   (ram_rdata),
+    .wen     (ram_wen),
+    .waddr   (ram_waddr),
+    .wdata   (ram_wdata),
+    .wmask   (ram_wmask)
   );
 
   // Window: a 2:1 select between the held and the shifted flops
@@ -121,7 +131,14 @@ module nlec_delay_line (
 
   assign window = shift ? shifted : held;
 
-  always_ff @(posedge clk)
+  nlec_clock_gate u_gate_window (
+    .clk     (clk),
+    .en      (rst || shift),
+    .test_en (scan_en),
+    .gclk    (clock_window)
+  );
+
+  always_ff @(posedge clock_window)
     if (rst) begin
       held <= '0;
       ahead <= '0;

@@ -7,10 +7,12 @@ module nlec_estimate #(
   parameter int SIGN_COPIES = 4
 ) (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        valid_x2,
   input  logic        active_x2,
   input  logic signed [15:0] entry_x2,
   input  logic signed [25:0] sum_x2,
-  input  logic signed [15:0] sample_x2,
+  input  logic signed [15:0] sample_x3,
   output logic signed [15:0] residual_x3,
   output logic        table_negative_u0,
   output logic [SIGN_COPIES-1:0] weight_negative_u0
@@ -21,15 +23,22 @@ module nlec_estimate #(
 
   logic signed [12:0] table_rounded_x3;
   logic signed [15:0] volterra_rounded_x3;
-  logic signed [15:0] sample_x3;
   logic signed [16:0] difference;
+  logic               clock_x3;
 
   // X2: rounding
   assign table_rounded = 13'((17'(entry_x2) + 17'sd8) >>> 4);
   assign volterra_rounded = 16'((sum_x2 + 26'sd512) >>> 10);
 
+  nlec_clock_gate u_gate_x3 (
+    .clk     (clk),
+    .en      (valid_x2),
+    .test_en (scan_en),
+    .gclk    (clock_x3)
+  );
+
   // A disabled lane subtracts nothing.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock_x3) begin
     if (active_x2) begin
       table_rounded_x3 <= table_rounded;
       volterra_rounded_x3 <= volterra_rounded;
@@ -37,7 +46,6 @@ module nlec_estimate #(
       table_rounded_x3 <= 13'sd0;
       volterra_rounded_x3 <= 16'sd0;
     end
-    sample_x3 <= sample_x2;
   end
 
   // X3: residual

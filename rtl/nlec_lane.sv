@@ -44,8 +44,12 @@ module nlec_lane #(
   logic update_x3;
   logic update_u0;
 
-  logic signed [15:0] sample_x1;
-  logic signed [15:0] sample_x2;
+  logic [1:0]         sample_slot_next;
+  logic [1:0]         sample_slot_x1;
+  logic [1:0]         sample_slot_x2;
+  logic [1:0]         sample_slot_x3;
+  logic [2:0]         sample_clock;
+  logic signed [15:0] sample_x3;
   logic signed [15:0] entry_x2;
   logic signed [25:0] sum_x2;
   logic signed [15:0] residual_x3;
@@ -88,10 +92,46 @@ module nlec_lane #(
     end
   end
 
+  // Sample slots
+  // A sample waits in one of three slots from X0 to the subtract in X3 and
+  // carries the slot's number, so each slot is written once in three
+  // samples. The third sample after it writes the same slot at the edge
+  // that ends X3.
+  always_ff @(posedge clk)
+    if (rst)
+      sample_slot_next <= 2'd0;
+    else if (x0_valid)
+      sample_slot_next <= (sample_slot_next == 2'd2) ? 2'd0 : sample_slot_next + 2'd1;
+
   always_ff @(posedge clk) begin
-    sample_x1 <= x0_sample;
-    sample_x2 <= sample_x1;
+    if (x0_valid)
+      sample_slot_x1 <= sample_slot_next;
+    if (valid_x1)
+      sample_slot_x2 <= sample_slot_x1;
+    if (valid_x2)
+      sample_slot_x3 <= sample_slot_x2;
   end
+
+  for (genvar slot = 0; slot < 3; slot++) begin : sample_slots
+    logic signed [15:0] sample;
+
+    nlec_clock_gate u_gate (
+      .clk     (clk),
+      .en      (x0_valid & (sample_slot_next == 2'(slot))),
+      .test_en (scan_en),
+      .gclk    (sample_clock[slot])
+    );
+
+    always_ff @(posedge sample_clock[slot])
+      sample <= x0_sample;
+  end
+
+  always_comb
+    case (sample_slot_x3)
+      2'd0: sample_x3 = sample_slots[0].sample;
+      2'd1: sample_x3 = sample_slots[1].sample;
+      default: sample_x3 = sample_slots[2].sample;
+    endcase
 
   // Mailbox: SEL and WEIGHT complete at once, TABLE waits for its slot
   assign select_access = acc_req & (acc_space == 2'd1);
@@ -107,7 +147,10 @@ module nlec_lane #(
   end
 
   assign acc_done = register_done | table_done;
-  assign acc_rdata = (acc_space == 2'd3) ? entry_x2 : register_data;
+  // The read data is held at zero until the access is done, so that the
+  // entries and weights passing here every cycle do not toggle the
+  // mailbox's result logic.
+  assign acc_rdata = !acc_done ? 16'd0 : (acc_space == 2'd3) ? entry_x2 : register_data;
 
   nlec_table_unit u_table (
     .clk            (clk),
@@ -139,6 +182,8 @@ module nlec_lane #(
     .rst          (rst),
     .sweep        (sweep),
     .scan_en      (scan_en),
+    .active_x0    (active_x0),
+    .active_x1    (active_x1),
     .window_x0    (x0_window),
     .update_x1    (update_x1),
     .update_x2    (update_x2),
@@ -159,10 +204,12 @@ module nlec_lane #(
     .SIGN_COPIES (SIGN_COPIES)
   ) u_estimate (
     .clk                (clk),
+    .scan_en            (scan_en),
+    .valid_x2           (valid_x2),
     .active_x2          (active_x2),
     .entry_x2           (entry_x2),
     .sum_x2             (sum_x2),
-    .sample_x2          (sample_x2),
+    .sample_x3          (sample_x3),
     .residual_x3        (residual_x3),
     .table_negative_u0  (table_negative_u0),
     .weight_negative_u0 (weight_negative_u0)

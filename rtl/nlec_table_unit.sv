@@ -212,14 +212,15 @@ module nlec_table_unit (
       ram_write_mask[16 * group +: 16] = {16{sweep | (write_index[1:0] == 2'(group))}};
 
   nlec_sram_128x64 u_ram (
-    .clk   (clk),
-    .ren   (ram_read),
-    .raddr (read_index[8:2]),
-    .rdata (ram_word),
-    .wen   (ram_write),
-    .waddr (ram_write_word),
-    .wdata (ram_write_data),
-    .wmask (ram_write_mask)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (ram_read),
+    .raddr   (read_index[8:2]),
+    .rdata   (ram_word),
+    .wen     (ram_write),
+    .waddr   (ram_write_word),
+    .wdata   (ram_write_data),
+    .wmask   (ram_write_mask)
   );
 
 endmodule

@@ -1,9 +1,10 @@
 // Sparse second-order Volterra section of one lane. Product k multiplies the
 // levels of the two window symbols that SEL[k] picks, X1 multiplies each product
-// by its weight and X2 adds them up. The products are carried to U0, where an
-// update steps every weight by its own product shifted by m_w and signed by the
-// residual. Each weight sits behind its own clock gate, so a mailbox write opens
-// only the gate of the weight written.
+// by its weight and X2 adds them up. The products wait in a slot until U0, where
+// an update steps every weight by its own product shifted by m_w and signed by
+// the residual. Each weight sits behind its own clock gate, so a mailbox write opens
+// only the gate of the weight written, and the product and multiply
+// registers take only the lane's samples.
 module nlec_volterra #(
   parameter int NUM_PRODUCTS = 10,
   parameter int SIGN_COPIES = 4
@@ -12,6 +13,8 @@ module nlec_volterra #(
   input  logic        rst,
   input  logic        sweep,
   input  logic        scan_en,
+  input  logic        active_x0,
+  input  logic        active_x1,
   input  logic [23:0] window_x0,
   // samples that will update, by stage
   input  logic        update_x1,
@@ -57,33 +60,70 @@ module nlec_volterra #(
   logic signed [21:0] weighted_x2 [NUM_PRODUCTS];
   logic [15:0]        register_data [NUM_PRODUCTS];
 
-  logic clock_x2;
-  logic clock_x3;
-  logic clock_u0;
+  logic clock_x1;
+  logic clock_weighted;
+  logic clock_select;
+
+  logic [1:0]        slot_next;
+  logic [1:0]        slot_x2;
+  logic [1:0]        slot_x3;
+  logic [1:0]        slot_u0;
+  logic [2:0]        slot_clock;
 
   assign clear = rst | sweep;
 
-  // Carried product stages
-  nlec_clock_gate u_gate_x2 (
+  // Products and weighted products, for the lane's samples only
+  nlec_clock_gate u_gate_x1 (
     .clk     (clk),
-    .en      (update_x1),
+    .en      (active_x0),
     .test_en (scan_en),
-    .gclk    (clock_x2)
+    .gclk    (clock_x1)
   );
 
-  nlec_clock_gate u_gate_x3 (
+  nlec_clock_gate u_gate_weighted (
     .clk     (clk),
-    .en      (update_x2),
+    .en      (active_x1),
     .test_en (scan_en),
-    .gclk    (clock_x3)
+    .gclk    (clock_weighted)
   );
 
-  nlec_clock_gate u_gate_u0 (
+  // SEL, for reset and mailbox writes
+  nlec_clock_gate u_gate_select (
     .clk     (clk),
-    .en      (update_x3),
+    .en      (rst | select_write),
     .test_en (scan_en),
-    .gclk    (clock_u0)
+    .gclk    (clock_select)
   );
+
+  // Product slots
+  // An updating sample leaves its products in one of three slots at the end
+  // of X1 and carries the slot's number to U0, where they are read. Three
+  // slots are enough, because the sample after the next two writes its slot
+  // at the edge that ends U0. Each slot is written once in three updates,
+  // where a chain of stages would copy every product three times.
+  always_ff @(posedge clk)
+    if (rst)
+      slot_next <= 2'd0;
+    else if (update_x1)
+      slot_next <= (slot_next == 2'd2) ? 2'd0 : slot_next + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (update_x1)
+      slot_x2 <= slot_next;
+    if (update_x2)
+      slot_x3 <= slot_x2;
+    if (update_x3)
+      slot_u0 <= slot_x3;
+  end
+
+  for (genvar slot = 0; slot < 3; slot++) begin : product_slot
+    nlec_clock_gate u_gate (
+      .clk     (clk),
+      .en      (update_x1 & (slot_next == 2'(slot))),
+      .test_en (scan_en),
+      .gclk    (slot_clock[slot])
+    );
+  end
 
   for (genvar k = 0; k < NUM_PRODUCTS; k++) begin : product
     logic               select_here;
@@ -94,8 +134,6 @@ module nlec_volterra #(
     logic signed [8:0]  level_b;
     logic signed [8:0]  product_x0;
     logic signed [7:0]  half_x1;
-    logic signed [7:0]  half_x2;
-    logic signed [7:0]  half_x3;
     logic signed [7:0]  half_u0;
     logic signed [8:0]  product_x1;
     logic signed [8:0]  product_u0;
@@ -109,7 +147,7 @@ module nlec_volterra #(
     assign write_here = weight_write & (access_index == 4'(k));
 
     // SEL[k] = {b, a}
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clock_select) begin
       if (rst)
         select <= 6'd0;
       else if (select_here)
@@ -122,23 +160,28 @@ module nlec_volterra #(
     assign product_x0 = level_a * level_b;
 
     // A product of two odd levels is odd, so we store only p >>> 1.
-    always_ff @(posedge clk)
+    always_ff @(posedge clock_x1)
       half_x1 <= 8'(product_x0 >>> 1);
 
     assign product_x1 = {half_x1, 1'b1};
 
     // X1: weight times product
-    always_ff @(posedge clk)
+    always_ff @(posedge clock_weighted)
       weighted_x2[k] <= weight * product_x1;
 
-    always_ff @(posedge clock_x2)
-      half_x2 <= half_x1;
+    for (genvar slot = 0; slot < 3; slot++) begin : product_slot
+      logic signed [7:0] half;
 
-    always_ff @(posedge clock_x3)
-      half_x3 <= half_x2;
+      always_ff @(posedge slot_clock[slot])
+        half <= half_x1;
+    end
 
-    always_ff @(posedge clock_u0)
-      half_u0 <= half_x3;
+    always_comb
+      case (slot_u0)
+        2'd0: half_u0 = product_slot[0].half;
+        2'd1: half_u0 = product_slot[1].half;
+        default: half_u0 = product_slot[2].half;
+      endcase
 
     assign product_u0 = {half_u0, 1'b1};
 
