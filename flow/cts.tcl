@@ -186,7 +186,48 @@ if {![info exists ::sram_clock_pins]} {
       }
     }
   }
-  puts "Took [llength $::sram_clock_pins] macro clock pins off the tree"
+
+  # Gates in front of the macros' clock pins off the tree too
+  # Each macro port has a clock gate of its own, which takes the place of the
+  # buffer that a bare clock pin gets below, so its clock input is hung on the
+  # register tree after it is built.
+  foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+      continue
+    }
+    set loads [input_loads [$gated getNet]]
+    if {![llength $loads]} {
+      continue
+    }
+    set macro_only 1
+    foreach iterm $loads {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set macro_only 0
+      }
+    }
+    if {!$macro_only} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set source_net [$clock_pin getNet]
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        set port [$block findBTerm [get_full_name $source]]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+          continue
+        }
+        foreach entry [buffered_nets [$port getNet]] {
+          lassign $entry net inverted
+          if {$net eq $source_net} {
+            lappend ::sram_clock_pins [list $clock_pin $port $inverted]
+            $clock_pin disconnect
+          }
+        }
+      }
+    }
+  }
+  puts "Took [llength $::sram_clock_pins] macro clock pins and gates off the tree"
 
   # scan_en buffer tree
   # scan_en is held by case analysis in every mode, so repair never sees the
@@ -235,7 +276,8 @@ if {![info exists ::sram_clock_pins]} {
 # SRAM clock pins onto the register tree
 # Each macro clock pin gets a buffer of its own beside it, fed from the net
 # that feeds the nearest leaf buffer, so the macro is clocked with the
-# registers around it. The pins load 25 fF each, so the buffer is the
+# registers around it. A clock gate in front of a macro is fed from that net
+# itself. The pins load 25 fF each, so the buffer is the
 # strongest that the tree uses. Only nets that clock flops directly count as
 # leaves, since clock gates sit higher up in the tree.
 set flops {}
@@ -297,6 +339,14 @@ dict for {key pins} $macros {
     if {[$iterm isInputSignal]} {
       set feed [$iterm getNet]
     }
+  }
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    # A macro's clock gate stands in for the leaf buffer, so it is fed from
+    # the same net and sized like the tree's strongest gate for its 25 fF.
+    [lindex $pins 0] connect $feed
+    $inst swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+    puts "[$inst getName]: clock gate fed beside [$leaf_buffer getName]"
+    continue
   }
   foreach iterm $pins {
     set name [string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]_[[$iterm getMTerm] getName]
