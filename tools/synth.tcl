@@ -46,7 +46,11 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 # The constraints source the sign-off helper for port budgets
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# Power has a weight beside area, for the forms and sizes of the logic. The
+# RTL's own clock gates stay the only ones, because a gate inferred here
+# would have no test enable on scan_en.
+set_clock_gating -off
+synthesize -power 1 -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 report_results > $out_dir/results.txt
