@@ -144,3 +144,32 @@ hold_account:
 	    RUN_SCRIPT=$(abspath scripts/hold_account.tcl) run > /dev/null || exit 1; \
 	done
 	python3 scripts/hold_summary.py $(ECO_HOLD_MARGIN) $(HOLD_DIR)/hold_ends_SS.tsv $(HOLD_DIR)/hold_ends_FF.tsv
+
+# Clock gates and gated macro clocks at SS and FF, on sign-off's parasitics
+# of the same layout: each gate's enable slack and clock arrival, and each
+# macro's clock arrival against its gate and its unit's registers
+GATE_DIR = $(LAYOUT_WORK)/gates
+
+.PHONY: gate_timing
+gate_timing:
+	cmp -s $(ECO_RESULTS)/$(TOP).def $(SIGNOFF_VIEWS)/$(TOP).def || \
+	  { echo "gate_timing: the sign-off views are not the ECO's layout"; exit 1; }
+	for file in $(HOLD_SPEF_DIR)/SS.spef $(HOLD_SPEF_DIR)/FF.spef; do \
+	  [ $$file -nt $(SIGNOFF_VIEWS)/$(TOP).def ] || { echo "gate_timing: $$file is older than the layout"; exit 1; }; \
+	done
+	mkdir -p $(GATE_DIR)
+	rm -f $(GATE_DIR)/gate_timing_*.tsv
+	for corner in slow:SS fast:FF; do \
+	  $(ORFS) LOG_DIR=$(abspath $(GATE_DIR)) RUN_LOG_NAME_STEM=gate_timing_$${corner%%:*} \
+	    GATE_DATABASE=$(abspath $(ECO_RESULTS)/6_final.odb) GATE_SDC=$(abspath $(LAYOUT_SDC)) \
+	    GATE_SPEF=$(abspath $(HOLD_SPEF_DIR))/$${corner#*:}.spef GATE_CORNER=$${corner%%:*} \
+	    GATE_REPORT=$(abspath $(GATE_DIR))/gate_timing_$${corner#*:}.tsv \
+	    RUN_SCRIPT=$(abspath scripts/gate_timing.tcl) run > /dev/null || exit 1; \
+	done
+	python3 scripts/gate_summary.py $(GATE_DIR)/gate_timing_SS.tsv $(GATE_DIR)/gate_timing_FF.tsv
+
+# Power of the sign-off's workload run by unit, from its instance table and
+# the layout that it judged
+.PHONY: power_report
+power_report:
+	python3 scripts/power_by_unit.py $(SIGNOFF_RUN)/power/instances.tsv $(SIGNOFF_VIEWS)/$(TOP).def

@@ -95,6 +95,8 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 | `make handoff` | the hand-off views, their check and the comparison of the committed pin table with one regenerated from them; `make pin_table` rewrites the table of the integration notes |
 | `make signoff` | everything to GDS, the ECO, the hand-off views, the own checks and the whole sign-off, then `hold_report` and `hold_account` |
 | `make hold_report`, `make hold_causes`, `make hold_account` | hold buffers by stage and endpoint class; the tree's hold misses without them at each corner; the hold slack at their ends on sign-off's parasitics |
+| `make gate_timing`, `make power_report` | each clock gate's clock arrival and enable slack, and each macro's clock arrival against its gate and registers, at SS and FF on sign-off's parasitics; the sign-off's workload power by unit |
+| `make proofs` | equivalence proofs of the mutants that no bench can catch; `make proofs_fault` shows the harness failing on a mutant that the bench catches |
 
 `build/` holds every result and is never committed.
 
