@@ -90,3 +90,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Power on the workload at TT, and its part outside the macros, whose own
+# figures rest on their abstract views
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
+[[goal]]
+figure = "power_outside_macros_mw"
+value = "power_mw - macro_power_mw"
+max = 16.5
