@@ -234,8 +234,8 @@ Scan
 ====
 
 The block has nine chains of ASAP7 SDFH flops. In shift ``scan_en`` is held
-high, both clocks run at 100 MHz and every lane clock gate is open through its
-test enable. Chains 0 to 7 shift on ``clk_core`` and chain 8 on ``clk_ring``,
+high, both clocks run at 100 MHz and every clock gate, the macros' too, is
+open through its test enable. Chains 0 to 7 shift on ``clk_core`` and chain 8 on ``clk_ring``,
 so the test controller must pulse both clocks.
 
 .. list-table::
@@ -247,11 +247,11 @@ so the test controller must pulse both clocks.
      - At ``scan_out``
    * - 0
      - ``clk_core``
-     - 532
+     - 540
      - as shifted in
    * - 1 to 7
      - ``clk_core``
-     - 531 each
+     - 539 each
      - complemented
    * - 8
      - ``clk_ring``
@@ -260,15 +260,16 @@ so the test controller must pulse both clocks.
 
 SDFH has only an inverted output, so every flop inverts and a bit leaves a
 chain complemented when the chain has an odd number of flops. The lengths
-were counted twice in run r09. The layout flow's stitch reported each chain
-as it wired it after global placement, and the scan flush check traced each
-chain again in the final netlist, from ``scan_out`` back through buffers,
-inverters and QN-to-SI links to its ``scan_in``. Both gave the numbers above,
-4,343 flops, every scan flop of the block. The trace also found 48 inverters
-on the links of chains 0 to 7, added after stitching. Every chain holds an
-even number of them, so they do not change the polarity, and the trace's
-inversion of each chain equals the parity of its flop count. The flush check shifted a pattern
-through every chain of that netlist in simulation.
+were counted twice in the release run of 1.1. The layout flow's stitch
+reported each chain as it wired it after global placement, and the scan
+flush check traced each chain again in the final netlist, from ``scan_out``
+back through buffers, inverters and QN-to-SI links to its ``scan_in``. Both
+gave the numbers above, 4,407 flops, every scan flop of the block. The trace
+also found 18 to 50 inverters on the links of each of chains 0 to 7, added
+after stitching. Every chain holds an even number of them, so they do not
+change the polarity, and the trace's inversion of each chain equals the
+parity of its flop count. The flush check shifted a pattern through every
+chain of that netlist in simulation.
 
 Both modes hold ``scan_en`` constant, so no view times a change of it. The
 constraints give it half a ``clk_core`` period against the mean arrival, but

@@ -98,28 +98,123 @@ j mod 256.
 
 Both macros have one synchronous read port (address latched at the clock
 edge, data out 218 ps later in their typical-only view) and one write port
-with a per-bit write mask, on separate clock pins that we tie to ``clk_core``.
-A read and a masked write of the same word on one edge return the stored data
-for the unwritten groups and unknown data for the written group. The
-project's macro models behave so, and the SRAM power and integration notes
-list it as an assumption for the production macro.
+with a per-bit write mask, on separate clock pins. A read and a masked write
+of the same word on one edge return the stored data for the unwritten groups
+and unknown data for the written group. The project's macro models behave
+so, and the SRAM power and integration notes list it as an assumption for
+the production macro.
+
+The macros draw their power on their clock edges, whatever ``ren`` and
+``wen`` say, so each clock pin has a clock gate of its own in the wrapper,
+which opens only in a cycle that reads or writes through that port. A table
+is read for every sample of an enabled lane and for a mailbox read, and
+written for every update, mailbox write and step of the sweep. The delay
+buffer is written for every symbol and in the first half of the sweep. Its
+read data holds the word of the fetch position, which no write reaches
+because the write leads the read by 14 to 245 positions, so the buffer is
+read only when the fetch moves to the next word, after a jump and through
+the sweep. That is about one cycle in five on the workload.
 
 Scan and clock gates
 ====================
 
 The block has full scan with ASAP7 scan flops (SDFH, whose chains invert),
-swapped in after the floorplan and stitched by placement. Chains 0 to 7 run on
-``clk_core`` and chain 8 on ``clk_ring``. No chain crosses a clock domain and
-none ends on a synchronizer's first stage. In the RTL ``scan_out`` is tied low
-and ``scan_in`` is unread until stitching.
+swapped in after the floorplan and stitched after global placement. Chains 0
+to 7 run on ``clk_core`` and chain 8 on ``clk_ring``. No chain crosses a clock
+domain and none ends on a synchronizer's first stage. In the RTL ``scan_out``
+is tied low and ``scan_in`` is unread until stitching.
 
-Each lane's adaptation logic is behind ICG clock gates with their test enable
-on ``scan_en``. A gate opens for an update, for a mailbox write to its group,
-and during reset and the sweep, so reset and ring writes always reach its
-registers. The carried product and sign stages advance with their own stage's
-valid and the products that feed the multipliers are not gated, so each
-update uses its own sample's products. In ``shift`` both clocks run at 100 MHz
-with ``scan_en`` held high.
+Each chain takes a west-to-east slab of the flops of its clock. Within the
+slab it runs through the ungated flops first and then through the flops of
+one clock gate after another, and within each such group it climbs the slab
+band by band. A shift path between two clock branches needs hold buffers,
+because the branches' arrivals differ, so this order keeps nearly every shift
+path on one branch. It makes the scan wire about 75% longer than an order by
+location alone.
+
+Every clock gate is the kit's ICG cell behind ``nlec_clock_gate``, with its
+test enable on ``scan_en``, so that every gate is open in ``shift``. In
+``shift`` both clocks run at 100 MHz with ``scan_en`` held high. The gates
+stop registers and macro ports in the cycles that do not need them. Since
+the workload carries a symbol in four cycles of five and adapts on each, most
+registers are clocked in four cycles of five and the slots below in fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Clocks
+     - Opens for
+   * - ``u_volterra/u_gate_x1``
+     - 1 a lane
+     - products ``half_x1``
+     - a sample of the enabled lane at X0
+   * - ``u_volterra/u_gate_weighted``
+     - 1 a lane
+     - weighted products ``weighted_x2``
+     - a sample of the enabled lane at X1
+   * - ``u_volterra/u_gate_select``
+     - 1 a lane
+     - SEL registers
+     - reset and a mailbox SEL write
+   * - ``u_volterra/product_slot[s]/u_gate``
+     - 3 a lane
+     - product slot s
+     - an updating sample at X1 that takes slot s
+   * - ``u_volterra/product[k]/u_gate_weight``
+     - 10 a lane
+     - weight k
+     - an update, a mailbox write to weight k, reset and the sweep
+   * - ``sample_slots[s]/u_gate``
+     - 3 a lane
+     - sample slot s
+     - a sample at X0 that takes slot s
+   * - ``u_estimate/u_gate_x3``
+     - 1 a lane
+     - rounded table entry and Volterra sum
+     - a sample at X2
+   * - ``u_table/u_gate_x2``, ``u_gate_x3``, ``u_gate_u0``
+     - 3 a lane
+     - the table update's carried stages
+     - an updating sample at X1, X2 and X3
+   * - ``u_table/u_gate_write``, ``u_gate_history``
+     - 2 a lane
+     - write register, history register
+     - an update or a mailbox write; a valid write register
+   * - ``u_delay/u_gate_window``
+     - 1
+     - window and look-ahead flops
+     - a shift of the window and reset
+   * - ``u_ram/u_read_gate``, ``u_write_gate``
+     - 2 a macro
+     - the macro's read and write clock pins
+     - a read or a write in that cycle
+
+Reset and ring writes always reach the registers that they set, because the
+gates of those registers open for them. An updating sample leaves its
+products in one of three slots at the end of X1 and carries the slot's number
+to U0, where its weight update reads them. Three slots are enough, because
+the third updating sample after it writes the same slot at the edge that ends
+U0. Each slot is thus written once in three updates, where a chain of three
+stage registers would copy every product three times. A sample waits for the
+subtract in X3 in the same way, in one of three sample slots. The mailbox
+sees a lane's read data only in the cycle in which the access is done, and
+zero otherwise, so that entries and weights do not toggle its result logic in
+every cycle.
+
+A gate that stays open more often than it must changes no output, so the
+bench cannot see an enable stuck at one. The sign-off's mutant check proves
+such mutants equivalent itself, and ``make proofs`` keeps the proofs that it
+cannot finish (control mutant 100 of release 1.0, the repeated SEL write,
+which now also opens lane 2's SEL gate).
+
+Each gate is timed in both modes by the sign-off, and ``make gate_timing``
+lists every gate's clock arrival and enable slack and every macro's clock
+arrival against its gate and its unit's registers, at SS and FF. The gates
+in front of the macros hang on the register tree beside the nearest leaf
+buffer, so a macro is clocked about one gate delay after the buffer that it
+replaced would have clocked it.
 
 Sizes and margins
 =================
@@ -149,8 +244,8 @@ trial synthesis gave far fewer, because products are odd and only p>>>1
 
 Each product adds about 2,800 cells over the four lanes. ``NUM_PRODUCTS`` is
 therefore 10, the accepted value nearest 50,000 cells, and the block stays
-about 40% under that figure. At 10 products the netlist holds 4,343 flops and
-72 clock gates.
+about 40% under that figure. At 10 products the netlist of release 1.1 holds
+4,407 flops and 111 clock gates.
 
 Macro area is 4 x 280.9 + 234.1 = 1,357.7 um2 (LEF outlines 8.36 x 33.6 and
 8.36 x 28.0 um). The outline counts the standard cells as synthesized, the
@@ -200,11 +295,11 @@ sparse M7, and M8 and M9 straps that carry the block's supply pins. For IR
 analysis each table macro counts as 3.5 mW and the delay buffer as 1.0 mW,
 and the static drop stays within 3% per rail.
 
-``clk_core`` has one tree from the south pin. The SRAM clock pins hang on the
-register tree rather than on a separate macro tree, so that the macros are
-clocked with their flops and hold into them stays small. Each lane's clock
-gates sit at the root of its adaptation registers. ``clk_ring`` has a small
-tree of its own near the ring node.
+``clk_core`` has one tree from the south pin. The SRAM clock pins, each behind
+its clock gate, hang on the register tree rather than on a separate macro
+tree, so that the macros are clocked with their flops and hold into them
+stays small. Every other clock gate sits at the root of the registers that it
+clocks. ``clk_ring`` has a small tree of its own near the ring node.
 
 Hold is repaired to zero on the estimated wires of the tree and the global
 route, and to 5 ps in the ECO on extracted wires. The 5 ps leave room for
