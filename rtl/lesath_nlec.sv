@@ -36,6 +36,8 @@ module lesath_nlec #(
   logic [15:0] tx_sym;
   logic        rx_valid;
   logic [63:0] rx_sample;
+  logic        clock_tx;
+  logic        clock_rx;
   logic [2:0]  res_valid_pipe;
 
   logic [95:0] window;
@@ -99,12 +101,31 @@ module lesath_nlec #(
     ready <= accept_now;
 
   // West pin registers
+  // The symbol and sample registers take their clock only with their valid.
   always_ff @(posedge clk_core) begin
     tx_valid <= fir_tx_valid && accept_now;
-    tx_sym <= fir_tx_sym;
     rx_valid <= fir_rx_valid && accept_now;
-    rx_sample <= fir_rx_sample;
   end
+
+  nlec_clock_gate u_gate_tx (
+    .clk     (clk_core),
+    .en      (fir_tx_valid),
+    .test_en (scan_en),
+    .gclk    (clock_tx)
+  );
+
+  always_ff @(posedge clock_tx)
+    tx_sym <= fir_tx_sym;
+
+  nlec_clock_gate u_gate_rx (
+    .clk     (clk_core),
+    .en      (fir_rx_valid),
+    .test_en (scan_en),
+    .gclk    (clock_rx)
+  );
+
+  always_ff @(posedge clock_rx)
+    rx_sample <= fir_rx_sample;
 
   // East: residual valid four edges after its sample. accept_now also keeps the
   // samples that were in flight at a reset from leaving.

@@ -47,8 +47,9 @@ module nlec_lane #(
   logic [1:0]         sample_slot_next;
   logic [1:0]         sample_slot_x1;
   logic [1:0]         sample_slot_x2;
-  logic [1:0]         sample_slot_x3;
+  logic [2:0]         sample_slot_x3;
   logic [2:0]         sample_clock;
+  logic               clock_res;
   logic signed [15:0] sample_x3;
   logic signed [15:0] entry_x2;
   logic signed [25:0] sum_x2;
@@ -109,7 +110,7 @@ module nlec_lane #(
     if (valid_x1)
       sample_slot_x2 <= sample_slot_x1;
     if (valid_x2)
-      sample_slot_x3 <= sample_slot_x2;
+      sample_slot_x3 <= 3'b001 << sample_slot_x2;
   end
 
   for (genvar slot = 0; slot < 3; slot++) begin : sample_slots
@@ -126,12 +127,10 @@ module nlec_lane #(
       sample <= x0_sample;
   end
 
-  always_comb
-    case (sample_slot_x3)
-      2'd0: sample_x3 = sample_slots[0].sample;
-      2'd1: sample_x3 = sample_slots[1].sample;
-      default: sample_x3 = sample_slots[2].sample;
-    endcase
+  // sample_slot_x3 is one-hot
+  assign sample_x3 = ({16{sample_slot_x3[0]}} & sample_slots[0].sample)
+                   | ({16{sample_slot_x3[1]}} & sample_slots[1].sample)
+                   | ({16{sample_slot_x3[2]}} & sample_slots[2].sample);
 
   // Mailbox: SEL and WEIGHT complete at once, TABLE waits for its slot
   assign select_access = acc_req & (acc_space == 2'd1);
@@ -147,10 +146,7 @@ module nlec_lane #(
   end
 
   assign acc_done = register_done | table_done;
-  // The read data is held at zero until the access is done, so that the
-  // entries and weights passing here every cycle do not toggle the
-  // mailbox's result logic.
-  assign acc_rdata = !acc_done ? 16'd0 : (acc_space == 2'd3) ? entry_x2 : register_data;
+  assign acc_rdata = (acc_space == 2'd3) ? entry_x2 : register_data;
 
   nlec_table_unit u_table (
     .clk            (clk),
@@ -216,8 +212,14 @@ module nlec_lane #(
   );
 
   // Residual: east pin register
-  always_ff @(posedge clk)
-    if (valid_x3)
-      res <= residual_x3;
+  nlec_clock_gate u_gate_res (
+    .clk     (clk),
+    .en      (valid_x3),
+    .test_en (scan_en),
+    .gclk    (clock_res)
+  );
+
+  always_ff @(posedge clock_res)
+    res <= residual_x3;
 
 endmodule

@@ -55,6 +55,9 @@ module nlec_table_unit (
 
   logic [8:0]  index_x1;
   logic        forward_x1;
+  logic        read_x1;
+  logic        clock_read;
+  logic        clock_entry;
   logic signed [15:0] ram_entry;
 
   logic       clock_x2;
@@ -104,15 +107,35 @@ module nlec_table_unit (
   assign ram_read = read_x0 | read_take;
   assign read_index = read_x0 ? index_x0 : access_index;
 
-  always_ff @(posedge clk) begin
+  nlec_clock_gate u_gate_read (
+    .clk     (clk),
+    .en      (ram_read),
+    .test_en (scan_en),
+    .gclk    (clock_read)
+  );
+
+  always_ff @(posedge clock_read) begin
     index_x1 <= read_index;
     forward_x1 <= write_valid & (write_index == read_index);
   end
 
+  always_ff @(posedge clk)
+    if (rst)
+      read_x1 <= 1'b0;
+    else
+      read_x1 <= ram_read;
+
   // X1: entry select and forwarding
   assign ram_entry = ram_word[16 * index_x1[1:0] +: 16];
 
-  always_ff @(posedge clk)
+  nlec_clock_gate u_gate_entry (
+    .clk     (clk),
+    .en      (read_x1),
+    .test_en (scan_en),
+    .gclk    (clock_entry)
+  );
+
+  always_ff @(posedge clock_entry)
     entry_x2 <= forward_x1 ? history_entry : ram_entry;
 
   // Write that loads the write register at the coming edge

@@ -67,7 +67,7 @@ module nlec_volterra #(
   logic [1:0]        slot_next;
   logic [1:0]        slot_x2;
   logic [1:0]        slot_x3;
-  logic [1:0]        slot_u0;
+  logic [2:0]        slot_u0;
   logic [2:0]        slot_clock;
 
   assign clear = rst | sweep;
@@ -113,7 +113,7 @@ module nlec_volterra #(
     if (update_x2)
       slot_x3 <= slot_x2;
     if (update_x3)
-      slot_u0 <= slot_x3;
+      slot_u0 <= 3'b001 << slot_x3;
   end
 
   for (genvar slot = 0; slot < 3; slot++) begin : product_slot
@@ -176,12 +176,10 @@ module nlec_volterra #(
         half <= half_x1;
     end
 
-    always_comb
-      case (slot_u0)
-        2'd0: half_u0 = product_slot[0].half;
-        2'd1: half_u0 = product_slot[1].half;
-        default: half_u0 = product_slot[2].half;
-      endcase
+    // slot_u0 is one-hot
+    assign half_u0 = ({8{slot_u0[0]}} & product_slot[0].half)
+                   | ({8{slot_u0[1]}} & product_slot[1].half)
+                   | ({8{slot_u0[2]}} & product_slot[2].half);
 
     assign product_u0 = {half_u0, 1'b1};
 
