@@ -146,6 +146,18 @@ registers are clocked in four cycles of five and the slots below in fewer.
      - Count
      - Clocks
      - Opens for
+   * - ``u_gate_tx``, ``u_gate_rx``
+     - 1 each
+     - the ``fir_`` symbol and sample pin registers
+     - ``fir_tx_valid`` and ``fir_rx_valid`` at the pins
+   * - ``u_gate_res``
+     - 1 a lane
+     - the residual pin register
+     - a sample at X3
+   * - ``u_table/u_gate_read``, ``u_gate_entry``
+     - 2 a lane
+     - the read index and forward flag; the entry read
+     - a table read at X0; a read at X1
    * - ``u_volterra/u_gate_x1``
      - 1 a lane
      - products ``half_x1``
@@ -198,10 +210,8 @@ to U0, where its weight update reads them. Three slots are enough, because
 the third updating sample after it writes the same slot at the edge that ends
 U0. Each slot is thus written once in three updates, where a chain of three
 stage registers would copy every product three times. A sample waits for the
-subtract in X3 in the same way, in one of three sample slots. The mailbox
-sees a lane's read data only in the cycle in which the access is done, and
-zero otherwise, so that entries and weights do not toggle its result logic in
-every cycle.
+subtract in X3 in the same way, in one of three sample slots. Both slot
+numbers are one-hot where they select, so each select is one AND-OR level.
 
 A gate that stays open more often than it must changes no output, so the
 bench cannot see an enable stuck at one. The sign-off's mutant check proves
