@@ -15,9 +15,10 @@ Hand-off views
 ports, and that every timing model times each port against its clock
 (``scripts/check_handoff.py``). ``make handoff HANDOFF_FROM=eco`` takes
 them from the ECO's database instead, which is what ``make signoff`` hands
-off. The ECO's database passed the release sign-off (run r09). The main
-flow's database was last judged by the sign-off in run r06, on an earlier
-layout.
+off. The ECO's database of release 1.1 was judged by the release run r11,
+which passed every check but one goal on the power outside the macros
+(see the README). The main flow's database was last judged by the sign-off
+in run r06, on an earlier layout.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +127,7 @@ route on M2 to M7. VDD and VSS each have seven vertical M9 straps of 1.6 um
 and five horizontal M8 straps in the LEF. Sign-off fed each rail at its M9
 straps.
 
-The table below is generated from the hand-off LEF of run r09 and from both
+The table below is generated from the hand-off LEF of run r11 and from both
 modes' constraints. Positions are the pin centres in um from the die's lower
 left corner, along the pin's edge. A budget gives the ``-max`` and ``-min``
 delays of the constraints in ps. For an input they are the latest and the
@@ -152,7 +153,7 @@ Clocks
 ``clk_core`` runs at 1 GHz and ``clk_ring`` at 125 MHz in the functional mode,
 and both at 100 MHz in scan shift. The table gives each clock's mean arrival
 at the port registers and the largest distance of a port register from that
-mean. These figures come from the sign-off's clocks check of run r09, with a
+mean. These figures come from the sign-off's clocks check of run r11, with a
 ``BUFx2_ASAP7_75t_R`` driving each clock port as the constraints set, and
 are the same in both modes.
 
@@ -165,15 +166,15 @@ are the same in both modes.
      - TT: mean, largest distance (ps)
      - FF: mean, largest distance (ps)
    * - ``clk_core``
-     - 165
-     - 176.6, 10.8
-     - 131.4, 7.2
-     - 106.1, 5.2
+     - 164
+     - 196.0, 10.4
+     - 141.7, 10.3
+     - 111.8, 12.1
    * - ``clk_ring``
      - 21
-     - 95.2, 1.1
-     - 71.2, 0.9
-     - 57.4, 0.7
+     - 94.3, 0.5
+     - 70.5, 0.3
+     - 57.3, 0.3
 
 The budgets assume that each neighbour clocks its registers at these mean
 arrivals, counted from the same edge at the block's clock pin. A top whose
@@ -245,14 +246,14 @@ so the test controller must pulse both clocks.
      - Clock
      - Flops
      - At ``scan_out``
-   * - 0
+   * - 0, 1, 3, 4, 6
      - ``clk_core``
-     - 540
-     - as shifted in
-   * - 1 to 7
-     - ``clk_core``
-     - 539 each
+     - 541 each
      - complemented
+   * - 2, 5, 7
+     - ``clk_core``
+     - 540 each
+     - as shifted in
    * - 8
      - ``clk_ring``
      - 94
@@ -264,8 +265,8 @@ were counted twice in the release run of 1.1. The layout flow's stitch
 reported each chain as it wired it after global placement, and the scan
 flush check traced each chain again in the final netlist, from ``scan_out``
 back through buffers, inverters and QN-to-SI links to its ``scan_in``. Both
-gave the numbers above, 4,407 flops, every scan flop of the block. The trace
-also found 18 to 50 inverters on the links of each of chains 0 to 7, added
+gave the numbers above, 4,419 flops, every scan flop of the block. The trace
+also found 4 to 28 inverters on the links of each of chains 0 to 7, added
 after stitching. Every chain holds an even number of them, so they do not
 change the polarity, and the trace's inversion of each chain equals the
 parity of its flop count. The flush check shifted a pattern through every
@@ -294,22 +295,32 @@ sign-off derates them by 10%).
      - Figure for IR analysis (requirements)
      - Used by the sign-off
    * - ``fakeregfile_128x64``, each of four
-     - 5.53 mW
+     - 4.45 mW (5.53 mW in release 1.0)
      - 3.5 mW
-     - 9.03 mW
+     - 7.95 mW
    * - ``fakeregfile_64x64``
-     - 5.52 mW
+     - 2.83 mW (5.52 mW in release 1.0)
      - 1.0 mW
-     - 6.52 mW
+     - 3.83 mW
 
-The Liberty figure is almost all internal power on the two clock pins, which
-toggle every cycle, so it does not follow read or write activity. The sign-off
-adds the requirements' figures on top of it, which makes the block's total of
-61.5 mW (42.6 mW of it in macros) and its IR drop of 2.73% conservative.
-These figures come from the sign-off's power check of run r09, on the
-workload run at TT.
+The Liberty figure is almost all internal power on the two clock pins, 1.345
+pJ an edge. Each clock pin has a clock gate of its own that opens only in a
+cycle that reads or writes through it, so the figure follows the accesses: a
+table is read and written in four cycles of five on the workload, and the
+delay buffer written in four and read in about one. A production macro whose
+power follows its enables rather than its clock would save less from the
+gates. The sign-off adds the requirements' figures on top of the Liberty
+power, which makes the block's total of 52.3 mW (35.6 mW of it in macros)
+and its IR drop of 2.40% conservative. These figures come from the
+sign-off's power check of run r11, on the workload run at TT, and are
+estimates.
 
 The closure also rests on these assumptions about the production macros:
+
+- They keep their contents and their read data while a clock pin is held
+  low by its gate, for any number of cycles, and the read data changes only
+  at an edge of the read clock with ``ren`` high. The delay buffer's read data
+  is used for up to four symbols after its read.
 
 - A read and a masked write of the same word on one edge return the stored
   data for the unwritten groups. The written group is always forwarded in the

@@ -255,7 +255,7 @@ trial synthesis gave far fewer, because products are odd and only p>>>1
 Each product adds about 2,800 cells over the four lanes. ``NUM_PRODUCTS`` is
 therefore 10, the accepted value nearest 50,000 cells, and the block stays
 about 40% under that figure. At 10 products the netlist of release 1.1 holds
-4,407 flops and 111 clock gates.
+4,419 flops and 125 clock gates.
 
 Macro area is 4 x 280.9 + 234.1 = 1,357.7 um2 (LEF outlines 8.36 x 33.6 and
 8.36 x 28.0 um). The outline counts the standard cells as synthesized, the

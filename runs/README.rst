@@ -101,6 +101,87 @@ fill and taps, macros aside.
      - 0
      - 32,505 placed
      - 11,595 die
+   * - r10 A: macro clock gates, gates on valid and SEL
+     - GDS, power check only
+     - +28.5 (flow)
+     - 0
+     -
+     - 0
+     - 0
+     -
+     -
+   * - r10 B: product slots
+     - GDS, power check only
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - r10 C: sample slots, stitch by clock gate
+     - GDS, power check only
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - r10 syn1: C with power-weighted synthesis
+     - GDS, power check only
+     - +34.2 (flow)
+     - 0
+     -
+     - 0
+     - 0
+     - 32,471 synthesized
+     -
+   * - r10 syn2: D with -power 3, 4 threads
+     - GDS, power check only
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - r10 D: make signoff, small tree buffers
+     - SIGNOFF FAIL on the power goal and the record
+     - +40.9 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0
+     - 0
+     - 32,466 synthesized
+     - 11,595 die
+   * - r10 E: release candidate 07bcb8f, clean checkout
+     - SIGNOFF OPEN, power goal open; release run failed on it
+     - +39.7 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 34,802 placed
+     - 11,595 die
+   * - r10 t5: gates on pin and read registers
+     - GDS, slack, clocks and power checks
+     - +37.5 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - 0
+     -
+     -
+   * - r11 release 1.1 (35d9af7), clean checkout
+     - SIGNOFF OPEN, power goal open
+     - +34.4 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - 0
+     - 34,337 placed
+     - 11,595 die
 
 The records below give the paths and report lines behind each row.
 
@@ -112,5 +193,7 @@ The records below give the paths and report lines behind each row.
 - ``r07_clean_signoff.rst``: ``make signoff`` from a clean checkout with the ECO stage and the own checks.
 - ``r08_hold_repair.rst``: hold buffers by stage and endpoint class, their three causes and fixes, and the two mutants of the SEL write guard.
 - ``r09_release.rst``: the release run from a clean checkout, with the worst setup and hold endpoints.
+- ``r10_power.rst``: the power of r09 by unit, each measure of release 1.1 with its expected and measured saving, the timing of the clock gates, and the hold buffers before and after.
+- ``r11_release.rst``: the release run of 1.1 from a clean checkout, with the worst setup and hold endpoints.
 
-Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png`` and ``r09_routed.png`` (routed block of r05 and of the release).
+Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png`` and ``r11_routed.png`` (routed block of r05 and of releases 1.0 and 1.1).

@@ -7,78 +7,96 @@ FIR cannot model (a 512-entry pattern table and ten Volterra products of
 symbol pairs), subtracts it and adapts by sign-error LMS. It is one flat
 ASAP7 block with five SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
-![Routed block, run r09](runs/r09_routed.png)
+![Routed block, run r11](runs/r11_routed.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the tag `v1.0`. Its release run, r09, started from a clean
-checkout of commit 0055d35 with an empty build folder. `make signoff`
-(synthesis to GDS, the ECO stage, the hand-off views, the project's own checks
-and the whole sign-off) ended with SIGNOFF PASS, and `signoff run
-signoff/lesath_nlec.toml --release` then passed as well
-(`runs/r09_release.rst`). The tagged commit adds only documents to that
-commit: this README, the run records and the release figures in the
-integration notes and the specification. Every figure below comes from r09
-unless the table names another run. `runs/signoff.csv` holds the sign-off
-figures that r08 recorded on the same layout, and r09 repeated every one of
-them exactly.
+Only the branch is kept, so each release is named by its commit.
 
-The RTL is frozen at `NUM_PRODUCTS` = 10, with an outline of 152.28 x 76.14 um
-(11,594.6 um2, core 147.96 x 73.98 um). Later RTL changes need a reason from a
-report, a review finding or a failing test.
+| Version | Commit | Release run | What changed |
+|---|---|---|---|
+| 1.0 | 0055d35 | r09 (`runs/r09_release.rst`) | first release: closed at 1.0 GHz at SS, hold repaired at its cause, hand-off views for both modes |
+| 1.1 | 35d9af7 | r11 (`runs/r11_release.rst`) | power: clock gates on the macro ports, on the lanes' samples, pin and read registers and on SEL, product and sample slots, scan chains stitched by clock gate, power weighted in synthesis (`runs/r10_power.rst`) |
+
+Release 1.1 has the outline, the targets and the frozen `NUM_PRODUCTS` = 10
+of 1.0, and the same behaviour at every port: the bench and the reference
+model are those of 1.0. Its release run, r11, started from a clean checkout
+of commit 35d9af7 with an empty build folder. `make signoff` ended with
+SIGNOFF OPEN, because one goal of 1.1 stays open: the power outside the
+macros is 16.64 mW against the goal of 16.5 mW. Every other check passed,
+and `signoff run --release` failed on that open goal alone. **Release 1.1 is
+therefore not signed off.** Release 1.0 (r09) was, but draws 61.5 mW.
 
 ## Targets and results
 
-| Target | Requirement | Result | Run |
+| Target | Requirement or goal | 1.0 (r09) | 1.1 (r11) |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup slack >= 0 | +35.2 ps | r09, sign-off |
-| Hold at FF and at SS | >= 0 | +4.4 ps, +13.4 ps | r09, sign-off |
-| Skew at the port registers, SS | sign-off's limit: 50 ps (clk_core), 400 ps (clk_ring) | 10.8 ps, 1.1 ps | r09, sign-off `clocks` |
-| Clock insertion at the port registers, SS | none stated; the port budgets are taken against it | mean 176.6 ps (clk_core), 95.2 ps (clk_ring) | r09, sign-off `clocks` |
-| Clock slew, TT | sign-off's limit: 60 ps | 32.7 ps | r09, sign-off `clocks` |
-| Scan shift (both clocks 100 MHz) | setup and hold >= 0 | +784 ps, +4.4 ps | r09, sign-off |
-| Residual latency | at most 4 cycles | 4 | r09, bench `latency_cycles` |
-| Table update visible | from symbol n+5 | n+5 | r09, bench `table_lag_symbols` |
-| Weight update visible | by symbol n+8 | n+4 | r09, bench `weight_lag_symbols` |
-| Peak throughput | 4.0 Gsymbol/s | 4.000 | r09, bench `peak_gsym_s` |
-| Sustained throughput | 3.2 Gsymbol/s at 4 valids in 5 | 3.200 | r09, bench `sustained_gsym_s` |
-| SLVT share | at most 25% of cells | 8.81% | r09, `scripts/vt_share.py` |
-| Static IR drop | at most 3% a rail | 2.73% | r09, sign-off (an estimate: abstract SRAM power) |
-| Power on the workload, TT | none stated | 61.5 mW, 42.6 mW of it in the macros | r09, sign-off (an estimate) |
-| Outline | 2:1 at 54% utilization; die at most 11,595 um2 | 152.28 x 76.14 um die (11,594.6 um2), 53.99% at the floorplan, 56.32% routed | r03, r09 |
-| Signal layers | up to M7 | M2 to M7 | r09, sign-off routing |
-| DRC | no class beyond a stock block's | 0 router markers, 0 judged deck markers | r09, sign-off |
-| Scan | full scan, 9 chains | 4,343 flops on 9 chains, flushed | r09, `scripts/scan_flush.tcl` |
-| Size | about 50,000 cells planned; at most 64,000 | 30,569 synthesized, 32,505 placed at `NUM_PRODUCTS` = 10 | r09, sign-off `size` and `placement` |
-| Hold buffers | none stated | 247 (172 at the tree, 10 at the global route, 65 in the ECO) | r09, `make hold_report` |
-| Mutants caught | 85% of all, 70% in control logic | 100%, 95% | r09, sign-off `mutants` |
+| Core clock at SS | 1.0 GHz, setup slack >= 0 | +35.2 ps | +34.4 ps |
+| Setup at TT and FF, func | >= 0 | +291.9 ps, +338.5 ps | +262.1 ps, +319.7 ps |
+| Hold at FF, TT and SS | >= 0 | +4.4, +8.8, +13.4 ps | +3.4, +10.3, +12.7 ps |
+| Scan shift (both clocks 100 MHz), setup at SS and hold at FF | >= 0 | +784 ps, +4.4 ps | +742.9 ps, +3.4 ps |
+| Power on the workload, TT (estimate) | 1.1: at most 55.0 mW | 61.5 mW | 52.3 mW |
+| Power outside the macros, TT | 1.1: at most 16.5 mW | 18.9 mW | **16.64 mW, open** |
+| Of it registers, logic, clock tree, leakage | none | 7.55, 8.55, 2.76, 0.68 mW | 5.74, 8.60, 2.30, 0.68 mW |
+| Macro power, Liberty plus the requirements' 15.0 mW (estimate) | none | 42.6 mW | 35.6 mW |
+| Skew at the port registers, SS | sign-off's limit: 50 ps (clk_core) | 10.8 ps | 10.4 ps |
+| Clock insertion at the port registers, SS | none stated | 176.6 ps | 196.0 ps |
+| Clock slew, TT | sign-off's limit: 60 ps | 32.7 ps | 27.7 ps |
+| Residual latency | at most 4 cycles | 4 | 4 |
+| Table update visible | from symbol n+5 | n+5 | n+5 |
+| Weight update visible | by symbol n+8 | n+4 | n+4 |
+| Peak and sustained throughput | 4.0 and 3.2 Gsymbol/s | 4.000, 3.200 | 4.000, 3.200 |
+| SLVT share | at most 25% of cells | 8.81% | 7.43% |
+| Static IR drop | at most 3% a rail | 2.73% | 2.40% |
+| Outline | 2:1 at 54%; die at most 11,595 um2 | 152.28 x 76.14 um | same |
+| Signal layers | up to M7 | M2 to M7 | M2 to M7 |
+| DRC | no class beyond a stock block's | 0 router markers | 0 router markers |
+| Scan | full scan, 9 chains, flushed | 4,343 flops | 4,419 flops |
+| Cells | about 50,000 planned; at most 64,000 | 30,569 synthesized, 32,505 placed | 32,003 synthesized, 34,337 placed |
+| Cell area, routed utilization | none | 4,746.0 um2, 56.32% | 5,000.0 um2, 58.64% |
+| Hold buffers (tree, global route, ECO) | none | 247 (172, 10, 65) | 331 (296, 13, 22) |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 95% |
 
-Skew at the port registers, clock insertion and clock slew are measured by
-the `signoff` command's clocks check, so the project keeps no script of its
-own for them. Figures that pass through the macros rest on their
-typical-only abstract views and are estimates. The block is about 40% under
-the planned cell count even at the largest accepted `NUM_PRODUCTS`
-(`runs/r01_trial_synthesis.rst`).
+Bench figures come from the bench's own runs, the SLVT share from
+`scripts/vt_share.py` and the hold buffers from `make hold_report`; the rest
+are the sign-off's figures of each release run. Figures that pass through the
+macros rest on their typical-only abstract views and are estimates.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
 
-- Hold repair at its cause (`runs/r08_hold_repair.rst`). The flow's
-  two-corner sessions now time the neighbour ports against each corner's own
-  clock arrival, the router pads only the ends that miss hold, and hold is
-  repaired to zero on estimates and to 5 ps in the ECO. The hold buffers fell
-  from 1,723 to 247. Without their chains, all but two of the 179 ends that
-  they serve would miss hold at FF or fall under the ECO's margin there.
-- The worst paths of the release run are on record (`runs/r09_release.rst`).
-  Setup at SS is limited by the X1 weight multiply of the Volterra products.
-- Control mutant 98 (the SEL write guard inverted in lane 1) is caught by the
-  bench. Mutant 100 is equivalent.
-- Timing models for scan shift, and integration notes with a generated pin
-  table, the clocks' arrivals, each domain's reset, the scan chains and the
-  SRAM power statement (`doc/integration.rst`).
+- Power: 61.5 to 52.3 mW on the same workload, 18.9 to 16.64 mW outside the
+  macros (`runs/r10_power.rst` gives each measure with its cause and its
+  expected and measured saving, and the power by unit before and after).
+- Every clock gate has its test enable on `scan_en` and is timed in both
+  modes; `make gate_timing` lists each gate's enable slack and each macro's
+  clock arrival against its gate and its registers.
+- The scan chains are stitched by clock gate first, which took the shift
+  hold buffers from 104 to 5.
+- Control mutant 100 of release 1.0 (105 in the draw of 1.1) is proved
+  equivalent by `make proofs`, which fails on mutant 98 by design
+  (`make proofs_fault`).
+- `make handoff` compares the committed pin table with one regenerated from
+  the hand-off LEF and fails on any difference, and is shown failing on a LEF
+  with a moved pin.
 
-Open: nothing is pending in the sign-off, and no limit has been questioned.
+Open:
+
+- `signoff/pending`: the power outside the macros, 16.64 mW against 16.5 mW.
+  Four rounds of measures took it from 18.9 mW: clock gates on valid and on
+  the macro ports, product and sample slots in place of stage registers,
+  power weighted in synthesis, and gates on the pin and read registers with
+  one-hot slot selects. Power recovery after global routing changed no cell,
+  and other tree buffers and cluster sizes gave no gain. What is left is
+  mostly the lanes' Volterra multiply-accumulate logic and its registers
+  (9.9 mW), which work on every symbol and whose X1 and X2 stages both keep
+  only about 35 to 45 ps at SS, so no stage can take in the other's work to
+  save the registers between them.
+- The hold buffers rose from 247 to 331. Those at scan inputs fell from 104
+  to 5, but the macros' clock gates clock each table 35 to 48 ps after its
+  registers at SS, and 66 buffers now sit at macro pins and most of 135 more
+  in front of the logic that drives the tables' write pins.
 
 ## Building
 
@@ -93,7 +111,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 | `make synth`, `make floorplan`, `make place` | one stage each, redone when its inputs' content changes |
 | `make cts route final gds` | clock tree to GDS; `make eco` adds the scripted ECO stage |
 | `make handoff` | the hand-off views, their check and the comparison of the committed pin table with one regenerated from them; `make pin_table` rewrites the table of the integration notes |
-| `make signoff` | everything to GDS, the ECO, the hand-off views, the own checks and the whole sign-off, then `hold_report` and `hold_account` |
+| `make signoff` | everything to GDS, the ECO, the hand-off views, the own checks (proofs included) and the whole sign-off, then `hold_report`, `hold_account`, `gate_timing` and `power_report` |
 | `make hold_report`, `make hold_causes`, `make hold_account` | hold buffers by stage and endpoint class; the tree's hold misses without them at each corner; the hold slack at their ends on sign-off's parasitics |
 | `make gate_timing`, `make power_report` | each clock gate's clock arrival and enable slack, and each macro's clock arrival against its gate and registers, at SS and FF on sign-off's parasitics; the sign-off's workload power by unit |
 | `make proofs` | equivalence proofs of the mutants that no bench can catch; `make proofs_fault` shows the harness failing on a mutant that the bench catches |
@@ -110,24 +128,32 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 
 ## Known weaknesses
 
-- Mutant 100 (the SEL write guard's `register_done` stuck at 0 in lane 2)
-  survives in the sign-off, which cannot finish its proof. It only repeats a
-  write of the same value, and a proof on scratch copies of the RTL showed it
-  equivalent (`runs/r08_hold_repair.rst`). `make proofs` now proves it in the
-  repository, with a miter of the RTL and the mutant that compares every
-  output and register at every step and closes by induction on two invariants
-  of the original RTL (`tests/formal`). The sign-off still lists the mutant as
-  a survivor, because its own proof runs out of time.
+- Mutant 100 of release 1.0 (105 in the draw of 1.1: the SEL write guard's
+  `register_done` stuck at 0 in lane 2) still survives in the sign-off,
+  whose own proof runs out of time. `make proofs` proves it equivalent with a
+  miter of the RTL and the mutant that compares every output and register at
+  every step and closes by induction on two invariants of the RTL
+  (`tests/formal`). The same harness did not decide a held-open gate of the
+  weighted products within its 180 s, so it keeps no proof of that kind; the
+  sign-off's own prover settled every clock-gate mutant of its draw.
+- The macros' clock gates stand where the buffers beside the macro clock
+  pins stood, but a gate is slower than a buffer, so each macro is now
+  clocked 35 to 48 ps after its unit's registers at SS (6 to 19 ps before
+  them in 1.0). Hold into the table macros at FF is the block's worst, at
+  +3.4 ps, and 66 hold buffers sit at macro pins.
+- The power figures come from a run without cell delays, so glitches are
+  left out. Two trials that differed only in the synthesis's power weight
+  and the layout's thread count came 0.19 mW apart outside the macros, as
+  much as some single measures, and the measures of trial C in
+  `runs/r10_power.rst` were judged together, not one by one.
 - The bench reaches the phase at which the acknowledge bounds a SEL write
   only with the ring clock at 6.99 ns, faster than the interface's 125 MHz.
 - With several corners loaded, the flow reads the port registers' clock at
   the reference register's early or late edge, about 9 ps more pessimistic
-  than sign-off at FF. Two `fir_` ends carry a hold buffer that sign-off does
-  not need.
-- The scan chains are ordered by location alone. Where a chain passes
-  between clock branches, the shift path needs hold buffers (104 of the 247).
+  than sign-off at FF, so some `fir_` ends carry hold buffers that sign-off
+  does not need.
 - The Liberty views rest on the kit's single RC extraction for every corner,
-  and the deck ran on 36 of the die's 128 windows, leaving 16,704 markers in
+  and the deck ran on 36 of the die's 128 windows, leaving 16,804 markers in
   rules that stock blocks also break unjudged.
-- The block is about 40% under the requirements' planned cell count at every
+- The block is about 35% under the requirements' planned cell count at every
   accepted `NUM_PRODUCTS`.
