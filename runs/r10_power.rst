@@ -1,6 +1,6 @@
-==============================
+===============================
 r10: power on the same workload
-==============================
+===============================
 
 Release 1.0 (run r09) drew 61.48 mW on the workload at TT, 18.86 mW of it
 outside the macros. The targets of release 1.1 are 55.0 mW in all and
