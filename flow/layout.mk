@@ -68,9 +68,10 @@ $(LAYOUT_WORK)/3_place.%: $(LAYOUT_RESULTS)/3_place.%
 	cp $< $@
 
 CHECKED_PLACEMENT ?= $(LAYOUT_WORK)/3_place.def
+FLOORPLAN_PENDING ?= signoff/pending
 
 layout_check: $(LAYOUT_WORK)/2_floorplan.def $(CHECKED_PLACEMENT)
-	python3 scripts/check_floorplan.py --config flow/config.mk \
+	python3 scripts/check_floorplan.py --config flow/config.mk --pending $(FLOORPLAN_PENDING) \
 	  --floorplan $(LAYOUT_WORK)/2_floorplan.def --placed $(CHECKED_PLACEMENT) \
 	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \

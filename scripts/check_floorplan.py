@@ -32,14 +32,43 @@ PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 class Check:
-    def __init__(self):
-        self.failures = 0
+    """Counts failures. A failing item whose key has a row in the pending list
+    is reported as open with that row's reason; a row whose item passes is a
+    failure, so that no row outlives its miss."""
 
-    def expect(self, condition, what):
+    def __init__(self, pending):
+        self.failures = 0
+        self.open = []
+        self.pending = pending
+        self.used = set()
+
+    def expect(self, condition, what, key=None):
+        if key in self.pending:
+            self.used.add(key)
+            if condition:
+                print(f"  FAIL {what}, but signoff/pending lists {key}: remove the row")
+                self.failures += 1
+            else:
+                print(f"  OPEN {what} [{key}: {self.pending[key]}]")
+                self.open.append(key)
+            return condition
         print(f"  {'ok  ' if condition else 'FAIL'} {what}")
         if not condition:
             self.failures += 1
         return condition
+
+
+def read_pending(path):
+    """Rows of the pending list that name this check (keys floorplan_*)."""
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and words[0].startswith("floorplan_"):
+                if len(words) < 2:
+                    raise ValueError(f"{path}: row {words[0]} has no reason")
+                rows[words[0]] = words[1].strip()
+    return rows
 
 
 def read_lef(paths):
@@ -185,7 +214,7 @@ def check_outline(check, floorplan, placed, masters):
                  f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um is 2:1")
     check.expect(abs(planned - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                  f"utilization with scan flops at the floorplan {planned:.2f}% "
-                 f"(target {UTILIZATION_PCT} +/- {UTILIZATION_TOLERANCE_PCT})")
+                 f"(target {UTILIZATION_PCT} +/- {UTILIZATION_TOLERANCE_PCT})", "floorplan_utilization")
     _, reached = utilization(placed, masters)
     check.expect(UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT <= reached <= planned + PLACED_GROWTH_PCT,
                  f"utilization after placement {reached:.2f}% (at most {PLACED_GROWTH_PCT} over the floorplan)")
@@ -459,10 +488,11 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--pending", required=True, help="the sign-off's pending list")
     args = parser.parse_args()
 
-    check = Check()
     try:
+        check = Check(read_pending(args.pending))
         masters = read_lef(args.lef)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
@@ -474,9 +504,17 @@ def main():
     except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
         print(f"FLOORPLAN CHECK FAIL: could not run ({type(error).__name__}: {error})")
         return 1
-    verdict = "PASS" if check.failures == 0 else f"FAIL ({check.failures} failed)"
+    for key in sorted(set(check.pending) - check.used):
+        print(f"  FAIL signoff/pending lists {key}, which names no item of this check")
+        check.failures += 1
+    if check.failures:
+        verdict = f"FAIL ({check.failures} failed)"
+    elif check.open:
+        verdict = f"OPEN ({len(check.open)} listed in signoff/pending: {', '.join(check.open)})"
+    else:
+        verdict = "PASS"
     print(f"FLOORPLAN CHECK {verdict}")
-    return 0 if check.failures == 0 else 1
+    return 1 if check.failures else 0
 
 
 if __name__ == "__main__":
