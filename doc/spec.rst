@@ -261,9 +261,12 @@ Macro area is 4 x 280.9 + 234.1 = 1,357.7 um2 (LEF outlines 8.36 x 33.6 and
 8.36 x 28.0 um). The outline counts the standard cells as synthesized, the
 growth of every flop to its scan twin (DFFHQNx1 0.29 um2 to SDFHx1 0.36 um2)
 and the macros, at 54% of the core: 274 rows, a core of 147.96 x 73.98 um and
-a die of 152.28 x 76.14 um (11,594.6 um2), both exactly 2:1. Utilization is
-53.99% at the floorplan and 56.32% on the routed block of the release run
-(r09), after the tree, hold buffers and repair.
+a die of 152.28 x 76.14 um (11,594.6 um2), both exactly 2:1. Utilization was
+53.99% at the floorplan and 56.32% on the routed block of release 1.0 (run
+r09), after the tree, hold buffers and repair. Release 1.1 keeps that outline
+with its clock gates, slots and power-weighted synthesis inside it, which
+gives 56.20% at the floorplan and 58.64% routed (run r11). The floorplan
+check reports the first figure as open against the 54% of RTL freeze.
 
 RTL freeze
 ----------

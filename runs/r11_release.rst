@@ -186,3 +186,8 @@ Not checked
   ECO reads on its own extraction.
 - The activity of the power check comes from a run without cell delays.
 - Nothing here times the chip's top with the block's views.
+- The floorplan check of ``make ci`` is not part of ``make signoff``. Run on
+  the release commit it fails, because the utilization with scan flops at
+  the floorplan is 56.20% against the 54% +/- 0.5 at which the frozen outline
+  was sized. Commit 14867f1 lists the item in ``signoff/pending`` and lets the
+  check report it as open; the layout is the same.

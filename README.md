@@ -24,8 +24,11 @@ model are those of 1.0. Its release run, r11, started from a clean checkout
 of commit 35d9af7 with an empty build folder. `make signoff` ended with
 SIGNOFF OPEN, because one goal of 1.1 stays open: the power outside the
 macros is 16.64 mW against the goal of 16.5 mW. Every other check passed,
-and `signoff run --release` failed on that open goal alone. **Release 1.1 is
-therefore not signed off.** Release 1.0 (r09) was, but draws 61.5 mW.
+and `signoff run --release` failed on that open goal alone. The project's
+floorplan check, which `make ci` runs and the release run did not, also
+finds the utilization at the floorplan at 56.20%, above the 54% at which the
+frozen outline was sized, and lists it as open. **Release 1.1 is therefore
+not signed off.** Release 1.0 (r09) was, but draws 61.5 mW.
 
 ## Targets and results
 
@@ -48,7 +51,7 @@ therefore not signed off.** Release 1.0 (r09) was, but draws 61.5 mW.
 | Peak and sustained throughput | 4.0 and 3.2 Gsymbol/s | 4.000, 3.200 | 4.000, 3.200 |
 | SLVT share | at most 25% of cells | 8.81% | 7.43% |
 | Static IR drop | at most 3% a rail | 2.73% | 2.40% |
-| Outline | 2:1 at 54%; die at most 11,595 um2 | 152.28 x 76.14 um | same |
+| Outline | 2:1 at 54% at RTL freeze; die at most 11,595 um2 | 152.28 x 76.14 um, 53.99% at the floorplan | same outline, **56.20% at the floorplan, open** |
 | Signal layers | up to M7 | M2 to M7 | M2 to M7 |
 | DRC | no class beyond a stock block's | 0 router markers | 0 router markers |
 | Scan | full scan, 9 chains, flushed | 4,343 flops | 4,419 flops |
@@ -93,6 +96,14 @@ Open:
   (9.9 mW), which work on every symbol and whose X1 and X2 stages both keep
   only about 35 to 45 ps at SS, so no stage can take in the other's work to
   save the registers between them.
+- `signoff/pending`: the utilization with scan flops at the floorplan,
+  56.20% against the 54% +/- 0.5 at which the frozen outline was sized. The
+  gates, the slots' selects and the power-weighted synthesis of 1.1 sit inside
+  1.0's outline, so the floorplan check of `make ci` reports this item as
+  open. The release run (35d9af7) did not run that check; on that commit it
+  failed, and commit 14867f1 lists the item and lets the check report it as
+  open. The routed block reaches 58.64%, and routing ends with no overflow
+  and no violation.
 - The hold buffers rose from 247 to 331. Those at scan inputs fell from 104
   to 5, but the macros' clock gates clock each table 35 to 48 ps after its
   registers at SS, and 66 buffers now sit at macro pins and most of 135 more
