@@ -10,7 +10,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = $(foreach size,4 8 12 16f,BUFx$(size)_ASAP7_75t_$(PRIMARY_VT_TAG))
 export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_ENABLE_INVERTER = INVx4_ASAP7_75t_$(PRIMARY_VT_TAG)
-export MACRO_CLOCK_GATE = ICGx3_ASAP7_75t_$(PRIMARY_VT_TAG)
+export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_$(PRIMARY_VT_TAG)
+export MACRO_GATE_BUFFER = BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Repair margins, in ps
 # Hold is repaired to zero on the estimates of the tree and the global

@@ -38,6 +38,20 @@ proc buffered_nets {net {inverted 0}} {
   return $found
 }
 
+# Net in front of a net's driver, where that driver is a buffer
+proc upper_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [buffer_kind [[$driver getInst] getMaster]] ne "buffer"} {
+    return $net
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return $net
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -274,12 +288,17 @@ if {![info exists ::sram_clock_pins]} {
 # After the tree
 
 # SRAM clock pins onto the register tree
-# Each macro clock pin gets a buffer of its own beside it, fed from the net
-# that feeds the nearest leaf buffer, so the macro is clocked with the
-# registers around it. A clock gate in front of a macro is fed from that net
-# itself. The pins load 25 fF each, so the buffer is the
+# Each bare macro clock pin gets a buffer of its own beside it, fed from the
+# net that feeds the nearest leaf buffer, so the macro is clocked with the
+# registers around it. The pins load 25 fF each, so the buffer is the
 # strongest that the tree uses. Only nets that clock flops directly count as
 # leaves, since clock gates sit higher up in the tree.
+#
+# A macro's inputs hold for 50 ps after its clock, so a gated macro is
+# clocked ahead of the registers that drive it. Its clock gates share a
+# buffer of their own, fed two levels above the nearest leaf buffer and
+# placed beside the driver of the net that it taps, which keeps the gates'
+# pins and wire off the tree that was balanced without them.
 set flops {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
@@ -288,6 +307,7 @@ foreach cell [all_registers -edge_triggered -cells] {
   }
 }
 set macros {}
+set macro_gates {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm port inverted
   dict lappend macros [list [$iterm getInst] $port $inverted] $iterm
@@ -340,12 +360,11 @@ dict for {key pins} $macros {
       set feed [$iterm getNet]
     }
   }
-  if {[$inst findITerm GCLK] ne "NULL"} {
-    # A macro's clock gate stands in for the leaf buffer, so it is fed from
-    # the same net and sized like the tree's strongest gate for its 25 fF.
-    [lindex $pins 0] connect $feed
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL"} {
+    set macro [[lindex [input_loads [$gated getNet]] 0] getInst]
+    dict lappend macro_gates $macro [list [lindex $pins 0] [upper_net [upper_net $feed]]]
     $inst swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
-    puts "[$inst getName]: clock gate fed beside [$leaf_buffer getName]"
     continue
   }
   foreach iterm $pins {
@@ -357,6 +376,24 @@ dict for {key pins} $macros {
     add_buffer $strongest ${name}_buffer $feed $branch [$box xMin] [$box yMin]
   }
   puts "[$inst getName]: [llength $pins] clock pins fed beside [$leaf_buffer getName]"
+}
+
+# Buffers of the macros' clock gates
+dict for {macro gates} $macro_gates {
+  set source [lindex $gates 0 1]
+  set name [string map {/ _ . _ [ _ ] _ \\ {}} [$macro getName]]_gate_clk
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  foreach gate $gates {
+    [lindex $gate 0] connect $branch
+  }
+  set driver [$source getFirstOutput]
+  if {$driver eq "NULL"} {
+    set driver [lindex $gates 0 0]
+  }
+  lassign [center [$driver getInst]] x y
+  add_buffer [[ord::get_db] findMaster $::env(MACRO_GATE_BUFFER)] ${name}_buffer $source $branch $x $y
+  puts "[$macro getName]: [llength $gates] clock gates fed from [$source getName]"
 }
 
 # Constraints against the built tree
