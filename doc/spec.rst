@@ -221,10 +221,10 @@ which now also opens lane 2's SEL gate).
 
 Each gate is timed in both modes by the sign-off, and ``make gate_timing``
 lists every gate's clock arrival and enable slack and every macro's clock
-arrival against its gate and its unit's registers, at SS and FF. The gates
-in front of the macros hang on the register tree beside the nearest leaf
-buffer, so a macro is clocked about one gate delay after the buffer that it
-replaced would have clocked it.
+arrival against its gate and its unit's registers, at SS and FF. The two
+gates in front of a macro share a buffer of their own, fed from the register
+tree two levels above the nearest leaf buffer, so the macro is clocked ahead
+of the registers that write it, as its 50 ps of hold needs.
 
 Sizes and margins
 =================
@@ -310,9 +310,9 @@ and the static drop stays within 3% per rail.
 
 ``clk_core`` has one tree from the south pin. The SRAM clock pins, each behind
 its clock gate, hang on the register tree rather than on a separate macro
-tree, so that the macros are clocked with their flops and hold into them
-stays small. Every other clock gate sits at the root of the registers that it
-clocks. ``clk_ring`` has a small tree of its own near the ring node.
+tree, so that the macros are clocked just ahead of their flops and hold into
+them stays small. Every other clock gate sits at the root of the registers
+that it clocks. ``clk_ring`` has a small tree of its own near the ring node.
 
 Hold is repaired to zero on the estimated wires of the tree and the global
 route, and to 5 ps in the ECO on extracted wires. The 5 ps leave room for
