@@ -75,12 +75,14 @@ ci: bench place layout_check equivalence early own_check_faults
 .PHONY: own_checks
 own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault
 
-# Whole sign-off from a clean checkout, the ECO stage included, then the
-# hold buffers by stage, the hold slack at their ends on its parasitics and
-# the timing of the clock gates, and the power by unit
+# Whole sign-off from a clean checkout, the ECO stage included, with the
+# floorplan check, which decides the utilization target, then the hold
+# buffers by stage, the hold slack at their ends on its parasitics, the
+# timing of the clock gates and the power by unit
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory handoff handoff_check_fault HANDOFF_FROM=eco
+	$(MAKE) --no-print-directory layout_check
 	$(MAKE) --no-print-directory own_checks
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory hold_report hold_account gate_timing power_report
