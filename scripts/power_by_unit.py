@@ -13,24 +13,9 @@ import re
 import sys
 from collections import defaultdict
 
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
-SEQUENTIAL = ("SDF", "DFF", "ICG", "DLL", "fakeregfile")
+from block_units import SEQUENTIAL, read_connections, unit_of, unit_reach
+
 SKIPPED = ("FILL", "DECAP", "TAP")
-
-
-def unit_of(name):
-    if name.startswith("u_lane["):
-        for part in ("u_volterra", "u_table", "u_estimate"):
-            if f".{part}." in name:
-                return {"u_volterra": "lanes: Volterra sections",
-                        "u_table": "lanes: table units",
-                        "u_estimate": "lanes: estimate and residual"}[part]
-        return "lanes: sample slots, flags and residual registers"
-    if name.startswith("u_delay."):
-        return "delay line"
-    if name.startswith(("u_ring.", "u_mailbox.", "u_req_sync.")):
-        return "ring node and mailbox"
-    return "pin registers, reset and sweep"
 
 
 def read_instances(path):
@@ -49,65 +34,19 @@ def read_instances(path):
     return cells
 
 
-def read_connections(path):
-    text = open(path).read()
-    try:
-        components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-        nets = text[text.index("\nNETS"):text.index("END NETS")]
-    except ValueError:
-        sys.exit(f"power_by_unit: {path} lacks its COMPONENTS or NETS section")
-    masters = {name.replace("\\", ""): master
-               for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components, re.M)}
-    driven = defaultdict(list)
-    loads = defaultdict(list)
-    for block in nets.split(";"):
-        found = re.search(r"-\s+(\S+)", block)
-        if not found:
-            continue
-        net = found.group(1)
-        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block):
-            inst = inst.replace("\\", "")
-            if inst == "PIN":
-                loads[net].append(("PIN", pin))
-            elif pin in OUTPUT_PINS or pin.startswith("rdata_out"):
-                driven[inst].append(net)
-            else:
-                loads[net].append((inst, pin))
-    return masters, driven, loads
-
-
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     cells = read_instances(sys.argv[1])
-    masters, driven, loads = read_connections(sys.argv[2])
+    try:
+        connections = read_connections(sys.argv[2])
+    except ValueError as error:
+        sys.exit(f"power_by_unit: {error}")
+    masters = connections.masters
     missing = [name for name in cells if name not in masters]
     if missing:
         sys.exit(f"power_by_unit: {len(missing)} instances of the table are not in the DEF, such as {missing[0]}")
-
-    reached = {}
-
-    def ends(inst):
-        # units that the outputs of a logic cell reach, through other logic cells
-        if inst in reached:
-            return reached[inst]
-        reached[inst] = set()
-        found = set()
-        stack = [inst]
-        seen = {inst}
-        while stack:
-            current = stack.pop()
-            for net in driven.get(current, []):
-                for load, _ in loads.get(net, []):
-                    if load == "PIN":
-                        found.add("output ports")
-                    elif masters.get(load, "").startswith(SEQUENTIAL):
-                        found.add(unit_of(load))
-                    elif load not in seen:
-                        seen.add(load)
-                        stack.append(load)
-        reached[inst] = found
-        return found
+    ends = unit_reach(connections)
 
     sums = defaultdict(lambda: [0.0, 0.0, 0.0])
     for name, (master, power) in cells.items():
