@@ -173,3 +173,16 @@ gate_timing:
 .PHONY: power_report
 power_report:
 	python3 scripts/power_by_unit.py $(SIGNOFF_RUN)/power/instances.tsv $(SIGNOFF_VIEWS)/$(TOP).def
+
+# Standard-cell area by class and unit, at the floorplan and after routing.
+# The report never rebuilds its DEFs, which can be those of an older layout.
+AREA_DIR = $(LAYOUT_WORK)/area
+AREA_FLOORPLAN ?= $(LAYOUT_WORK)/2_floorplan.def
+AREA_ROUTED ?= $(SIGNOFF_VIEWS)/$(TOP).def
+AREA_TABLE ?= $(AREA_DIR)/area_by_unit.tsv
+AREA = python3 scripts/area_by_unit.py $(addprefix --lef ,$(BLOCK_LEFS))
+
+.PHONY: area_report
+area_report:
+	mkdir -p $(dir $(AREA_TABLE))
+	$(AREA) --floorplan $(AREA_FLOORPLAN) --routed $(AREA_ROUTED) --table $(AREA_TABLE)

@@ -70,14 +70,14 @@ $(LAYOUT_WORK)/3_place.%: $(LAYOUT_RESULTS)/3_place.%
 CHECKED_PLACEMENT ?= $(LAYOUT_WORK)/3_place.def
 FLOORPLAN_PENDING ?= signoff/pending
 
+# Cell and macro LEFs of the block's own checks and reports
+BLOCK_LEFS = $(addprefix $(ASAP7_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
 layout_check: $(LAYOUT_WORK)/2_floorplan.def $(CHECKED_PLACEMENT)
 	python3 scripts/check_floorplan.py --config flow/config.mk --pending $(FLOORPLAN_PENDING) \
 	  --floorplan $(LAYOUT_WORK)/2_floorplan.def --placed $(CHECKED_PLACEMENT) \
-	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  --lef $(ASAP7_LEF)/fakeregfile_128x64.lef \
-	  --lef $(ASAP7_LEF)/fakeregfile_64x64.lef
+	  $(addprefix --lef ,$(BLOCK_LEFS))
 
 # Picture of the placed block
 # The place-and-route tool draws nothing, so OpenROAD itself reads the DEF.
