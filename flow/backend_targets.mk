@@ -182,7 +182,17 @@ AREA_ROUTED ?= $(SIGNOFF_VIEWS)/$(TOP).def
 AREA_TABLE ?= $(AREA_DIR)/area_by_unit.tsv
 AREA = python3 scripts/area_by_unit.py $(addprefix --lef ,$(BLOCK_LEFS))
 
-.PHONY: area_report
+.PHONY: area_report database_def
 area_report:
 	mkdir -p $(dir $(AREA_TABLE))
 	$(AREA) --floorplan $(AREA_FLOORPLAN) --routed $(AREA_ROUTED) --table $(AREA_TABLE)
+
+# DEF of a layout database, such as an older release's floorplan that was
+# kept only as a database: make database_def DATABASE=... DATABASE_DEF=...
+database_def:
+	test -f "$(DATABASE)" || { echo "database_def: no database '$(DATABASE)'"; exit 1; }
+	test -n "$(DATABASE_DEF)" || { echo "database_def: DATABASE_DEF is not set"; exit 1; }
+	mkdir -p $(dir $(DATABASE_DEF))
+	DATABASE=$(abspath $(DATABASE)) DATABASE_DEF=$(abspath $(DATABASE_DEF)) \
+	  $(LAYOUT) -no_init -exit scripts/database_def.tcl > $(DATABASE_DEF).log 2>&1 \
+	  || { tail -3 $(DATABASE_DEF).log; exit 1; }
