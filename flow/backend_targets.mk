@@ -196,3 +196,25 @@ database_def:
 	DATABASE=$(abspath $(DATABASE)) DATABASE_DEF=$(abspath $(DATABASE_DEF)) \
 	  $(LAYOUT) -no_init -exit scripts/database_def.tcl > $(DATABASE_DEF).log 2>&1 \
 	  || { tail -3 $(DATABASE_DEF).log; exit 1; }
+
+# The area report on bad inputs made from the floorplan DEF: a master that no
+# LEF holds, a COMPONENTS line without its master, and no NETS section
+AREA_FAULTS = $(AREA_DIR)/faults
+
+.PHONY: area_report_fault
+area_report_fault: $(AREA_FLOORPLAN)
+	@echo "Area report on bad inputs: each must fail"
+	mkdir -p $(AREA_FAULTS)
+	awk '/^COMPONENTS/ {inside = 1} inside && / SDFH/ && !done {sub(/ SDFH[^ ]*/, " SDFHx9_ASAP7_75t_R"); done = 1} {print}' \
+	  $< > $(AREA_FAULTS)/unknown_master.def
+	awk '/^COMPONENTS/ {inside = 1} inside && /^ +- / && !done {$$0 = "    - broken_line ;"; done = 1} {print}' \
+	  $< > $(AREA_FAULTS)/unread_line.def
+	awk '/^NETS/ {skip = 1} !skip {print} /^END NETS/ {skip = 0}' $< > $(AREA_FAULTS)/no_nets.def
+	for fault in unknown_master unread_line no_nets; do \
+	  ! $(AREA) --floorplan $(AREA_FAULTS)/$$fault.def --routed $< --table $(AREA_FAULTS)/$$fault.tsv \
+	    > $(AREA_FAULTS)/$$fault.log 2>&1 || exit 1; \
+	done
+	grep 'AREA REPORT FAIL: .*master SDFHx9_ASAP7_75t_R is in no LEF' $(AREA_FAULTS)/unknown_master.log
+	grep "AREA REPORT FAIL: .*cannot read COMPONENTS line '- broken_line ;'" $(AREA_FAULTS)/unread_line.log
+	grep 'AREA REPORT FAIL: .*lacks its COMPONENTS or NETS section' $(AREA_FAULTS)/no_nets.log
+	@echo "Area report on bad inputs: all three failed as they must"

@@ -35,7 +35,7 @@ scan_flush: $(OWN_NETLIST) $(OWN_CELLS)/cells.f
 # Bad inputs: each check must fail, and for the expected reason
 # A swapped pair of scan connections breaks the traced chains, and a clock
 # gate cut from scan_en leaves its flops unclocked in the shift.
-own_check_faults_scripts: $(OWN_NETLIST) $(OWN_CELLS)/cells.f xcheck_fault
+own_check_faults_scripts: $(OWN_NETLIST) $(OWN_CELLS)/cells.f xcheck_fault area_report_fault
 	@echo "Own checks of the layout on bad inputs: each must fail"
 	mkdir -p $(OWN_DIR)/faults
 	for fault in swap gate; do \
