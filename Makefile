@@ -77,10 +77,11 @@ own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_
 
 # Whole sign-off from a clean checkout, the ECO stage included, then the
 # hold buffers by stage, the hold slack at their ends on its parasitics and
-# the timing of the clock gates, and the power by unit
+# the timing of the clock gates, the power by unit and the cell area by
+# class and unit
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory handoff handoff_check_fault HANDOFF_FROM=eco
 	$(MAKE) --no-print-directory own_checks
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory hold_report hold_account gate_timing power_report
+	$(MAKE) --no-print-directory hold_report hold_account gate_timing power_report area_report
