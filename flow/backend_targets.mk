@@ -173,3 +173,48 @@ gate_timing:
 .PHONY: power_report
 power_report:
 	python3 scripts/power_by_unit.py $(SIGNOFF_RUN)/power/instances.tsv $(SIGNOFF_VIEWS)/$(TOP).def
+
+# Standard-cell area by class and unit, at the floorplan and after routing.
+# The report never rebuilds its DEFs, which can be those of an older layout.
+AREA_DIR = $(LAYOUT_WORK)/area
+AREA_FLOORPLAN ?= $(LAYOUT_WORK)/2_floorplan.def
+AREA_ROUTED ?= $(SIGNOFF_VIEWS)/$(TOP).def
+AREA_TABLE ?= $(AREA_DIR)/area_by_unit.tsv
+AREA = python3 scripts/area_by_unit.py $(addprefix --lef ,$(BLOCK_LEFS))
+
+.PHONY: area_report database_def
+area_report:
+	mkdir -p $(dir $(AREA_TABLE))
+	$(AREA) --floorplan $(AREA_FLOORPLAN) --routed $(AREA_ROUTED) --table $(AREA_TABLE)
+
+# DEF of a layout database, such as an older release's floorplan that was
+# kept only as a database: make database_def DATABASE=... DATABASE_DEF=...
+database_def:
+	test -f "$(DATABASE)" || { echo "database_def: no database '$(DATABASE)'"; exit 1; }
+	test -n "$(DATABASE_DEF)" || { echo "database_def: DATABASE_DEF is not set"; exit 1; }
+	mkdir -p $(dir $(DATABASE_DEF))
+	DATABASE=$(abspath $(DATABASE)) DATABASE_DEF=$(abspath $(DATABASE_DEF)) \
+	  $(LAYOUT) -no_init -exit scripts/database_def.tcl > $(DATABASE_DEF).log 2>&1 \
+	  || { tail -3 $(DATABASE_DEF).log; exit 1; }
+
+# The area report on bad inputs made from the floorplan DEF: a master that no
+# LEF holds, a COMPONENTS line without its master, and no NETS section
+AREA_FAULTS = $(AREA_DIR)/faults
+
+.PHONY: area_report_fault
+area_report_fault: $(AREA_FLOORPLAN)
+	@echo "Area report on bad inputs: each must fail"
+	mkdir -p $(AREA_FAULTS)
+	awk '/^COMPONENTS/ {inside = 1} inside && / SDFH/ && !done {sub(/ SDFH[^ ]*/, " SDFHx9_ASAP7_75t_R"); done = 1} {print}' \
+	  $< > $(AREA_FAULTS)/unknown_master.def
+	awk '/^COMPONENTS/ {inside = 1} inside && /^ +- / && !done {$$0 = "    - broken_line ;"; done = 1} {print}' \
+	  $< > $(AREA_FAULTS)/unread_line.def
+	awk '/^NETS/ {skip = 1} !skip {print} /^END NETS/ {skip = 0}' $< > $(AREA_FAULTS)/no_nets.def
+	for fault in unknown_master unread_line no_nets; do \
+	  ! $(AREA) --floorplan $(AREA_FAULTS)/$$fault.def --routed $< --table $(AREA_FAULTS)/$$fault.tsv \
+	    > $(AREA_FAULTS)/$$fault.log 2>&1 || exit 1; \
+	done
+	grep 'AREA REPORT FAIL: .*master SDFHx9_ASAP7_75t_R is in no LEF' $(AREA_FAULTS)/unknown_master.log
+	grep "AREA REPORT FAIL: .*cannot read COMPONENTS line '- broken_line ;'" $(AREA_FAULTS)/unread_line.log
+	grep 'AREA REPORT FAIL: .*lacks its COMPONENTS or NETS section' $(AREA_FAULTS)/no_nets.log
+	@echo "Area report on bad inputs: all three failed as they must"
