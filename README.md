@@ -122,7 +122,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 | `make synth`, `make floorplan`, `make place` | one stage each, redone when its inputs' content changes |
 | `make cts route final gds` | clock tree to GDS; `make eco` adds the scripted ECO stage |
 | `make handoff` | the hand-off views, their check and the comparison of the committed pin table with one regenerated from them; `make pin_table` rewrites the table of the integration notes |
-| `make signoff` | everything to GDS, the ECO, the hand-off views, the own checks (proofs included) and the whole sign-off, then `hold_report`, `hold_account`, `gate_timing`, `power_report` and `area_report` |
+| `make signoff` | everything to GDS, the ECO, the hand-off views, the own checks (proofs included) and the floorplan check and the whole sign-off, then `hold_report`, `hold_account`, `gate_timing`, `power_report` and `area_report` |
 | `make hold_report`, `make hold_causes`, `make hold_account` | hold buffers by stage and endpoint class; the tree's hold misses without them at each corner; the hold slack at their ends on sign-off's parasitics |
 | `make gate_timing`, `make power_report` | each clock gate's clock arrival and enable slack, and each macro's clock arrival against its gate and registers, at SS and FF on sign-off's parasitics; the sign-off's workload power by unit |
 | `make area_report` | the standard-cell area by class and by unit at the floorplan and after routing, with the utilization as the floorplan check counts it; `AREA_FLOORPLAN` and `AREA_ROUTED` name the DEFs of an older layout, and `make database_def DATABASE=... DATABASE_DEF=...` writes the DEF of a layout kept only as a database |
