@@ -20,6 +20,10 @@ CLASSES = ("registers", "clock gates", "inverters", "buffers", "logic",
            "hold buffers", "clock-tree buffers", "scan-enable tree")
 OWN_LINES = ("hold buffers", "clock-tree buffers", "scan-enable tree")
 QN_INVERTERS = "  of them behind register QN"
+QN_BOTH = "    QN read directly too"
+QN_COPIES = "    only to register inputs, ports"
+QN_LOGIC = "    only to logic through it"
+QN_LINES = (QN_INVERTERS, QN_BOTH, QN_COPIES, QN_LOGIC)
 OUTSIDE = ("table macros", "delay macro", "tap cells", "filler cells", "decap cells")
 
 # Names given by the hold repair, the tree builder, the macro clock buffers
@@ -140,7 +144,7 @@ def split_layout(layout, lef):
         width, height = lef[master]["size"]
         return round(width * 1000) * round(height * 1000)
 
-    classes = {line: [0, 0] for line in CLASSES + (QN_INVERTERS,)}
+    classes = {line: [0, 0] for line in CLASSES + QN_LINES}
     outside = {line: [0, 0] for line in OUTSIDE}
     kind = {}
     for name, master in components.items():
@@ -158,14 +162,32 @@ def split_layout(layout, lef):
              if not lef[master]["class"].startswith("BLOCK") and not PHYSICAL.match(master)]
     total = [len(cells), sum(area(master) for master in cells)]
 
-    # Inverters on a register's QN
+    # Inverters on a register's QN, by what else reads QN and what the
+    # inverter drives. Only an inverter whose QN has no other reader and
+    # that drives register inputs and ports alone could go by storing the
+    # complement. Scan inputs do not count as readers, since the chains
+    # take either polarity.
+    output_net = {inst: net for net, (inst, _) in connections.drivers.items()}
     for net, (driver, pin) in connections.drivers.items():
         if pin != "QN" or not components.get(driver, "").startswith(REGISTERS):
             continue
-        for load, _ in connections.loads.get(net, []):
-            if kind.get(load) == "inverters":
-                classes[QN_INVERTERS][0] += 1
-                classes[QN_INVERTERS][1] += area(components[load])
+        readers = [(load, load_pin) for load, load_pin in connections.loads.get(net, []) if load_pin != "SI"]
+        inverters = [load for load, _ in readers if kind.get(load) == "inverters"]
+        for load in inverters:
+            if len(inverters) < len(readers):
+                line = QN_BOTH
+            elif all(load_pin == "SI" or (other == "PIN") or
+                     (components.get(other, "").startswith(REGISTERS) and load_pin == "D")
+                     for other, load_pin in connections.loads.get(output_net.get(load), [])):
+                line = QN_COPIES
+            else:
+                line = QN_LOGIC
+            for counted in (QN_INVERTERS, line):
+                classes[counted][0] += 1
+                classes[counted][1] += area(components[load])
+    parts = [sum(classes[line][index] for line in QN_LINES[1:]) for index in (0, 1)]
+    if parts != classes[QN_INVERTERS]:
+        raise Fail(f"{path}: the inverters behind QN do not add up by their readers")
 
     # Units: cells, area and the area of the unit's own registers and gates
     ends = unit_reach(connections)
@@ -209,8 +231,8 @@ def report(floorplan, routed, paths, table):
     # Rows of both layouts: cells, area and, for units, the area of their own
     # registers and gates
     rows = []
-    for line in CLASSES[:3] + (QN_INVERTERS,) + CLASSES[3:]:
-        section = "part of a class" if line == QN_INVERTERS else "class"
+    for line in CLASSES[:3] + QN_LINES + CLASSES[3:]:
+        section = "part of a class" if line in QN_LINES else "class"
         rows.append((section, line, floorplan["classes"][line] + [None], routed["classes"][line] + [None]))
     rows.append(("total", "standard cells", floorplan["total"] + [None], routed["total"] + [None]))
     for line in OUTSIDE:

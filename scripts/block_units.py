@@ -44,7 +44,10 @@ def read_connections(path, text=None):
         if not found:
             continue
         net = found.group(1)
-        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block):
+        # Connections stand before the first property; the routed wiring
+        # after it holds coordinate pairs in the same brackets.
+        connections = re.split(r"\s\+\s", block, maxsplit=1)[0]
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
             inst = inst.replace("\\", "")
             if inst == "PIN":
                 loads[net].append(("PIN", pin))
