@@ -26,9 +26,10 @@ lappend barred DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 lappend barred DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 set_dont_use $barred
 
-# SLVT counts as a quarter larger than its LVT and RVT twins, so it is taken
-# only where a path needs it. The requirements cap it at 25% of the cells.
-set_layout_estimate -figures {leak_price 0.25}
+# SLVT counts as a tenth larger than its LVT and RVT twins. At a quarter,
+# late paths were met by larger cells instead, for about 35 um2 more at the
+# floorplan. The requirements cap SLVT at 25% of the cells.
+set_layout_estimate -figures {leak_price 0.1}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Registers pair by name with the RTL for the sign-off checks
@@ -46,11 +47,11 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 # The constraints source the sign-off helper for port budgets
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Power has a weight beside area, for the forms and sizes of the logic. The
-# RTL's own clock gates stay the only ones, because a gate inferred here
-# would have no test enable on scan_en.
+# Highest effort, and area without a weight on power, which saved no power
+# on the workload at this effort. The RTL's own clock gates stay the only
+# ones, because a gate inferred here would have no test enable on scan_en.
 set_clock_gating -off
-synthesize -power 1 -stages $out_dir/stages
+synthesize -effort max -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 report_results > $out_dir/results.txt
