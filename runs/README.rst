@@ -182,7 +182,7 @@ fill and taps, macros aside.
      - 0
      - 34,337 placed
      - 11,595 die
-   * - r12 macro clocks ahead of their registers, variant F2
+   * - r13 macro clocks ahead of their registers, variant F2
      - GDS and ECO, slack, clocks and power checks
      - +33.1 (sign-off)
      - 0
@@ -204,6 +204,6 @@ The records below give the paths and report lines behind each row.
 - ``r09_release.rst``: the release run from a clean checkout, with the worst setup and hold endpoints.
 - ``r10_power.rst``: the power of r09 by unit, each measure of release 1.1 with its expected and measured saving, the timing of the clock gates, and the hold buffers before and after.
 - ``r11_release.rst``: the release run of 1.1 from a clean checkout, with the worst setup and hold endpoints.
-- ``r12_macro_clocks.rst``: the macros' clock gates moved up the tree, each variant's sign-off figures, and why the tree's BUFx4 stay.
+- ``r13_macro_clocks.rst``: the macros' clock gates moved up the tree, each variant's sign-off figures, and why the tree's BUFx4 stay.
 
 Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png`` and ``r11_routed.png`` (routed block of r05 and of releases 1.0 and 1.1).

@@ -1,5 +1,5 @@
 ==========================================
-r12: macro clocks ahead of their registers
+r13: macro clocks ahead of their registers
 ==========================================
 
 In release 1.1 (run r11) each SRAM macro was clocked 35 to 48 ps after its
