@@ -15,7 +15,7 @@ Hand-off views
 ports, and that every timing model times each port against its clock
 (``scripts/check_handoff.py``). ``make handoff HANDOFF_FROM=eco`` takes
 them from the ECO's database instead, which is what ``make signoff`` hands
-off. The ECO's database of release 1.1 was judged by the release run r11,
+off. The ECO's database of release 1.2 was judged by the release run r14,
 which passed every check but one goal on the power outside the macros
 (see the README). The main flow's database was last judged by the sign-off
 in run r06, on an earlier layout.
@@ -127,7 +127,7 @@ route on M2 to M7. VDD and VSS each have seven vertical M9 straps of 1.6 um
 and five horizontal M8 straps in the LEF. Sign-off fed each rail at its M9
 straps.
 
-The table below is generated from the hand-off LEF of run r11 and from both
+The table below is generated from the hand-off LEF of run r14 and from both
 modes' constraints. Positions are the pin centres in um from the die's lower
 left corner, along the pin's edge. A budget gives the ``-max`` and ``-min``
 delays of the constraints in ps. For an input they are the latest and the
@@ -153,7 +153,7 @@ Clocks
 ``clk_core`` runs at 1 GHz and ``clk_ring`` at 125 MHz in the functional mode,
 and both at 100 MHz in scan shift. The table gives each clock's mean arrival
 at the port registers and the largest distance of a port register from that
-mean. These figures come from the sign-off's clocks check of run r11, with a
+mean. These figures come from the sign-off's clocks check of run r14, with a
 ``BUFx2_ASAP7_75t_R`` driving each clock port as the constraints set, and
 are the same in both modes.
 
@@ -166,15 +166,15 @@ are the same in both modes.
      - TT: mean, largest distance (ps)
      - FF: mean, largest distance (ps)
    * - ``clk_core``
-     - 164
-     - 196.0, 10.4
-     - 141.7, 10.3
-     - 111.8, 12.1
+     - 166
+     - 195.2, 11.0
+     - 142.4, 7.9
+     - 112.6, 9.1
    * - ``clk_ring``
      - 21
-     - 94.3, 0.5
-     - 70.5, 0.3
-     - 57.3, 0.3
+     - 88.9, 1.7
+     - 63.5, 1.8
+     - 49.3, 1.9
 
 The budgets assume that each neighbour clocks its registers at these mean
 arrivals, counted from the same edge at the block's clock pin. A top whose
@@ -261,12 +261,12 @@ so the test controller must pulse both clocks.
 
 SDFH has only an inverted output, so every flop inverts and a bit leaves a
 chain complemented when the chain has an odd number of flops. The lengths
-were counted twice in the release run of 1.1. The layout flow's stitch
+were counted twice in the release run of 1.2. The layout flow's stitch
 reported each chain as it wired it after global placement, and the scan
 flush check traced each chain again in the final netlist, from ``scan_out``
 back through buffers, inverters and QN-to-SI links to its ``scan_in``. Both
 gave the numbers above, 4,419 flops, every scan flop of the block. The trace
-also found 4 to 28 inverters on the links of each of chains 0 to 7, added
+also found 4 to 26 inverters on the links of each of chains 0 to 7, added
 after stitching. Every chain holds an even number of them, so they do not
 change the polarity, and the trace's inversion of each chain equals the
 parity of its flop count. The flush check shifted a pattern through every
@@ -311,8 +311,8 @@ delay buffer written in four and read in about one. A production macro whose
 power follows its enables rather than its clock would save less from the
 gates. The sign-off adds the requirements' figures on top of the Liberty
 power, which makes the block's total of 52.3 mW (35.6 mW of it in macros)
-and its IR drop of 2.40% conservative. These figures come from the
-sign-off's power check of run r11, on the workload run at TT, and are
+and its IR drop of 2.39% conservative. These figures come from the
+sign-off's power check of run r14, on the workload run at TT, and are
 estimates.
 
 The closure also rests on these assumptions about the production macros:

@@ -254,7 +254,7 @@ trial synthesis gave far fewer, because products are odd and only p>>>1
 
 Each product adds about 2,800 cells over the four lanes. ``NUM_PRODUCTS`` is
 therefore 10, the accepted value nearest 50,000 cells, and the block stays
-about 40% under that figure. At 10 products the netlist of release 1.1 holds
+about 40% under that figure. At 10 products the netlist of release 1.2 holds
 4,419 flops and 125 clock gates.
 
 Macro area is 4 x 280.9 + 234.1 = 1,357.7 um2 (LEF outlines 8.36 x 33.6 and
@@ -263,10 +263,13 @@ growth of every flop to its scan twin (DFFHQNx1 0.29 um2 to SDFHx1 0.36 um2)
 and the macros, at 54% of the core: 274 rows, a core of 147.96 x 73.98 um and
 a die of 152.28 x 76.14 um (11,594.6 um2), both exactly 2:1. Utilization was
 53.99% at the floorplan and 56.32% on the routed block of release 1.0 (run
-r09), after the tree, hold buffers and repair. Release 1.1 keeps that outline
+r09), after the tree, hold buffers and repair. Release 1.1 kept that outline
 with its clock gates, slots and power-weighted synthesis inside it, which
-gives 56.20% at the floorplan and 58.64% routed (run r11). The floorplan
-check reports the first figure as open against the 54% of RTL freeze.
+gave 56.20% at the floorplan and 58.64% routed (run r11). Release 1.2 has the
+RTL of 1.1 and gives the area back in synthesis, at the highest effort,
+without the power weight and with SLVT priced a tenth above its twins: 54.44%
+at the floorplan and 56.98% routed (run r14), within the 54% +/- 0.5 of RTL
+freeze.
 
 RTL freeze
 ----------

@@ -182,6 +182,15 @@ fill and taps, macros aside.
      - 0
      - 34,337 placed
      - 11,595 die
+   * - r12 lp1: synthesis at the highest effort, no power weight, SLVT at a tenth
+     - GDS and ECO, slack and power checks
+     - +30.3 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 4,601.8 at the floorplan
+     - 54.44% at the floorplan
    * - r13 macro clocks ahead of their registers, variant F2
      - GDS and ECO, slack, clocks and power checks
      - +33.1 (sign-off)
@@ -190,6 +199,16 @@ fill and taps, macros aside.
      - 0
      - 0
      - 34,337 placed
+     - 11,595 die
+
+   * - r14 release 1.2 (7b639e7), clean checkout
+     - SIGNOFF OPEN, power goal open
+     - +37.8 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 32,162 placed
      - 11,595 die
 
 The records below give the paths and report lines behind each row.
@@ -204,6 +223,8 @@ The records below give the paths and report lines behind each row.
 - ``r09_release.rst``: the release run from a clean checkout, with the worst setup and hold endpoints.
 - ``r10_power.rst``: the power of r09 by unit, each measure of release 1.1 with its expected and measured saving, the timing of the clock gates, and the hold buffers before and after.
 - ``r11_release.rst``: the release run of 1.1 from a clean checkout, with the worst setup and hold endpoints.
+- ``r12_area.rst``: the cell area of releases 1.0 and 1.1 by class and unit, the inverters behind the flops, the synthesis trials and the power trials that missed.
 - ``r13_macro_clocks.rst``: the macros' clock gates moved up the tree, each variant's sign-off figures, and why the tree's BUFx4 stay.
+- ``r14_release.rst``: the release run of 1.2 from a clean checkout, with the worst setup and hold endpoints.
 
-Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png`` and ``r11_routed.png`` (routed block of r05 and of releases 1.0 and 1.1).
+Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png`` and ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2).

@@ -64,7 +64,8 @@ what else reads the QN and what the inverter drives:
 - **QN read directly too** (1,572 in 1.1). The logic reads both
   polarities, for example the weight bits in the weight multiply and the
   update. Storing the complement would only move the inverter to the other
-  side.
+  side. A trial synthesis with the weights, SEL and X1 products stored
+  complemented kept an inverter behind 1,043 of those 1,120 flops.
 - **Only to register inputs and ports** (143). These are copies whose
   polarity the RTL could choose: ``rx_sample`` into the sample slots,
   ``res`` and ``out_data`` into their output ports, and a few table indices.

@@ -7,107 +7,111 @@ FIR cannot model (a 512-entry pattern table and ten Volterra products of
 symbol pairs), subtracts it and adapts by sign-error LMS. It is one flat
 ASAP7 block with five SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
-![Routed block, run r11](runs/r11_routed.png)
+![Routed block, run r14](runs/r14_routed.png)
 
 ## Releases
 
 Only the branch is kept, so each release is named by its commit.
 
-| Version | Commit | Release run | What changed |
-|---|---|---|---|
-| 1.0 | 0055d35 | r09 (`runs/r09_release.rst`) | first release: closed at 1.0 GHz at SS, hold repaired at its cause, hand-off views for both modes |
-| 1.1 | 35d9af7 | r11 (`runs/r11_release.rst`) | power: clock gates on the macro ports, on the lanes' samples, pin and read registers and on SEL, product and sample slots, scan chains stitched by clock gate, power weighted in synthesis (`runs/r10_power.rst`) |
+| Version | Commit | Release run | Signed off | What changed |
+|---|---|---|---|---|
+| 1.0 | 0055d35 | r09 (`runs/r09_release.rst`) | yes | first release: closed at 1.0 GHz at SS, hold repaired at its cause, hand-off views for both modes |
+| 1.1 | 35d9af7 | r11 (`runs/r11_release.rst`) | no: power outside the macros 16.64 mW (goal 16.5), utilization at the floorplan 56.20% (54 +/- 0.5) | power: clock gates on the macro ports, on the lanes' samples, pin and read registers and on SEL, product and sample slots, scan chains stitched by clock gate, power weighted in synthesis (`runs/r10_power.rst`) |
+| 1.2 | 7b639e7 | r14 (`runs/r14_release.rst`) | no: power outside the macros 16.68 mW (goal 16.5) | area: synthesis at the highest effort without a power weight and with SLVT priced a tenth above its twins (`runs/r12_area.rst`); the macros' clock gates fed ahead of their registers (`runs/r13_macro_clocks.rst`); `make area_report`; the release run runs the floorplan check |
 
-Release 1.1 has the outline, the targets and the frozen `NUM_PRODUCTS` = 10
-of 1.0, and the same behaviour at every port: the bench and the reference
-model are those of 1.0. Its release run, r11, started from a clean checkout
-of commit 35d9af7 with an empty build folder. `make signoff` ended with
-SIGNOFF OPEN, because one goal of 1.1 stays open: the power outside the
-macros is 16.64 mW against the goal of 16.5 mW. Every other check passed,
-and `signoff run --release` failed on that open goal alone. The project's
-floorplan check, which `make ci` runs and the release run did not, also
-finds the utilization at the floorplan at 56.20%, above the 54% at which the
-frozen outline was sized, and lists it as open. **Release 1.1 is therefore
-not signed off.** Release 1.0 (r09) was, but draws 61.5 mW.
+Releases 1.1 and 1.2 have the outline, the targets and the frozen
+`NUM_PRODUCTS` = 10 of 1.0, and the same behaviour at every port: the bench
+and the reference model are those of 1.0, and the RTL of 1.2 is that of 1.1.
+The release run of 1.2, r14, started from a clean checkout of commit
+7b639e7 with an empty build folder. `make signoff` ran the floorplan
+check, which passed at 54.44% with scan flops, and ended with SIGNOFF OPEN,
+because the goal on the power outside the macros stays open at 16.68 mW.
+Every other check passed, and `signoff run --release` failed on that open
+goal alone. **Release 1.2 is therefore not signed off.** Release 1.0 (r09)
+was, but draws 61.5 mW, 18.9 mW of it outside the macros.
 
 ## Targets and results
 
-| Target | Requirement or goal | 1.0 (r09) | 1.1 (r11) |
-|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup slack >= 0 | +35.2 ps | +34.4 ps |
-| Setup at TT and FF, func | >= 0 | +291.9 ps, +338.5 ps | +262.1 ps, +319.7 ps |
-| Hold at FF, TT and SS | >= 0 | +4.4, +8.8, +13.4 ps | +3.4, +10.3, +12.7 ps |
-| Scan shift (both clocks 100 MHz), setup at SS and hold at FF | >= 0 | +784 ps, +4.4 ps | +742.9 ps, +3.4 ps |
-| Power on the workload, TT (estimate) | 1.1: at most 55.0 mW | 61.5 mW | 52.3 mW |
-| Power outside the macros, TT | 1.1: at most 16.5 mW | 18.9 mW | **16.64 mW, open** |
-| Of it registers, logic, clock tree, leakage | none | 7.55, 8.55, 2.76, 0.68 mW | 5.74, 8.60, 2.30, 0.68 mW |
-| Macro power, Liberty plus the requirements' 15.0 mW (estimate) | none | 42.6 mW | 35.6 mW |
-| Skew at the port registers, SS | sign-off's limit: 50 ps (clk_core) | 10.8 ps | 10.4 ps |
-| Clock insertion at the port registers, SS | none stated | 176.6 ps | 196.0 ps |
-| Clock slew, TT | sign-off's limit: 60 ps | 32.7 ps | 27.7 ps |
-| Residual latency | at most 4 cycles | 4 | 4 |
-| Table update visible | from symbol n+5 | n+5 | n+5 |
-| Weight update visible | by symbol n+8 | n+4 | n+4 |
-| Peak and sustained throughput | 4.0 and 3.2 Gsymbol/s | 4.000, 3.200 | 4.000, 3.200 |
-| SLVT share | at most 25% of cells | 8.81% | 7.43% |
-| Static IR drop | at most 3% a rail | 2.73% | 2.40% |
-| Outline | 2:1 at 54% at RTL freeze; die at most 11,595 um2 | 152.28 x 76.14 um, 53.99% at the floorplan | same outline, **56.20% at the floorplan, open** |
-| Signal layers | up to M7 | M2 to M7 | M2 to M7 |
-| DRC | no class beyond a stock block's | 0 router markers | 0 router markers |
-| Scan | full scan, 9 chains, flushed | 4,343 flops | 4,419 flops |
-| Cells | about 50,000 planned; at most 64,000 | 30,569 synthesized, 32,505 placed | 32,003 synthesized, 34,337 placed |
-| Cell area, routed utilization | none | 4,746.0 um2, 56.32% | 5,000.0 um2, 58.64% |
-| Hold buffers (tree, global route, ECO) | none | 247 (172, 10, 65) | 331 (296, 13, 22) |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 95% |
+| Target | Requirement or goal | 1.0 (r09) | 1.1 (r11) | 1.2 (r14) |
+|---|---|---|---|---|
+| Core clock at SS | 1.0 GHz, setup slack >= 0 | +35.2 ps | +34.4 ps | +37.8 ps |
+| Setup at TT and FF, func | >= 0 | +291.9 ps, +338.5 ps | +262.1 ps, +319.7 ps | +268.4 ps, +319.7 ps |
+| Hold at FF, TT and SS | >= 0 | +4.4, +8.8, +13.4 ps | +3.4, +10.3, +12.7 ps | +5.0, +10.6, +15.0 ps |
+| Scan shift (both clocks 100 MHz), setup at SS, TT, FF and hold at FF | >= 0 | +783.6, +858.0, +897.0 ps, +4.4 ps | +742.9, +832.9, +881.2 ps, +3.4 ps | +723.1, +821.0, +873.0 ps, +5.0 ps |
+| Power on the workload, TT (estimate) | 1.1: at most 55.0 mW | 61.5 mW | 52.3 mW | 52.3 mW |
+| Power outside the macros, TT | 1.1: at most 16.5 mW | 18.86 mW | **16.64 mW, open** | **16.68 mW, open** |
+| Of it registers, logic, clock tree, leakage | none | 7.55, 8.55, 2.76, 0.68 mW | 5.74, 8.60, 2.30, 0.68 mW | 5.78, 8.49, 2.41, 0.69 mW |
+| Macro power, Liberty plus the requirements' 15.0 mW (estimate) | none | 42.6 mW | 35.6 mW | 35.6 mW |
+| Skew at the port registers, SS | sign-off's limit: 50 ps (clk_core) | 10.8 ps | 10.4 ps | 11.0 ps |
+| Clock insertion at the port registers, SS | none stated | 176.6 ps | 196.0 ps | 195.2 ps |
+| Clock skew, clock slew at TT | sign-off's limit: 60 ps slew | 25.5 ps, 32.7 ps | 25.5 ps, 27.7 ps | 19.6 ps, 26.4 ps |
+| Residual latency | at most 4 cycles | 4 | 4 | 4 |
+| Table update visible | from symbol n+5 | n+5 | n+5 | n+5 |
+| Weight update visible | by symbol n+8 | n+4 | n+4 | n+4 |
+| Peak and sustained throughput | 4.0 and 3.2 Gsymbol/s | 4.000, 3.200 | 4.000, 3.200 | 4.000, 3.200 |
+| SLVT share | at most 25% of cells | 8.81% | 7.43% | 10.06% |
+| Static IR drop | at most 3% a rail | 2.73% | 2.40% | 2.39% |
+| Outline | 2:1; die at most 11,595 um2 | 152.28 x 76.14 um | same | same |
+| Utilization with scan flops at the floorplan | 54% +/- 0.5 | 53.99% | **56.20%, open** | 54.44% |
+| Signal layers | up to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| DRC | no class beyond a stock block's | 0 router markers | 0 router markers | 0 router markers |
+| Scan | full scan, 9 chains, flushed | 4,343 flops | 4,419 flops | 4,419 flops |
+| Cells | about 50,000 planned; at most 64,000 | 30,569 synthesized, 32,505 placed | 32,003 synthesized, 34,337 placed | 29,582 synthesized, 32,162 placed |
+| Cell area at the floorplan, routed | none | 4,552.2 um2, 4,746.0 um2 | 4,794.4 um2, 5,000.0 um2 | 4,601.8 um2, 4,819.2 um2 |
+| Routed utilization, with taps | none | 56.32% | 58.64% | 56.98% |
+| Hold buffers (tree, global route, ECO) | none | 247 (172, 10, 65) | 331 (296, 13, 22) | 156 (143, 0, 13) |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 95% | 100%, 95% |
 
 Bench figures come from the bench's own runs, the SLVT share from
-`scripts/vt_share.py` and the hold buffers from `make hold_report`; the rest
-are the sign-off's figures of each release run. Figures that pass through the
-macros rest on their typical-only abstract views and are estimates.
+`scripts/vt_share.py`, the hold buffers from `make hold_report` and the
+floorplan's cell area from `make area_report`; the rest are the sign-off's
+figures of each release run. Figures that pass through the macros rest on
+their typical-only abstract views and are estimates.
+
+Cell area by class, from `make area_report` on the floorplan DEF and the
+sign-off DEF of each release run (um2):
+
+| Class | 1.0 floorplan, routed | 1.1 floorplan, routed | 1.2 floorplan, routed |
+|---|---|---|---|
+| Registers | 1,583.7, 1,587.5 | 1,611.8, 1,613.7 | 1,612.5, 1,615.0 |
+| Clock gates | 18.9, 18.9 | 32.8, 33.1 | 32.8, 37.2 |
+| Inverters (behind register QN) | 310.9 (133.4), 349.1 (141.7) | 289.4 (97.6), 341.5 (102.2) | 266.8 (91.8), 326.5 (93.2) |
+| Buffers | 0.7, 53.5 | 6.2, 52.6 | 5.6, 57.1 |
+| Logic | 2,638.0, 2,648.8 | 2,854.1, 2,854.9 | 2,684.0, 2,691.0 |
+| Hold buffers | 0.0, 19.6 | 0.1, 29.2 | 0.1, 14.0 |
+| Clock-tree buffers | 0.0, 46.9 | 0.0, 52.0 | 0.0, 55.1 |
+| Scan-enable tree | 0.0, 21.7 | 0.0, 23.1 | 0.0, 23.4 |
+| Standard cells | 4,552.2, 4,746.0 | 4,794.4, 5,000.0 | 4,601.8, 4,819.2 |
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- Power: 61.5 to 52.3 mW on the same workload, 18.9 to 16.64 mW outside the
-  macros (`runs/r10_power.rst` gives each measure with its cause and its
-  expected and measured saving, and the power by unit before and after).
-- Every clock gate has its test enable on `scan_en` and is timed in both
-  modes; `make gate_timing` lists each gate's enable slack and each macro's
-  clock arrival against its gate and its registers.
-- The scan chains are stitched by clock gate first, which took the shift
-  hold buffers from 104 to 5.
-- Control mutant 100 of release 1.0 (105 in the draw of 1.1) is proved
-  equivalent by `make proofs`, which fails on mutant 98 by design
-  (`make proofs_fault`).
-- `make handoff` compares the committed pin table with one regenerated from
-  the hand-off LEF and fails on any difference, and is shown failing on a LEF
-  with a moved pin.
+- Utilization with scan flops at the floorplan: 56.20% to 54.44%. The
+  synthesis now runs at its highest effort, gives power no weight beside
+  area and prices SLVT a tenth above its twins, which took 192 um2 off the
+  cells at the floorplan with the RTL of 1.1 (`runs/r12_area.rst`). The
+  weight had saved no power once the effort was raised.
+- The macros are clocked 14 to 30 ps ahead of their units' registers at SS,
+  where 1.1 clocked them 35 to 48 ps after: each macro's two clock gates
+  share a buffer fed two levels above the nearest leaf buffer. No hold
+  buffer sits at a macro pin or in front of the tables' write logic, and the
+  hold buffers fell from 331 to 156 (`runs/r13_macro_clocks.rst`).
+- `make area_report` splits the cell area by class and unit at the
+  floorplan and after routing. `make signoff` runs the floorplan check, so
+  the release run shows the utilization target.
 
 Open:
 
-- `signoff/pending`: the power outside the macros, 16.64 mW against 16.5 mW.
-  Four rounds of measures took it from 18.9 mW: clock gates on valid and on
-  the macro ports, product and sample slots in place of stage registers,
-  power weighted in synthesis, and gates on the pin and read registers with
-  one-hot slot selects. Power recovery after global routing changed no cell,
-  and other tree buffers and cluster sizes gave no gain. What is left is
-  mostly the lanes' Volterra multiply-accumulate logic and its registers
-  (9.9 mW), which work on every symbol and whose X1 and X2 stages both keep
-  only about 35 to 45 ps at SS, so no stage can take in the other's work to
-  save the registers between them.
-- `signoff/pending`: the utilization with scan flops at the floorplan,
-  56.20% against the 54% +/- 0.5 at which the frozen outline was sized. The
-  gates, the slots' selects and the power-weighted synthesis of 1.1 sit inside
-  1.0's outline, so the floorplan check of `make ci` reports this item as
-  open. The release run (35d9af7) did not run that check; on that commit it
-  failed, and commit 14867f1 lists the item and lets the check report it as
-  open. The routed block reaches 58.64%, and routing ends with no overflow
-  and no violation.
-- The hold buffers rose from 247 to 331. Those at scan inputs fell from 104
-  to 5, but the macros' clock gates clock each table 35 to 48 ps after its
-  registers at SS, and 66 buffers now sit at macro pins and most of 135 more
-  in front of the logic that drives the tables' write pins.
+- `signoff/pending`: the power outside the macros, 16.68 mW against 16.5 mW.
+  The area measures left it at 16.60 mW, and the macros' clock buffers and
+  larger gates added 0.08 mW of clock power, which the release takes for the
+  hold margin at the macros. Flops from RVT in synthesis (16.62 mW, and the
+  utilization over its tolerance), the multiply's operands in the other order
+  (the same netlist) and the tree builder's settings and steps after it (no
+  BUFx4 could go at a gain) did not lower it. What is left is mostly the
+  lanes' Volterra multiply, update and product logic (6.6 mW) and their
+  registers (3.8 mW), which work on every symbol.
 
 ## Building
 
@@ -122,7 +126,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 | `make synth`, `make floorplan`, `make place` | one stage each, redone when its inputs' content changes |
 | `make cts route final gds` | clock tree to GDS; `make eco` adds the scripted ECO stage |
 | `make handoff` | the hand-off views, their check and the comparison of the committed pin table with one regenerated from them; `make pin_table` rewrites the table of the integration notes |
-| `make signoff` | everything to GDS, the ECO, the hand-off views, the own checks (proofs included) and the floorplan check and the whole sign-off, then `hold_report`, `hold_account`, `gate_timing`, `power_report` and `area_report` |
+| `make signoff` | everything to GDS, the ECO, the hand-off views, the floorplan check, the own checks (proofs included) and the whole sign-off, then `hold_report`, `hold_account`, `gate_timing`, `power_report` and `area_report` |
 | `make hold_report`, `make hold_causes`, `make hold_account` | hold buffers by stage and endpoint class; the tree's hold misses without them at each corner; the hold slack at their ends on sign-off's parasitics |
 | `make gate_timing`, `make power_report` | each clock gate's clock arrival and enable slack, and each macro's clock arrival against its gate and registers, at SS and FF on sign-off's parasitics; the sign-off's workload power by unit |
 | `make area_report` | the standard-cell area by class and by unit at the floorplan and after routing, with the utilization as the floorplan check counts it; `AREA_FLOORPLAN` and `AREA_ROUTED` name the DEFs of an older layout, and `make database_def DATABASE=... DATABASE_DEF=...` writes the DEF of a layout kept only as a database |
@@ -148,16 +152,23 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
   (`tests/formal`). The same harness did not decide a held-open gate of the
   weighted products within its 180 s, so it keeps no proof of that kind; the
   sign-off's own prover settled every clock-gate mutant of its draw.
-- The macros' clock gates stand where the buffers beside the macro clock
-  pins stood, but a gate is slower than a buffer, so each macro is now
-  clocked 35 to 48 ps after its unit's registers at SS (6 to 19 ps before
-  them in 1.0). Hold into the table macros at FF is the block's worst, at
-  +3.4 ps, and 66 hold buffers sit at macro pins.
+- The macros' clock gates are ICGx8DC behind a BUFx8 of their own, which
+  costs about 0.07 mW of clock power against 1.1's ICGx3 beside the leaf
+  buffer. The tree's 100 BUFx4 above the leaves (0.45 mW) stay: they drive
+  the registers behind the RTL's ICGx1 gates, and delay the free registers
+  to the gated ones, and no skew limit of the flow asks for them.
+- The inverters behind the flops' QN outputs (2,065 at the floorplan) mostly
+  serve logic that reads both polarities. The 143 that feed only register
+  inputs and ports could go by storing complements in the RTL, which is
+  frozen, for at most 6.3 um2.
 - The power figures come from a run without cell delays, so glitches are
-  left out. Two trials that differed only in the synthesis's power weight
-  and the layout's thread count came 0.19 mW apart outside the macros, as
-  much as some single measures, and the measures of trial C in
-  `runs/r10_power.rst` were judged together, not one by one.
+  left out. Two trials of 1.1 that differed only in the synthesis's power
+  weight and the layout's thread count came 0.19 mW apart outside the
+  macros, as much as some single measures, so measures under that size are
+  given as measured, not as proved.
+- The utilization at the floorplan keeps 0.06 points to the top of its
+  tolerance, so a change to the RTL that adds cells needs area found
+  elsewhere.
 - The bench reaches the phase at which the acknowledge bounds a SEL write
   only with the ring clock at 6.99 ns, faster than the interface's 125 MHz.
 - With several corners loaded, the flow reads the port registers' clock at
@@ -165,7 +176,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
   than sign-off at FF, so some `fir_` ends carry hold buffers that sign-off
   does not need.
 - The Liberty views rest on the kit's single RC extraction for every corner,
-  and the deck ran on 36 of the die's 128 windows, leaving 16,804 markers in
+  and the deck ran on 36 of the die's 128 windows, leaving 17,074 markers in
   rules that stock blocks also break unjudged.
 - The block is about 35% under the requirements' planned cell count at every
   accepted `NUM_PRODUCTS`.
