@@ -181,6 +181,21 @@ Power by unit, from ``make power_report`` of the release run:
    unloaded logic                                            0.000    0.000    0.000    0.000
    all cells and macros (Liberty)                                                      37.314
 
+Each macro's clock pin against the mean arrival at its unit's registers,
+from ``make gate_timing`` of the release run (ps):
+
+.. code-block:: text
+
+   SS
+     u_delay.u_ram.u_macro                         rclk  pin  193.5  gate  153.6  registers  215.2  in setup  217.4  hold  96.1  read  358.8
+     u_lane[0].u_pair.u_table.u_ram.u_macro        rclk  pin  192.2  gate  152.6  registers  213.1  in setup  383.3  hold 125.0  read  595.8
+     u_lane[1].u_pair.u_table.u_ram.u_macro        rclk  pin  194.3  gate  154.4  registers  214.9  in setup  308.9  hold 100.3  read  590.7
+     u_lane[2].u_pair.u_table.u_ram.u_macro        rclk  pin  194.7  gate  154.6  registers  216.4  in setup  331.7  hold 115.3  read  586.1
+     u_lane[3].u_pair.u_table.u_ram.u_macro        rclk  pin  183.3  gate  145.2  registers  210.8  in setup  377.9  hold 113.9  read  587.5
+
+So every macro is clocked 21 to 28 ps ahead of its registers at SS, where
+1.1 clocked them 35 to 48 ps after.
+
 Worst paths
 ===========
 

@@ -92,7 +92,7 @@ Closed in release 1.2:
   area and prices SLVT a tenth above its twins, which took 192 um2 off the
   cells at the floorplan with the RTL of 1.1 (`runs/r12_area.rst`). The
   weight had saved no power once the effort was raised.
-- The macros are clocked 14 to 30 ps ahead of their units' registers at SS,
+- The macros are clocked 21 to 28 ps ahead of their units' registers at SS,
   where 1.1 clocked them 35 to 48 ps after: each macro's two clock gates
   share a buffer fed two levels above the nearest leaf buffer. No hold
   buffer sits at a macro pin or in front of the tables' write logic, and the
@@ -105,7 +105,7 @@ Open:
 
 - `signoff/pending`: the power outside the macros, 16.68 mW against 16.5 mW.
   The area measures left it at 16.60 mW, and the macros' clock buffers and
-  larger gates added 0.08 mW of clock power, which the release takes for the
+  larger gates added 0.07 mW of clock power, which the release takes for the
   hold margin at the macros. Flops from RVT in synthesis (16.62 mW, and the
   utilization over its tolerance), the multiply's operands in the other order
   (the same netlist) and the tree builder's settings and steps after it (no
