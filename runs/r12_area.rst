@@ -252,13 +252,20 @@ Trials that did not lower the power, each on lp1's synthesis settings:
      - as r13 on lp1's synthesis, with ICGx3 for ICGx8DC behind the buffer
      - unchanged
      - 16.73
+   * - margin
+     - release 1.2 with a setup repair margin of 0 ps instead of 10 from the
+       tree on, to take out repair buffers; setup at SS fell from +37.8 to
+       +29.7 ps
+     - unchanged
+     - 16.61
 
 On lp1's synthesis the buffers and larger gates of r13 added 0.07 mW of
 clock power, and the block came to 16.68 mW, the figure of release 1.2. The
 release takes them for the hold margin at the macros (+5.0 ps at FF against
 +3.7 ps) and the 100 hold buffers that they save. With ICGx3 behind the same
 buffer the clock tree drew 0.04 mW less, but the block 0.05 mW more, which
-shows the spread again.
+shows the spread again. The margin trial, run after the release on its layout,
+drew 0.07 mW less, within the same spread, so the release keeps its 10 ps.
 
 The synthesis meets late paths with RVT flops by larger logic, which costs
 the utilization target, and the repair had already left only the flops that
