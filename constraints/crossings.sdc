@@ -7,7 +7,7 @@
 # period in both modes, so a synchronizer keeps nearly a whole cycle to
 # resolve and a held bus settles well before the qualifier that reads it
 # has passed two flops.
-set crossing_limit 1000
+set crossing_limit $::lesath_core_period
 
 # Ring to core: request synchronizer and mailbox payload, one core period
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]

@@ -1,5 +1,8 @@
 # Lesath-NLEC scan shift mode (times in ps, capacitance in fF)
 set sdc_dir [file dirname [info script]]
+# Both clocks shift at 100 MHz in either speed grade. The crossings keep
+# the grade's functional core period (see the functional mode).
+if {![info exists ::lesath_core_period]} { set ::lesath_core_period 1000 }
 set core_period 10000
 set ring_period 10000
 
