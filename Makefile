@@ -1,7 +1,29 @@
 # Lesath-NLEC build
 SHELL := /bin/bash
 TOP := lesath_nlec
+
+# Speed grade: GRADE=base (the default) is the 1.0 GHz grade, GRADE=fast the
+# fast grade at a 0.9 ns core clock (1.11 GHz). Each grade has its own build
+# folder, stamps, sign-off configuration, design.json and pending rows, and
+# both build from the same RTL, constraint files and flow.
+GRADE ?= base
+ifeq ($(GRADE),base)
 BUILD := build
+SIGNOFF_NAME := $(TOP)
+DESIGN_JSON := design.json
+CORE_PERIOD_PS := 1000
+else ifeq ($(GRADE),fast)
+BUILD := build/fast
+SIGNOFF_NAME := $(TOP)_fast
+DESIGN_JSON := design_fast.json
+CORE_PERIOD_PS := 900
+# Synthesis at the 1.0 GHz grade's period gives the 1.0 GHz grade's netlist,
+# whose floorplan meets the utilization target, and layout repair closes it
+# at 0.9 ns; synthesis at 0.9 ns took 85 um2 more (runs/r15_fast_closure.rst).
+SYNTH_CORE_PERIOD_PS ?= 1000
+else
+$(error GRADE is base or fast, not '$(GRADE)')
+endif
 
 # Path of a stamp whose content is the hash of FILES; it is rewritten, and so
 # gets a new date, only when that content changes. Stages depend on stamps so
@@ -10,6 +32,14 @@ content_stamp = $(shell mkdir -p $(BUILD)/stamps; \
   h=$$(cat $(sort $(wildcard $(2))) /dev/null | sha256sum | cut -c1-16); \
   f=$(BUILD)/stamps/$(1).hash; \
   [ "$$(cat $$f 2>/dev/null)" = "$$h" ] || echo $$h > $$f; \
+  echo $$f)
+
+# Path of a stamp whose content is VALUE, for settings that live in make
+# variables rather than in files; like content_stamp, it is rewritten only
+# when the value changes.
+value_stamp = $(shell mkdir -p $(BUILD)/stamps; \
+  f=$(BUILD)/stamps/$(1).value; \
+  [ "$$(cat $$f 2>/dev/null)" = "$(2)" ] || echo "$(2)" > $$f; \
   echo $$f)
 
 .PHONY: all
@@ -24,7 +54,7 @@ include scripts/proofs.mk
 include tools/checks.mk
 include tools/sim.mk
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 CHECK_OUT := $(BUILD)/checks
 
 # Reference model on its own, checked by the linter

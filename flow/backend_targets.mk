@@ -1,7 +1,7 @@
 # Clock tree to GDS, continuing from the placement of layout.mk
 
 SIGNOFF_VIEWS = $(LAYOUT_WORK)/final
-SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_RUN ?= build/signoff/$(SIGNOFF_NAME)
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(TOP)
 
 # The ECO is a flow variant of its own, with its own results, logs and

@@ -1,0 +1,31 @@
+include = ["signoff/lesath_nlec_fast.limits.toml", "signoff/implementation.toml"]
+design = "design_fast.json"
+
+# The fast grade: core clock 0.9 ns (1.11 GHz), built by make GRADE=fast in
+# a build folder of its own, from the same RTL, constraint files and flow
+[files]
+synth = "build/fast/synth/lesath_nlec.v"
+def = "build/fast/layout/final/lesath_nlec.def"
+gds = "build/fast/layout/final/lesath_nlec.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { lesath_core_period = "900" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { lesath_core_period = "900" }
+
+# Power on the workload at TT, and its part outside the macros: 1.2's energy
+# per symbol at 1.0 GHz (52.31 and 16.68 mW) scaled to 0.9 ns, plus 5% for
+# the leakage of faster cells
+[[goal]]
+figure = "power_mw"
+max = 61.0
+
+[[goal]]
+figure = "power_outside_macros_mw"
+value = "power_mw - macro_power_mw"
+max = 19.5
