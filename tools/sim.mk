@@ -1,7 +1,9 @@
-# The testbench's runs in the simulator, from the list in design.json
+# The testbench's runs in the simulator, from the list in the grade's design.json
 
 SIM_DIR = $(BUILD)/sim
-BENCH_RUNS := $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+# The grade's core period; the fast grade's runs also name it themselves
+SIM_PERIOD_NS := $(shell python3 -c 'print($(CORE_PERIOD_PS) / 1000)')
 BENCH_SOURCES = model/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard model/macros/*.v)) $(RTL_FILES) \
   model/nlec_model.sv tb/lesath_nlec_tb.sv
 
@@ -13,7 +15,7 @@ sim:
 	  plusargs=$$(echo $$run | tr ',' ' '); \
 	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
 	  $(SIMULATOR) sim --top lesath_nlec_tb --timescale 1ns/1ps --seed 1 $(BENCH_SOURCES) \
-	    $$plusargs +period_ns=1.0 > $$log 2>&1; \
+	    $$plusargs +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$plusargs"; \
 	  else echo "FAIL  $$plusargs (see $$log)"; failed=$$((failed + 1)); fi; \

@@ -23,11 +23,14 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
            $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 SRAM_LIBS := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 
-# The flow reads one file: the functional SDC with its pieces written in
-flatten_sdc = awk '/^source \[file join \$$sdc_dir [^]]+\]$$/ { \
+# The flow reads one file: a mode's SDC with its pieces written in, after a
+# first line that sets the core period in ps (the third argument, or the
+# grade's own)
+flatten_sdc = { printf 'set ::lesath_core_period %s\n' $(or $(3),$(CORE_PERIOD_PS)); \
+  awk '/^source \[file join \$$sdc_dir [^]]+\]$$/ { \
     piece = "constraints/" $$5; sub(/\]$$/, "", piece); \
     while ((getline line < piece) > 0) print line; close(piece); next } \
-  /^set sdc_dir / { next } { print }' $(1) > $(2)
+  /^set sdc_dir / { next } { print }' $(1); } > $(2)
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -35,10 +38,17 @@ SYNTH_DIR := $(BUILD)/synth
 .PHONY: synth
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/*.sdc)
+# Synthesis aims at SYNTH_CORE_PERIOD_PS, by default the grade's core
+# period; the layout reads the grade's own constraints, $(TOP).sdc.
+SYNTH_CORE_PERIOD_PS ?= $(CORE_PERIOD_PS)
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/*.sdc \
+  $(call value_stamp,synth_periods,$(CORE_PERIOD_PS) $(SYNTH_CORE_PERIOD_PS))
+
+$(SYNTH_DIR)/$(TOP).v: $(call content_stamp,synth,$(SYNTH_INPUTS))
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call flatten_sdc,constraints/func.sdc,$(SYNTH_DIR)/$(TOP).sdc)
-	set -o pipefail; $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/$(TOP).sdc "$(RTL_FILES)" 2>&1 \
+	$(call flatten_sdc,constraints/func.sdc,$(SYNTH_DIR)/target.sdc,$(SYNTH_CORE_PERIOD_PS))
+	set -o pipefail; $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/target.sdc "$(RTL_FILES)" 2>&1 \
 	  | tee $(SYNTH_DIR)/synth.log
 
 # Trial sizes, such as make synth-products-10, beside the real netlist
