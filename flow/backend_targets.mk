@@ -218,3 +218,43 @@ area_report_fault: $(AREA_FLOORPLAN)
 	grep "AREA REPORT FAIL: .*cannot read COMPONENTS line '- broken_line ;'" $(AREA_FAULTS)/unread_line.log
 	grep 'AREA REPORT FAIL: .*lacks its COMPONENTS or NETS section' $(AREA_FAULTS)/no_nets.log
 	@echo "Area report on bad inputs: all three failed as they must"
+
+# Closure map: the worst setup and hold path to every endpoint near or under
+# zero, at SS and FF in both modes on sign-off's parasitics, counted by unit
+# and path class with the cell and net delay of each class's worst path.
+# CLOSURE_DATABASE and CLOSURE_SPEF_DIR may name another layout and its
+# parasitics, such as the 1.0 GHz grade's release timed with GRADE=fast.
+CLOSURE_DIR ?= $(LAYOUT_WORK)/closure
+CLOSURE_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+CLOSURE_SPEF_DIR ?= $(HOLD_SPEF_DIR)
+CLOSURE_SETUP_PS ?= 150
+CLOSURE_HOLD_PS ?= 20
+
+.PHONY: closure_map
+closure_map:
+	@if [ "$(CLOSURE_DATABASE)" = "$(ECO_RESULTS)/6_final.odb" ]; then \
+	  cmp -s $(ECO_RESULTS)/$(TOP).def $(SIGNOFF_VIEWS)/$(TOP).def || \
+	    { echo "closure_map: the sign-off views are not the ECO's layout"; exit 1; }; \
+	  for file in $(CLOSURE_SPEF_DIR)/SS.spef $(CLOSURE_SPEF_DIR)/FF.spef; do \
+	    [ $$file -nt $(SIGNOFF_VIEWS)/$(TOP).def ] || { echo "closure_map: $$file is older than the layout"; exit 1; }; \
+	  done; \
+	fi
+	test -f $(CLOSURE_DATABASE) || { echo "closure_map: no database $(CLOSURE_DATABASE)"; exit 1; }
+	mkdir -p $(CLOSURE_DIR)
+	rm -f $(CLOSURE_DIR)/*.setup $(CLOSURE_DIR)/*.hold
+	$(call flatten_sdc,constraints/func.sdc,$(CLOSURE_DIR)/func.sdc)
+	$(call flatten_sdc,constraints/shift.sdc,$(CLOSURE_DIR)/shift.sdc)
+	pids=""; \
+	for mode in func shift; do \
+	  for corner in slow:SS fast:FF; do \
+	    $(ORFS) LOG_DIR=$(abspath $(CLOSURE_DIR)) RUN_LOG_NAME_STEM=closure_$${mode}_$${corner#*:} \
+	      CLOSURE_DATABASE=$(abspath $(CLOSURE_DATABASE)) CLOSURE_SDC=$(abspath $(CLOSURE_DIR))/$$mode.sdc \
+	      CLOSURE_SPEF=$(abspath $(CLOSURE_SPEF_DIR))/$${corner#*:}.spef CLOSURE_CORNER=$${corner%%:*} \
+	      CLOSURE_SETUP_PS=$(CLOSURE_SETUP_PS) CLOSURE_HOLD_PS=$(CLOSURE_HOLD_PS) \
+	      CLOSURE_REPORT=$(abspath $(CLOSURE_DIR))/$${mode}_$${corner#*:} \
+	      RUN_SCRIPT=$(abspath scripts/closure_map.tcl) run > /dev/null & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed -eq 0 ] || { echo "closure_map: a timing session failed, see $(CLOSURE_DIR)"; exit 1; }
+	python3 scripts/closure_summary.py --period $(CORE_PERIOD_PS) $(CLOSURE_DIR)
