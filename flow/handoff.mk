@@ -16,10 +16,18 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _SS.spef _FF.spef
 HANDOFF_CHECK = python3 scripts/check_handoff.py --rtl rtl/$(TOP).sv --top $(TOP) --views $(HANDOFF_DIR)
 
 # Pin table regenerated from a LEF and the hand-off constraints, then
-# compared row by row with the committed one
+# compared row by row with the committed one of the grade. The grades'
+# tables differ only in the budgets that follow the core period.
 # Arguments: LEF, regenerated table.
+PIN_TABLE = doc/pin_table$(if $(filter fast,$(GRADE)),_fast).rst
 pin_table_compare = rm -f $(2) && tclsh scripts/pin_table.tcl $(1) $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(2) \
-  && python3 scripts/compare_pin_table.py doc/pin_table.rst $(2)
+  && python3 scripts/compare_pin_table.py $(PIN_TABLE) $(2)
+
+# The fast grade's abstract must equal the 1.0 GHz grade's in size and in
+# every pin's layer and shapes, so either drops into the same place in the
+# chip. The 1.0 GHz grade's hand-off is built first (make handoff).
+REFERENCE_LEF = build/handoff/$(TOP).lef
+lef_pins_compare = $(if $(filter fast,$(GRADE)),python3 scripts/compare_lef_pins.py $(REFERENCE_LEF) $(1))
 
 # The views are made in a make of their own, so that their content stamps
 # are taken on the final database as the layout left it.
@@ -29,6 +37,7 @@ handoff: $(HANDOFF_FROM)
 	$(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_WORK)
 	$(call pin_table_compare,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_WORK)/pin_table.rst)
+	$(call lef_pins_compare,$(HANDOFF_DIR)/$(TOP).lef)
 
 # The check must fail on a LEF that lacks one pin, and on a shift model whose
 # scan input has lost its checks. The pin table comparison must fail on a LEF
@@ -51,6 +60,10 @@ handoff_check_fault: handoff
 	  status=$$?; cat $(HANDOFF_WORK)/moved_pin.log; \
 	  [ $$status -eq 1 ] && grep -q 'FAIL pin table: .*disagrees with the hand-off at .*ffe_res\[5\]' \
 	    $(HANDOFF_WORK)/moved_pin.log
+	$(if $(filter fast,$(GRADE)),{ $(call lef_pins_compare,$(HANDOFF_WORK)/moved_pin.lef); } \
+	  > $(HANDOFF_WORK)/moved_pin_lef.log; \
+	  status=$$?; cat $(HANDOFF_WORK)/moved_pin_lef.log; \
+	  [ $$status -eq 1 ] && grep -q 'FAIL pin ffe_res\[5\]' $(HANDOFF_WORK)/moved_pin_lef.log)
 
 $(HANDOFF_DIR) $(HANDOFF_WORK):
 	mkdir -p $@
@@ -125,4 +138,4 @@ $(HANDOFF_DIR)/shift.sdc: $(call content_stamp,handoff_shift,constraints/shift.s
 # constraints of both modes
 .PHONY: pin_table
 pin_table: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
-	tclsh scripts/pin_table.tcl $^ doc/pin_table.rst
+	tclsh scripts/pin_table.tcl $^ $(PIN_TABLE)

@@ -69,6 +69,9 @@ $(LAYOUT_WORK)/3_place.%: $(LAYOUT_RESULTS)/3_place.%
 
 CHECKED_PLACEMENT ?= $(LAYOUT_WORK)/3_place.def
 FLOORPLAN_PENDING ?= signoff/pending
+# The floorplan check's pending rows are floorplan_* for the 1.0 GHz grade
+# and fast_floorplan_* for the fast grade.
+FLOORPLAN_KEY_PREFIX = $(if $(filter fast,$(GRADE)),fast_)
 
 # Cell and macro LEFs of the block's own checks and reports
 BLOCK_LEFS = $(addprefix $(ASAP7_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -76,6 +79,7 @@ BLOCK_LEFS = $(addprefix $(ASAP7_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p
 
 layout_check: $(LAYOUT_WORK)/2_floorplan.def $(CHECKED_PLACEMENT)
 	python3 scripts/check_floorplan.py --config flow/config.mk --pending $(FLOORPLAN_PENDING) \
+	  $(if $(FLOORPLAN_KEY_PREFIX),--key-prefix $(FLOORPLAN_KEY_PREFIX)) \
 	  --floorplan $(LAYOUT_WORK)/2_floorplan.def --placed $(CHECKED_PLACEMENT) \
 	  $(addprefix --lef ,$(BLOCK_LEFS))
 

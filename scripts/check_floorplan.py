@@ -58,16 +58,18 @@ class Check:
         return condition
 
 
-def read_pending(path):
-    """Rows of the pending list that name this check (keys floorplan_*)."""
+def read_pending(path, prefix=""):
+    """Rows of the pending list that name this check: keys floorplan_* for
+    the 1.0 GHz grade, PREFIXfloorplan_* for another grade. The keys are
+    returned without the prefix."""
     rows = {}
     with open(path) as handle:
         for line in handle:
             words = line.split(None, 1)
-            if words and words[0].startswith("floorplan_"):
+            if words and words[0].startswith(prefix + "floorplan_"):
                 if len(words) < 2:
                     raise ValueError(f"{path}: row {words[0]} has no reason")
-                rows[words[0]] = words[1].strip()
+                rows[words[0][len(prefix):]] = words[1].strip()
     return rows
 
 
@@ -489,10 +491,12 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--pending", required=True, help="the sign-off's pending list")
+    parser.add_argument("--key-prefix", default="",
+                        help="prefix of the speed grade's pending rows, such as fast_ (none for the 1.0 GHz grade)")
     args = parser.parse_args()
 
     try:
-        check = Check(read_pending(args.pending))
+        check = Check(read_pending(args.pending, args.key_prefix))
         masters = read_lef(args.lef)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
