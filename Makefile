@@ -96,10 +96,15 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 	grep 'FAIL signoff/pending lists floorplan_unknown' $(CHECK_OUT)/stray_pending.log
 	@echo "Own checks on bad inputs: all three failed as they must"
 
-# Continuous integration
-.PHONY: ci
+# Continuous integration: the 1.0 GHz grade, then the fast grade's bench at
+# its clock, its placement, floorplan check and early sign-off
+.PHONY: ci ci_fast
 ci: bench place layout_check equivalence early own_check_faults
-	@echo "CI: all steps passed"
+	$(MAKE) --no-print-directory GRADE=fast ci_fast
+	@echo "CI: all steps passed, both grades"
+
+ci_fast: place layout_check early
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_OUT)/bench
 
 # Own checks of what the sign-off does not judge
 .PHONY: own_checks
@@ -108,8 +113,8 @@ own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_
 # Whole sign-off from a clean checkout, the ECO stage included, with the
 # floorplan check, which decides the utilization target, then the hold
 # buffers by stage, the hold slack at their ends on its parasitics, the
-# timing of the clock gates, the power by unit and the cell area by class
-# and unit
+# timing of the clock gates, the power by unit, the cell area by class
+# and unit, and the setup and hold paths by path class (closure map)
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory handoff handoff_check_fault HANDOFF_FROM=eco
@@ -117,3 +122,4 @@ signoff:
 	$(MAKE) --no-print-directory own_checks
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory hold_report hold_account gate_timing power_report area_report
+	$(MAKE) --no-print-directory closure_map closure_map_fault

@@ -258,3 +258,24 @@ closure_map:
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	[ $$failed -eq 0 ] || { echo "closure_map: a timing session failed, see $(CLOSURE_DIR)"; exit 1; }
 	python3 scripts/closure_summary.py --period $(CORE_PERIOD_PS) $(CLOSURE_DIR)
+
+# The closure map on bad inputs made from its own reports: one cut short
+# before its endpoint count, and one with a path row that it cannot read
+.PHONY: closure_map_fault
+closure_map_fault:
+	@echo "Closure map on bad inputs: each must fail"
+	rm -rf $(CLOSURE_DIR)/faults
+	for fault in cut row; do \
+	  mkdir -p $(CLOSURE_DIR)/faults/$$fault && cp $(CLOSURE_DIR)/*.setup $(CLOSURE_DIR)/*.hold $(CLOSURE_DIR)/faults/$$fault/ \
+	  || exit 1; \
+	done
+	sed -i '/^# endpoints under the limit/d' $(CLOSURE_DIR)/faults/cut/func_SS.setup
+	awk '!done && /^ +-?[0-9.]+ +-?[0-9.]+ [v^] / {sub(/ [v^] /, " ? "); done = 1} {print}' \
+	  $(CLOSURE_DIR)/func_SS.setup > $(CLOSURE_DIR)/faults/row/func_SS.setup
+	for fault in cut row; do \
+	  ! python3 scripts/closure_summary.py --period $(CORE_PERIOD_PS) $(CLOSURE_DIR)/faults/$$fault \
+	    > $(CLOSURE_DIR)/faults/$$fault.log || exit 1; \
+	done
+	grep 'CLOSURE MAP FAIL: .*no endpoint count' $(CLOSURE_DIR)/faults/cut.log
+	grep "CLOSURE MAP FAIL: .*cannot read '.* ? " $(CLOSURE_DIR)/faults/row.log
+	@echo "Closure map on bad inputs: both failed as they must"

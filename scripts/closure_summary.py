@@ -19,6 +19,20 @@ REPORTS = [("func", "SS", "setup"), ("func", "FF", "hold"), ("func", "SS", "hold
            ("shift", "SS", "setup"), ("shift", "FF", "hold"), ("shift", "SS", "hold"), ("shift", "FF", "setup")]
 ROW = re.compile(r"^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+([v^])\s+(\S+)\s+\((\S+)\)\s*$")
 SLACK = re.compile(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)\s*$")
+# Every other line that a path may hold; any line beyond these fails the run
+NUMBER = r"-?[0-9.]+"
+KNOWN = [re.compile(pattern) for pattern in (
+    r"^\s*$", r"^-+$", r"^\s*Delay\s+Time\s+Description$", r"^Path Group: \S+$", r"^Path Type: (max|min)$",
+    r"^\s*\((rising|falling) .* clocked by \S+\)$",
+    rf"^\s*{NUMBER}\s+{NUMBER}\s+clock \S+ \((rise|fall) edge\)$",
+    rf"^\s*{NUMBER}\s+{NUMBER}\s+clock network delay \((propagated|ideal)\)$",
+    rf"^\s*{NUMBER}\s+{NUMBER}\s+(clock reconvergence pessimism|clock uncertainty|library (setup|hold) time"
+    r"|output external delay)$",
+    rf"^\s*{NUMBER}\s+{NUMBER}\s+[v^]\s+input external delay$",
+    rf"^\s*{NUMBER}\s+data required time$",
+    rf"^\s*{NUMBER}\s+[v^]\s+\S+\s+\(\S+\)\s*$",
+)]
+ARRIVAL = re.compile(rf"^\s*{NUMBER}\s+data arrival time$")
 COUNT = re.compile(r"^# endpoints under the limit: ([0-9]+)$")
 
 
@@ -28,6 +42,7 @@ class Path:
         self.end = end
         self.rows = []
         self.slack = None
+        self.arrived = False
 
     def finish(self, where):
         if not self.rows or self.slack is None:
@@ -82,6 +97,10 @@ def read_report(path, check):
             if found:
                 count = int(found.group(1))
                 continue
+            if line.startswith(("# database ", "# parasitics ", "# constraints ")):
+                continue
+            if line.startswith("#"):
+                raise ValueError(f"{where}: cannot read '{line}'")
             if line.startswith("Startpoint: "):
                 if current is not None:
                     raise ValueError(f"{where}: a new path starts before the last one's slack")
@@ -94,10 +113,18 @@ def read_report(path, check):
                 current.end = line.split()[1]
                 continue
             if current is None:
+                if line.strip() and line != "No paths found.":
+                    raise ValueError(f"{where}: cannot read '{line}' outside a path")
                 continue
             found = ROW.match(line)
             if found:
-                current.rows.append((float(found.group(1)), float(found.group(2)), found.group(4), found.group(5)))
+                # Rows after the arrival time belong to the capture clock
+                if not current.arrived:
+                    current.rows.append((float(found.group(1)), float(found.group(2)), found.group(4),
+                                         found.group(5)))
+                continue
+            if ARRIVAL.match(line):
+                current.arrived = True
                 continue
             found = SLACK.match(line)
             if found:
@@ -105,6 +132,9 @@ def read_report(path, check):
                 current.finish(where)
                 paths.append(current)
                 current = None
+                continue
+            if not any(pattern.match(line) for pattern in KNOWN):
+                raise ValueError(f"{where}: cannot read '{line}'")
     if not header:
         raise ValueError(f"{path}: no closure map header")
     if count is None:
