@@ -148,7 +148,7 @@ def read_report(path, check):
 
 def path_class(path, mode):
     start, end, pin = path.start, path.end, path.end_pin
-    if mode == "shift" and pin.endswith("/SI"):
+    if pin.endswith("/SI"):
         return "scan links"
     if start.startswith("fir_"):
         return "fir_ inputs"
@@ -219,6 +219,10 @@ def main():
         units = Counter(unit_of(path.end) for path in paths if path.slack < 0)
         if units:
             print("  endpoints under 0 by unit: " + ", ".join(f"{unit} {n}" for unit, n in units.most_common()))
+        print(f"  five worst paths:")
+        for path in sorted(paths, key=lambda p: p.slack)[:5]:
+            print(f"    {path.slack:+7.1f}  {path.start} -> {path.end_pin}  [{path_class(path, mode)}; "
+                  f"{unit_of(path.end)}]")
         print()
     return 0
 
