@@ -164,6 +164,8 @@ def path_class(path, mode):
         return "macro inputs"
     if path.end_cell.startswith("ICG"):
         return "clock gate enables"
+    if ".half_x1[" in end:
+        return "X0 product former"
     if ".weighted_x2[" in end:
         return "X1 multiply"
     if ".volterra_rounded_x3[" in end:
