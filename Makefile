@@ -90,10 +90,11 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 	! $(MAKE) --no-print-directory layout_check CHECKED_PLACEMENT=$(CHECK_OUT)/misplaced_pin.def \
 	  > $(CHECK_OUT)/misplaced_pin.log
 	grep 'FAIL.*ffe_res\[5\]' $(CHECK_OUT)/misplaced_pin.log
-	printf 'floorplan_unknown  a row that names no item of the check\n' > $(CHECK_OUT)/stray_pending
+	printf '$(FLOORPLAN_KEY_PREFIX)floorplan_unknown  a row that names no item of the check\n' \
+	  > $(CHECK_OUT)/stray_pending
 	! $(MAKE) --no-print-directory layout_check FLOORPLAN_PENDING=$(CHECK_OUT)/stray_pending \
 	  > $(CHECK_OUT)/stray_pending.log
-	grep 'FAIL signoff/pending lists floorplan_unknown' $(CHECK_OUT)/stray_pending.log
+	grep 'FAIL signoff/pending lists $(FLOORPLAN_KEY_PREFIX)floorplan_unknown' $(CHECK_OUT)/stray_pending.log
 	@echo "Own checks on bad inputs: all three failed as they must"
 
 # Continuous integration: the 1.0 GHz grade, then the fast grade's bench at

@@ -36,7 +36,8 @@ class Check:
     is reported as open with that row's reason; a row whose item passes is a
     failure, so that no row outlives its miss."""
 
-    def __init__(self, pending):
+    def __init__(self, pending, prefix=""):
+        self.prefix = prefix
         self.failures = 0
         self.open = []
         self.pending = pending
@@ -46,10 +47,10 @@ class Check:
         if key in self.pending:
             self.used.add(key)
             if condition:
-                print(f"  FAIL {what}, but signoff/pending lists {key}: remove the row")
+                print(f"  FAIL {what}, but signoff/pending lists {self.prefix}{key}: remove the row")
                 self.failures += 1
             else:
-                print(f"  OPEN {what} [{key}: {self.pending[key]}]")
+                print(f"  OPEN {what} [{self.prefix}{key}: {self.pending[key]}]")
                 self.open.append(key)
             return condition
         print(f"  {'ok  ' if condition else 'FAIL'} {what}")
@@ -496,7 +497,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        check = Check(read_pending(args.pending, args.key_prefix))
+        check = Check(read_pending(args.pending, args.key_prefix), args.key_prefix)
         masters = read_lef(args.lef)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
@@ -509,12 +510,12 @@ def main():
         print(f"FLOORPLAN CHECK FAIL: could not run ({type(error).__name__}: {error})")
         return 1
     for key in sorted(set(check.pending) - check.used):
-        print(f"  FAIL signoff/pending lists {key}, which names no item of this check")
+        print(f"  FAIL signoff/pending lists {args.key_prefix}{key}, which names no item of this check")
         check.failures += 1
     if check.failures:
         verdict = f"FAIL ({check.failures} failed)"
     elif check.open:
-        verdict = f"OPEN ({len(check.open)} listed in signoff/pending: {', '.join(check.open)})"
+        verdict = f"OPEN ({len(check.open)} listed in signoff/pending: {', '.join(args.key_prefix + key for key in check.open)})"
     else:
         verdict = "PASS"
     print(f"FLOORPLAN CHECK {verdict}")
