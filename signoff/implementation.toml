@@ -1,8 +1,7 @@
 # Lesath-NLEC implementation settings shared by both speed grades: the
 # macros' models, the budgets of the ports that the specification leaves
-# open, the clock-domain crossings, the scan ports inserted in layout and the
-# power workload. Each grade's configuration includes this file beside its
-# locked limits.
+# open, the clock-domain crossings and the scan ports inserted in layout.
+# Each grade's configuration includes this file beside its locked limits.
 
 # Own behavioural models: the kit's have other pin names
 [[macro]]
@@ -75,8 +74,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"

@@ -15,6 +15,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Power on the bench's workload run
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # Power on the workload at TT, and its part outside the macros, whose own
 # figures rest on their abstract views
 [[goal]]

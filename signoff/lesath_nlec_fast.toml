@@ -18,6 +18,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { lesath_core_period = "900" }
 
+# Power on the bench's workload run
+[power]
+workload = "test=workload,period_ns=0.9"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # Power on the workload at TT, and its part outside the macros: 1.2's energy
 # per symbol at 1.0 GHz (52.31 and 16.68 mW) scaled to 0.9 ns, plus 5% for
 # the leakage of faster cells
