@@ -210,6 +210,42 @@ fill and taps, macros aside.
      - 0
      - 32,162 placed
      - 11,595 die
+   * - r15 r14's layout timed at 0.9 ns (closure map)
+     - sign-off slack check on r14's views
+     - -59.2 (sign-off)
+     - -8,113 (sign-off)
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 32,162 placed
+     - 11,595 die
+   * - r15 fast grade, synthesis at 900 ps
+     - clock tree
+     - +25.8 (flow)
+     - 0
+     -
+     -
+     -
+     - 30,613 synthesized
+     - 55.19% at the floorplan
+   * - r15 fast grade, synthesis at 900 ps, SLVT unpriced
+     - placement, floorplan check
+     -
+     -
+     -
+     -
+     -
+     - 30,064 synthesized
+     - 54.73% at the floorplan
+   * - r15 fast grade, synthesis at 1000 ps, closed in layout
+     - GDS and ECO, whole sign-off, SIGNOFF PASS
+     - +30.3 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 32,420 placed
+     - 54.41% at the floorplan
 
 The records below give the paths and report lines behind each row.
 
@@ -226,5 +262,6 @@ The records below give the paths and report lines behind each row.
 - ``r12_area.rst``: the cell area of releases 1.0 and 1.1 by class and unit, the inverters behind the flops, the synthesis trials and the power trials that missed.
 - ``r13_macro_clocks.rst``: the macros' clock gates moved up the tree, each variant's sign-off figures, and why the tree's BUFx4 stay.
 - ``r14_release.rst``: the release run of 1.2 from a clean checkout, with the worst setup and hold endpoints.
+- ``r15_fast_closure.rst``: the closure map of 1.2's layout at 0.9 ns by path class, the synthesis trials at 900 and 1000 ps, and the fast grade closed by the layout's repair.
 
 Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png`` and ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2).
