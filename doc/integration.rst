@@ -11,14 +11,14 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views from the final database into
-``build/handoff`` and checks that they agree with each other and with the RTL's
+``build/handoff``, and ``make handoff GRADE=fast`` builds the fast grade's
+into ``build/fast/handoff`` (see Speed grades below). Each checks that they agree with each other and with the RTL's
 ports, and that every timing model times each port against its clock
 (``scripts/check_handoff.py``). ``make handoff HANDOFF_FROM=eco`` takes
 them from the ECO's database instead, which is what ``make signoff`` hands
-off. The ECO's database of release 1.2 was judged by the release run r14,
-which passed every check but one goal on the power outside the macros
-(see the README). The main flow's database was last judged by the sign-off
-in run r06, on an earlier layout.
+off. The README gives the release run that judged each grade's ECO
+database. The main flow's database was last judged by the sign-off in run
+r06, on an earlier layout.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +114,79 @@ the top's real cells, so no ``set_driving_cell`` is needed. The models leave
 out the bounds on the clock crossings, which act only inside the block. No
 top-level timing run has read these models yet.
 
+Speed grades
+============
+
+The block comes in two speed grades with one abstract. The 1.0 GHz grade
+runs ``clk_core`` at 1.0 ns and the fast grade at 0.9 ns (1.11 GHz). Both
+have the same RTL, synthesized netlist, outline, pins and behaviour at the
+ports. The layout's timing repair made the fast grade's cells faster (23% of
+them SLVT against 10%), so its GDS, netlist, parasitics and timing models
+are its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 1.0 GHz grade
+     - Fast grade
+   * - Folder
+     - ``build/handoff`` (``make signoff``)
+     - ``build/fast/handoff`` (``make signoff GRADE=fast``)
+   * - LEF
+     - the reference abstract
+     - equal to the 1.0 GHz grade's in size and in every pin's layer and shapes
+   * - GDS, netlist, parasitics
+     - its own layout
+     - its own layout
+   * - Liberty, both modes at SS, TT and FF
+     - arcs of its own layout
+     - arcs of its own layout, minimum period against 0.9 ns
+   * - Constraints
+     - ``func.sdc`` at 1000 ps, ``shift.sdc``
+     - ``func.sdc`` at 900 ps, ``shift.sdc`` (reset and scan budgets of 450 ps)
+   * - Pin table
+     - ``pin_table.rst``
+     - ``pin_table_fast.rst``
+
+The files have the same names in both folders, and the Liberty library and
+cell are ``lesath_nlec`` in both, so a chip loads one grade's folder. Either
+LEF drops into the same place in the chip's floorplan. The fast grade's
+``make handoff`` compares its LEF with the 1.0 GHz grade's
+(``scripts/compare_lef_pins.py``) and stops on any difference in size, pin,
+layer or shape, and its fault run moves ``ffe_res[5]`` to the opposite edge
+and sees the comparison fail. The 1.0 GHz grade's hand-off must therefore be
+built first.
+
+The grades differ in timing and power. The figures below come from the
+release runs named in the README, at SS for timing and on the bench's
+workload at TT for power (estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade
+     - Fast grade
+   * - ``clk_core`` period, setup uncertainty
+     - 1000 ps, 30 ps
+     - 900 ps, 27 ps
+   * - Worst setup slack at SS, func
+     - +37.8 ps
+     - +30.3 ps
+   * - Worst hold slack at FF
+     - +5.0 ps
+     - +4.5 ps
+   * - Mean ``clk_core`` arrival at the port registers, SS
+     - 195.2 ps
+     - 198.9 ps
+   * - Power on the workload, of it outside the macros
+     - 52.3 mW, 16.7 mW
+     - 56.9 mW, 19.1 mW
+   * - Static IR drop
+     - 2.39%
+     - 2.55%
+
 Pins
 ====
 
@@ -127,8 +200,10 @@ route on M2 to M7. VDD and VSS each have seven vertical M9 straps of 1.6 um
 and five horizontal M8 straps in the LEF. Sign-off fed each rail at its M9
 straps.
 
-The table below is generated from the hand-off LEF of run r14 and from both
-modes' constraints. Positions are the pin centres in um from the die's lower
+The table below is generated from the 1.0 GHz grade's hand-off LEF and from
+both modes' constraints. The fast grade's table, ``pin_table_fast.rst``,
+differs only in the reset and scan budgets of the functional mode (450 ps,
+half its period) and in the period of the shift row that names it. Positions are the pin centres in um from the die's lower
 left corner, along the pin's edge. A budget gives the ``-max`` and ``-min``
 delays of the constraints in ps. For an input they are the latest and the
 earliest time after the reference clock's edge at which new data arrives.
@@ -150,12 +225,13 @@ block alone.
 Clocks
 ======
 
-``clk_core`` runs at 1 GHz and ``clk_ring`` at 125 MHz in the functional mode,
-and both at 100 MHz in scan shift. The table gives each clock's mean arrival
-at the port registers and the largest distance of a port register from that
-mean. These figures come from the sign-off's clocks check of run r14, with a
+``clk_core`` runs at 1 GHz (1.11 GHz in the fast grade) and ``clk_ring`` at
+125 MHz in the functional mode, and both at 100 MHz in scan shift. The table
+gives each clock's mean arrival at the port registers and the largest
+distance of a port register from that mean. These figures come from the
+sign-off's clocks check of the 1.0 GHz grade's release run, with a
 ``BUFx2_ASAP7_75t_R`` driving each clock port as the constraints set, and
-are the same in both modes.
+are the same in both modes. The fast grade's are in the last rows.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +251,16 @@ are the same in both modes.
      - 88.9, 1.7
      - 63.5, 1.8
      - 49.3, 1.9
+   * - ``clk_core``, fast grade
+     - 164
+     - 198.9, 11.9
+     - 145.0, 9.7
+     - 115.0, 8.4
+   * - ``clk_ring``, fast grade
+     - 21
+     - 90.8, 1.5
+     - 64.7, 1.7
+     - 50.1, 1.7
 
 The budgets assume that each neighbour clocks its registers at these mean
 arrivals, counted from the same edge at the block's clock pin. A top whose
@@ -184,7 +270,7 @@ block's 500 ps. ``clk_core`` and ``clk_ring`` are
 asynchronous, and the only crossings inside the block are the mailbox
 request, acknowledge and core-ready (each through a two-flop synchronizer)
 with their held payload and result. The constraints bound every crossing
-path to 1 ns.
+path to one core period, 1 ns or 0.9 ns in the fast grade.
 
 Resets
 ======
@@ -291,17 +377,20 @@ sign-off derates them by 10%).
    :header-rows: 1
 
    * - Macro
-     - Liberty, on the workload (estimate)
+     - Liberty, on the workload at 1.0 GHz (estimate)
+     - Liberty, on the workload at 0.9 ns (estimate)
      - Figure for IR analysis (requirements)
-     - Used by the sign-off
+     - Used by the sign-off, 1.0 GHz and 0.9 ns
    * - ``fakeregfile_128x64``, each of four
      - 4.45 mW (5.53 mW in release 1.0)
+     - 4.93 mW
      - 3.5 mW
-     - 7.95 mW
+     - 7.95 mW, 8.43 mW
    * - ``fakeregfile_64x64``
      - 2.83 mW (5.52 mW in release 1.0)
+     - 3.13 mW
      - 1.0 mW
-     - 3.83 mW
+     - 3.83 mW, 4.13 mW
 
 The Liberty figure is almost all internal power on the two clock pins, 1.345
 pJ an edge. Each clock pin has a clock gate of its own that opens only in a
@@ -309,11 +398,20 @@ cycle that reads or writes through it, so the figure follows the accesses: a
 table is read and written in four cycles of five on the workload, and the
 delay buffer written in four and read in about one. A production macro whose
 power follows its enables rather than its clock would save less from the
-gates. The sign-off adds the requirements' figures on top of the Liberty
-power, which makes the block's total of 52.3 mW (35.6 mW of it in macros)
-and its IR drop of 2.39% conservative. These figures come from the
-sign-off's power check of run r14, on the workload run at TT, and are
-estimates.
+gates. The accesses per symbol are the same in both grades, so the Liberty
+power scales with the clock: 1/0.9 times as much in the fast grade. The
+requirements' figures for IR analysis stay as they are. The sign-off adds
+them on top of the Liberty power, which makes the 1.0 GHz grade's total of
+52.3 mW (35.6 mW of it in macros) and the fast grade's 56.9 mW (37.9 mW in
+macros), and their IR drops of 2.39% and 2.55%, conservative. These figures
+come from the sign-off's power check of each grade's release run, on the
+workload run at TT, and are estimates.
+
+In both grades the activity comes from the bench's workload run in a
+simulation without cell delays. Glitches are therefore left out of every
+power figure, the macros' and the logic's alike, and most of them would come
+from the X1 multiplies, whose partial products settle through up to eight
+full adders in a row.
 
 The closure also rests on these assumptions about the production macros:
 
@@ -336,6 +434,9 @@ The closure also rests on these assumptions about the production macros:
 Open items
 ==========
 
-- The pin table is still regenerated by hand with ``make pin_table`` after a
-  hand-off, and ``make handoff`` fails while any row differs from what the
-  hand-off LEF and constraints give.
+- The pin tables are still regenerated by hand with ``make pin_table`` and
+  ``make pin_table GRADE=fast`` after a hand-off, and ``make handoff`` fails
+  while any row differs from what the grade's hand-off LEF and constraints
+  give.
+- Both grades' views share their file and library names, so a chip that
+  needs both grades must rename one set.

@@ -13,7 +13,8 @@ the value in the accepted range of 6 to 10 that comes nearest the planned
 size (see Sizes and margins).
 
 The block is one flat level, ``lesath_nlec``, on ASAP7 with five SRAM macros,
-closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Everything seen at
+closed at the slow corner (SS, 0.63 V, 100 C) in two speed grades: at
+1.0 GHz, and at a 0.9 ns core clock (1.11 GHz) in the fast grade. Everything seen at
 the ports and registers (formats, the pairing of samples with symbols,
 latency, visibility of updates, resets, the ring and the mailbox, and every
 case where two requests meet) is in the Lesath-NLEC interface description,
@@ -321,3 +322,49 @@ Hold is repaired to zero on the estimated wires of the tree and the global
 route, and to 5 ps in the ECO on extracted wires. The 5 ps leave room for
 the chip's flat timing, in which hold inside a block reads a few picoseconds
 worse than in the block alone.
+
+Speed grades
+============
+
+Both grades are built from the same RTL, constraint files and flow, and
+have the same pins, outline and behaviour at the ports. Only the core
+period and what follows from it differ. The ring clock stays at 8 ns and
+scan shift at 10 ns in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade
+     - Fast grade
+   * - ``clk_core``, ``vclk_fir``, ``vclk_ffe``
+     - 1000 ps
+     - 900 ps
+   * - Setup uncertainty (3%)
+     - 30 ps
+     - 27 ps
+   * - Peak and sustained throughput
+     - 4.0 and 3.2 Gsymbol/s
+     - 4.44 and 3.56 Gsymbol/s
+   * - Reset and scan budgets (half a period)
+     - 500 ps
+     - 450 ps
+   * - Build and sign-off
+     - ``make signoff``, ``lesath_nlec``
+     - ``make signoff GRADE=fast``, ``lesath_nlec_fast``
+
+The constraints take the period from ``lesath_core_period``, which the fast
+grade sets to 900 ahead of the functional and shift SDC. The crossings keep
+one functional period of the grade as their bound in both modes.
+
+Both grades synthesize at 1000 ps, so they share one netlist and meet the
+outline's utilization alike. Synthesis at 900 ps took 85 um2 more cells,
+which put the floorplan at 55.19%, over its tolerance (run r15). The fast
+grade is closed by the layout's timing repair at 900 ps instead. It sizes
+cells and moves them to SLVT on the late paths, most of them in the X1
+multiplies, the X2 adder trees and the weight update, which are all cell
+delay (their wires add under 20 ps). The port budgets at 900 ps leave
+900 - 350 - 27 = 523 ps from the ``fir_`` pins to their registers, and
+900 - 500 - 27 = 373 ps for the ``ffe_`` registers' clock-to-output and the
+wire to the pin.
+

@@ -21,3 +21,25 @@ lesath_nlec,setup_slack_ns,0.037803
 lesath_nlec,synth_cells,29582
 lesath_nlec,timed_endpoints,19528
 lesath_nlec,wire_length_um,207221
+lesath_nlec_fast,bench_cycles,34530
+lesath_nlec_fast,bench_latency_cycles,4
+lesath_nlec_fast,bench_peak_gsym_s,4.444
+lesath_nlec_fast,bench_sustained_gsym_s,3.556
+lesath_nlec_fast,bench_table_lag_symbols,5
+lesath_nlec_fast,bench_weight_lag_symbols,4
+lesath_nlec_fast,bench_workload_end_ns,31058.1
+lesath_nlec_fast,bench_workload_start_ns,14858.1
+lesath_nlec_fast,cell_area_um2,4845.72
+lesath_nlec_fast,core_area_um2,10946.1
+lesath_nlec_fast,die_area_um2,11594.6
+lesath_nlec_fast,excepted_endpoints,212
+lesath_nlec_fast,exceptions,6
+lesath_nlec_fast,hold_slack_ns,0.004521
+lesath_nlec_fast,max_delays_ns,0.9
+lesath_nlec_fast,period_ns,0.9
+lesath_nlec_fast,power_mw,56.9094
+lesath_nlec_fast,power_outside_macros_mw,19.0542
+lesath_nlec_fast,setup_slack_ns,0.030264
+lesath_nlec_fast,synth_cells,29582
+lesath_nlec_fast,timed_endpoints,19528
+lesath_nlec_fast,wire_length_um,210040

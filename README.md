@@ -5,7 +5,9 @@ Lesath-NLEC is the nonlinear echo canceller for one port of a quad-port
 sample and the port's own transmit symbols, estimates the echo that the linear
 FIR cannot model (a 512-entry pattern table and ten Volterra products of
 symbol pairs), subtracts it and adapts by sign-error LMS. It is one flat
-ASAP7 block with five SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
+ASAP7 block with five SRAM macros, closed at SS (0.63 V, 100 C) in two speed
+grades: at 1.0 GHz, and at a 0.9 ns core clock (1.11 GHz) in the fast grade.
+Both grades have the same RTL, netlist, outline and pins.
 
 ![Routed block, run r14](runs/r14_routed.png)
 
@@ -32,58 +34,81 @@ was, but draws 61.5 mW, 18.9 mW of it outside the macros.
 
 ## Targets and results
 
-| Target | Requirement or goal | 1.0 (r09) | 1.1 (r11) | 1.2 (r14) |
-|---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup slack >= 0 | +35.2 ps | +34.4 ps | +37.8 ps |
-| Setup at TT and FF, func | >= 0 | +291.9 ps, +338.5 ps | +262.1 ps, +319.7 ps | +268.4 ps, +319.7 ps |
-| Hold at FF, TT and SS | >= 0 | +4.4, +8.8, +13.4 ps | +3.4, +10.3, +12.7 ps | +5.0, +10.6, +15.0 ps |
-| Scan shift (both clocks 100 MHz), setup at SS, TT, FF and hold at FF | >= 0 | +783.6, +858.0, +897.0 ps, +4.4 ps | +742.9, +832.9, +881.2 ps, +3.4 ps | +723.1, +821.0, +873.0 ps, +5.0 ps |
-| Power on the workload, TT (estimate) | 1.1: at most 55.0 mW | 61.5 mW | 52.3 mW | 52.3 mW |
-| Power outside the macros, TT | 1.1: at most 16.5 mW | 18.86 mW | **16.64 mW, open** | **16.68 mW, open** |
-| Of it registers, logic, clock tree, leakage | none | 7.55, 8.55, 2.76, 0.68 mW | 5.74, 8.60, 2.30, 0.68 mW | 5.78, 8.49, 2.41, 0.69 mW |
-| Macro power, Liberty plus the requirements' 15.0 mW (estimate) | none | 42.6 mW | 35.6 mW | 35.6 mW |
-| Skew at the port registers, SS | sign-off's limit: 50 ps (clk_core) | 10.8 ps | 10.4 ps | 11.0 ps |
-| Clock insertion at the port registers, SS | none stated | 176.6 ps | 196.0 ps | 195.2 ps |
-| Clock skew, clock slew at TT | sign-off's limit: 60 ps slew | 25.5 ps, 32.7 ps | 25.5 ps, 27.7 ps | 19.6 ps, 26.4 ps |
-| Residual latency | at most 4 cycles | 4 | 4 | 4 |
-| Table update visible | from symbol n+5 | n+5 | n+5 | n+5 |
-| Weight update visible | by symbol n+8 | n+4 | n+4 | n+4 |
-| Peak and sustained throughput | 4.0 and 3.2 Gsymbol/s | 4.000, 3.200 | 4.000, 3.200 | 4.000, 3.200 |
-| SLVT share | at most 25% of cells | 8.81% | 7.43% | 10.06% |
-| Static IR drop | at most 3% a rail | 2.73% | 2.40% | 2.39% |
-| Outline | 2:1; die at most 11,595 um2 | 152.28 x 76.14 um | same | same |
-| Utilization with scan flops at the floorplan | 54% +/- 0.5 | 53.99% | **56.20%, open** | 54.44% |
-| Signal layers | up to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| DRC | no class beyond a stock block's | 0 router markers | 0 router markers | 0 router markers |
-| Scan | full scan, 9 chains, flushed | 4,343 flops | 4,419 flops | 4,419 flops |
-| Cells | about 50,000 planned; at most 64,000 | 30,569 synthesized, 32,505 placed | 32,003 synthesized, 34,337 placed | 29,582 synthesized, 32,162 placed |
-| Cell area at the floorplan, routed | none | 4,552.2 um2, 4,746.0 um2 | 4,794.4 um2, 5,000.0 um2 | 4,601.8 um2, 4,819.2 um2 |
-| Routed utilization, with taps | none | 56.32% | 58.64% | 56.98% |
-| Hold buffers (tree, global route, ECO) | none | 247 (172, 10, 65) | 331 (296, 13, 22) | 156 (143, 0, 13) |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 95% | 100%, 95% |
+| Target | Requirement or goal | 1.0 (r09) | 1.1 (r11) | 1.2 (r14) | Fast grade, 1.3 (r15) |
+|---|---|---|---|---|---|
+| Core clock at SS | 1.0 GHz, setup slack >= 0 | +35.2 ps | +34.4 ps | +37.8 ps | 0.9 ns: +30.3 ps |
+| Setup at TT and FF, func | >= 0 | +291.9 ps, +338.5 ps | +262.1 ps, +319.7 ps | +268.4 ps, +319.7 ps | +205.1 ps, +244.2 ps |
+| Hold at FF, TT and SS | >= 0 | +4.4, +8.8, +13.4 ps | +3.4, +10.3, +12.7 ps | +5.0, +10.6, +15.0 ps | +4.5, +9.4, +15.4 ps |
+| Scan shift (both clocks 100 MHz), setup at SS, TT, FF and hold at FF | >= 0 | +783.6, +858.0, +897.0 ps, +4.4 ps | +742.9, +832.9, +881.2 ps, +3.4 ps | +723.1, +821.0, +873.0 ps, +5.0 ps | +637.7, +729.0, +777.1 ps, +4.5 ps |
+| Power on the workload, TT (estimate) | 1.1: at most 55.0 mW | 61.5 mW | 52.3 mW | 52.3 mW | 56.9 mW (goal 61.0) |
+| Power outside the macros, TT | 1.1: at most 16.5 mW | 18.86 mW | **16.64 mW, open** | **16.68 mW, open** | 19.05 mW (goal 19.5) |
+| Of it registers, logic, clock tree, leakage | none | 7.55, 8.55, 2.76, 0.68 mW | 5.74, 8.60, 2.30, 0.68 mW | 5.78, 8.49, 2.41, 0.69 mW | 6.61, 9.74, 2.70, 0.73 mW |
+| Macro power, Liberty plus the requirements' 15.0 mW (estimate) | none | 42.6 mW | 35.6 mW | 35.6 mW | 37.9 mW |
+| Skew at the port registers, SS | sign-off's limit: 50 ps (clk_core) | 10.8 ps | 10.4 ps | 11.0 ps | 11.9 ps (limit 45 ps) |
+| Clock insertion at the port registers, SS | none stated | 176.6 ps | 196.0 ps | 195.2 ps | 198.9 ps |
+| Clock skew, clock slew at TT | sign-off's limit: 60 ps slew | 25.5 ps, 32.7 ps | 25.5 ps, 27.7 ps | 19.6 ps, 26.4 ps | 19.4 ps, 26.6 ps |
+| Residual latency | at most 4 cycles | 4 | 4 | 4 | 4 |
+| Table update visible | from symbol n+5 | n+5 | n+5 | n+5 | n+5 |
+| Weight update visible | by symbol n+8 | n+4 | n+4 | n+4 | n+4 |
+| Peak and sustained throughput | 4.0 and 3.2 Gsymbol/s | 4.000, 3.200 | 4.000, 3.200 | 4.000, 3.200 | 4.444, 3.556 (goal 4.44 and 3.55) |
+| SLVT share | at most 25% of cells | 8.81% | 7.43% | 10.06% | 23.18% |
+| Static IR drop | at most 3% a rail | 2.73% | 2.40% | 2.39% | 2.55% |
+| Outline | 2:1; die at most 11,595 um2 | 152.28 x 76.14 um | same | same | same |
+| Utilization with scan flops at the floorplan | 54% +/- 0.5 | 53.99% | **56.20%, open** | 54.44% | 54.41% |
+| Signal layers | up to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| DRC | no class beyond a stock block's | 0 router markers | 0 router markers | 0 router markers | 0 router markers |
+| Scan | full scan, 9 chains, flushed | 4,343 flops | 4,419 flops | 4,419 flops | 4,419 flops |
+| Cells | about 50,000 planned; at most 64,000 | 30,569 synthesized, 32,505 placed | 32,003 synthesized, 34,337 placed | 29,582 synthesized, 32,162 placed | 29,582 synthesized, 32,420 placed |
+| Cell area at the floorplan, routed | none | 4,552.2 um2, 4,746.0 um2 | 4,794.4 um2, 5,000.0 um2 | 4,601.8 um2, 4,819.2 um2 | 4,598.4 um2, 4,845.7 um2 |
+| Routed utilization, with taps | none | 56.32% | 58.64% | 56.98% | 57.23% |
+| Hold buffers (tree, global route, ECO) | none | 247 (172, 10, 65) | 331 (296, 13, 22) | 156 (143, 0, 13) | 146 (132, 6, 8) |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% |
 
 Bench figures come from the bench's own runs, the SLVT share from
 `scripts/vt_share.py`, the hold buffers from `make hold_report` and the
 floorplan's cell area from `make area_report`; the rest are the sign-off's
-figures of each release run. Figures that pass through the macros rest on
+figures of each release run. The fast grade's column is its sign-off of run
+r15 (`runs/r15_fast_closure.rst`), whose goals and bench bars are its own:
+a 0.9 ns clock, power at most 61.0 mW and 19.5 mW outside the macros (1.2's
+energy per symbol and 5% for faster cells), and 4.44 and 3.55 Gsymbol/s.
+Release 1.3's 1.0 GHz grade is the layout of 1.2, to the same DEF, so its
+figures are those of the 1.2 column. Figures that pass through the macros rest on
 their typical-only abstract views and are estimates.
 
 Cell area by class, from `make area_report` on the floorplan DEF and the
 sign-off DEF of each release run (um2):
 
-| Class | 1.0 floorplan, routed | 1.1 floorplan, routed | 1.2 floorplan, routed |
-|---|---|---|---|
-| Registers | 1,583.7, 1,587.5 | 1,611.8, 1,613.7 | 1,612.5, 1,615.0 |
-| Clock gates | 18.9, 18.9 | 32.8, 33.1 | 32.8, 37.2 |
-| Inverters (behind register QN) | 310.9 (133.4), 349.1 (141.7) | 289.4 (97.6), 341.5 (102.2) | 266.8 (91.8), 326.5 (93.2) |
-| Buffers | 0.7, 53.5 | 6.2, 52.6 | 5.6, 57.1 |
-| Logic | 2,638.0, 2,648.8 | 2,854.1, 2,854.9 | 2,684.0, 2,691.0 |
-| Hold buffers | 0.0, 19.6 | 0.1, 29.2 | 0.1, 14.0 |
-| Clock-tree buffers | 0.0, 46.9 | 0.0, 52.0 | 0.0, 55.1 |
-| Scan-enable tree | 0.0, 21.7 | 0.0, 23.1 | 0.0, 23.4 |
-| Standard cells | 4,552.2, 4,746.0 | 4,794.4, 5,000.0 | 4,601.8, 4,819.2 |
+| Class | 1.0 floorplan, routed | 1.1 floorplan, routed | 1.2 floorplan, routed | Fast grade floorplan, routed |
+|---|---|---|---|---|
+| Registers | 1,583.7, 1,587.5 | 1,611.8, 1,613.7 | 1,612.5, 1,615.0 | 1,611.9, 1,618.2 |
+| Clock gates | 18.9, 18.9 | 32.8, 33.1 | 32.8, 37.2 | 32.8, 37.2 |
+| Inverters (behind register QN) | 310.9 (133.4), 349.1 (141.7) | 289.4 (97.6), 341.5 (102.2) | 266.8 (91.8), 326.5 (93.2) | 266.1 (91.3), 337.7 (95.2) |
+| Buffers | 0.7, 53.5 | 6.2, 52.6 | 5.6, 57.1 | 5.3, 60.0 |
+| Logic | 2,638.0, 2,648.8 | 2,854.1, 2,854.9 | 2,684.0, 2,691.0 | 2,682.3, 2,700.6 |
+| Hold buffers | 0.0, 19.6 | 0.1, 29.2 | 0.1, 14.0 | 0.1, 12.1 |
+| Clock-tree buffers | 0.0, 46.9 | 0.0, 52.0 | 0.0, 55.1 | 0.0, 55.8 |
+| Scan-enable tree | 0.0, 21.7 | 0.0, 23.1 | 0.0, 23.4 | 0.0, 24.2 |
+| Standard cells | 4,552.2, 4,746.0 | 4,794.4, 5,000.0 | 4,601.8, 4,819.2 | 4,598.4, 4,845.7 |
 
 ## Closed and open
+
+Closed in release 1.3:
+
+- The fast grade at a 0.9 ns core clock, signed off in the pre-release run
+  r15 with +30.3 ps of setup at SS and +4.5 ps of hold at FF, 56.9 mW on the
+  workload and 19.05 mW outside the macros. 1.2's layout at 0.9 ns missed by
+  59.2 ps on 320 endpoints, nearly all in the X1 multiplies, the X2 adder
+  trees and the weight update, and all of it cell delay. The fast grade
+  keeps 1.2's netlist, synthesized at 1000 ps, since synthesis at 900 ps
+  added 85 um2 and broke the utilization target, and the layout's repair
+  closes it by moving the late cones to SLVT (23.18% of the cells, against
+  the cap of 25%). `make closure_map` sorts every endpoint near zero by
+  path class and unit.
+- `make signoff GRADE=fast` builds and signs off the fast grade in
+  `build/fast` from the same RTL, constraint files and flow, and its
+  hand-off compares its LEF's pins with the 1.0 GHz grade's. `make ci`
+  takes the fast grade through its bench, placement, floorplan check and
+  early sign-off.
 
 Closed in release 1.2:
 
@@ -121,18 +146,21 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL; synthesis, floorplan and placement; the floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed block; the own checks on bad inputs |
+| `make ci` | the test command: bench, coverage and mutants on the RTL; synthesis, floorplan and placement; the floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed block; the own checks on bad inputs; then the fast grade's bench at 0.9 ns, its placement, floorplan check and early sign-off |
+| `GRADE=fast` | with any target below: the fast grade at a 0.9 ns core clock, in `build/fast`, signed off as `lesath_nlec_fast` (the default, `GRADE=base`, is the 1.0 GHz grade in `build`) |
 | `make model`, `make sim` | the reference model through the linter; every bench run in the simulator |
 | `make synth`, `make floorplan`, `make place` | one stage each, redone when its inputs' content changes |
 | `make cts route final gds` | clock tree to GDS; `make eco` adds the scripted ECO stage |
-| `make handoff` | the hand-off views, their check and the comparison of the committed pin table with one regenerated from them; `make pin_table` rewrites the table of the integration notes |
-| `make signoff` | everything to GDS, the ECO, the hand-off views, the floorplan check, the own checks (proofs included) and the whole sign-off, then `hold_report`, `hold_account`, `gate_timing`, `power_report` and `area_report` |
+| `make handoff` | the hand-off views, their check and the comparison of the committed pin table with one regenerated from them; `make pin_table` rewrites the grade's table of the integration notes; the fast grade also compares its LEF's pins with the 1.0 GHz grade's, which must be built first |
+| `make signoff` | everything to GDS, the ECO, the hand-off views, the floorplan check, the own checks (proofs included) and the whole sign-off, then `hold_report`, `hold_account`, `gate_timing`, `power_report`, `area_report` and `closure_map` |
 | `make hold_report`, `make hold_causes`, `make hold_account` | hold buffers by stage and endpoint class; the tree's hold misses without them at each corner; the hold slack at their ends on sign-off's parasitics |
 | `make gate_timing`, `make power_report` | each clock gate's clock arrival and enable slack, and each macro's clock arrival against its gate and registers, at SS and FF on sign-off's parasitics; the sign-off's workload power by unit |
 | `make area_report` | the standard-cell area by class and by unit at the floorplan and after routing, with the utilization as the floorplan check counts it; `AREA_FLOORPLAN` and `AREA_ROUTED` name the DEFs of an older layout, and `make database_def DATABASE=... DATABASE_DEF=...` writes the DEF of a layout kept only as a database |
+| `make closure_map` | the worst setup and hold path to every endpoint near zero at SS and FF in both modes on sign-off's parasitics, by path class and unit, with cell and net delay; `CLOSURE_DATABASE` and `CLOSURE_SPEF_DIR` name another layout; `make closure_map_fault` shows it failing on bad reports |
 | `make proofs` | equivalence proofs of the mutants that no bench can catch; `make proofs_fault` shows the harness failing on a mutant that the bench catches |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. The fast grade's
+results are in `build/fast`.
 
 ## Documents
 
@@ -143,6 +171,14 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 - `runs/`: the table of runs, a record of each run that decided something, the layout pictures, and `signoff.csv` with the recorded sign-off figures
 
 ## Known weaknesses
+
+- The fast grade uses 23.18% SLVT cells against the cap of 25%, because its
+  repair closes the X1 and X2 paths by threshold. A change that lengthens
+  those paths would need the multiply's netlist or RTL changed instead
+  (`runs/r15_fast_closure.rst`).
+- The fast grade's hold at FF is +4.5 ps, on scan links from a weight bit's
+  QN, 0.5 ps under the ECO's 5 ps margin, which the ECO's own extraction
+  read as met.
 
 - Mutant 100 of release 1.0 (105 in the draw of 1.1: the SEL write guard's
   `register_done` stuck at 0 in lane 2) still survives in the sign-off,
@@ -161,14 +197,14 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
   serve logic that reads both polarities. The 143 that feed only register
   inputs and ports could go by storing complements in the RTL, which is
   frozen, for at most 6.3 um2.
-- The power figures come from a run without cell delays, so glitches are
-  left out. Two trials of 1.1 that differed only in the synthesis's power
+- The power figures of both grades come from a run without cell delays, so
+  glitches are left out, most of which would come from the X1 multiplies. Two trials of 1.1 that differed only in the synthesis's power
   weight and the layout's thread count came 0.19 mW apart outside the
   macros, as much as some single measures, so measures under that size are
   given as measured, not as proved.
-- The utilization at the floorplan keeps 0.06 points to the top of its
-  tolerance, so a change to the RTL that adds cells needs area found
-  elsewhere.
+- The utilization at the floorplan keeps 0.06 points (0.09 in the fast
+  grade) to the top of its tolerance, so a change to the RTL that adds
+  cells needs area found elsewhere.
 - The bench reaches the phase at which the acknowledge bounds a SEL write
   only with the ring clock at 6.99 ns, faster than the interface's 125 MHz.
 - With several corners loaded, the flow reads the port registers' clock at
