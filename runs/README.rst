@@ -246,6 +246,24 @@ fill and taps, macros aside.
      - 0
      - 32,420 placed
      - 54.41% at the floorplan
+   * - r16 release 1.3 (f224554), clean checkout, 1.0 GHz grade
+     - SIGNOFF OPEN, power goal open
+     - +37.8 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 32,162 placed
+     - 11,595 die
+   * - r16 release 1.3 (f224554), clean checkout, fast grade
+     - SIGNOFF PASS, release check PASS
+     - +30.3 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 32,420 placed
+     - 11,595 die
 
 The records below give the paths and report lines behind each row.
 
@@ -263,5 +281,6 @@ The records below give the paths and report lines behind each row.
 - ``r13_macro_clocks.rst``: the macros' clock gates moved up the tree, each variant's sign-off figures, and why the tree's BUFx4 stay.
 - ``r14_release.rst``: the release run of 1.2 from a clean checkout, with the worst setup and hold endpoints.
 - ``r15_fast_closure.rst``: the closure map of 1.2's layout at 0.9 ns by path class, the synthesis trials at 900 and 1000 ps, and the fast grade closed by the layout's repair.
+- ``r16_release.rst``: the release run of 1.3 from a clean checkout for both grades, with both grades' figures and the fast grade's five worst setup and hold paths.
 
-Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png`` and ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2).
+Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), and ``r16_fast_routed.png`` (the fast grade of release 1.3).

@@ -9,7 +9,9 @@ ASAP7 block with five SRAM macros, closed at SS (0.63 V, 100 C) in two speed
 grades: at 1.0 GHz, and at a 0.9 ns core clock (1.11 GHz) in the fast grade.
 Both grades have the same RTL, netlist, outline and pins.
 
-![Routed block, run r14](runs/r14_routed.png)
+![Routed block of the 1.0 GHz grade, run r14](runs/r14_routed.png)
+
+![Routed block of the fast grade, run r16](runs/r16_fast_routed.png)
 
 ## Releases
 
@@ -20,21 +22,25 @@ Only the branch is kept, so each release is named by its commit.
 | 1.0 | 0055d35 | r09 (`runs/r09_release.rst`) | yes | first release: closed at 1.0 GHz at SS, hold repaired at its cause, hand-off views for both modes |
 | 1.1 | 35d9af7 | r11 (`runs/r11_release.rst`) | no: power outside the macros 16.64 mW (goal 16.5), utilization at the floorplan 56.20% (54 +/- 0.5) | power: clock gates on the macro ports, on the lanes' samples, pin and read registers and on SEL, product and sample slots, scan chains stitched by clock gate, power weighted in synthesis (`runs/r10_power.rst`) |
 | 1.2 | 7b639e7 | r14 (`runs/r14_release.rst`) | no: power outside the macros 16.68 mW (goal 16.5) | area: synthesis at the highest effort without a power weight and with SLVT priced a tenth above its twins (`runs/r12_area.rst`); the macros' clock gates fed ahead of their registers (`runs/r13_macro_clocks.rst`); `make area_report`; the release run runs the floorplan check |
+| 1.3, 1.0 GHz grade | f224554 | r16 (`runs/r16_release.rst`) | no: power outside the macros 16.68 mW (goal 16.5) | the layout of 1.2, rebuilt from the same checkout as the fast grade |
+| 1.3, fast grade | f224554 | r16 (`runs/r16_release.rst`) | yes | a second speed grade at a 0.9 ns core clock in the same outline and pins: 1.2's netlist closed by the layout's threshold repair (`runs/r15_fast_closure.rst`); `make signoff GRADE=fast`, `make closure_map` |
 
-Releases 1.1 and 1.2 have the outline, the targets and the frozen
+Releases 1.1 to 1.3 have the outline, the pins and the frozen
 `NUM_PRODUCTS` = 10 of 1.0, and the same behaviour at every port: the bench
-and the reference model are those of 1.0, and the RTL of 1.2 is that of 1.1.
-The release run of 1.2, r14, started from a clean checkout of commit
-7b639e7 with an empty build folder. `make signoff` ran the floorplan
-check, which passed at 54.44% with scan flops, and ended with SIGNOFF OPEN,
-because the goal on the power outside the macros stays open at 16.68 mW.
-Every other check passed, and `signoff run --release` failed on that open
-goal alone. **Release 1.2 is therefore not signed off.** Release 1.0 (r09)
-was, but draws 61.5 mW, 18.9 mW of it outside the macros.
+and the reference model are those of 1.0, and the RTL of 1.3 is that of 1.1.
+The release run of 1.3, r16, started from a clean checkout of commit
+f224554 with an empty build folder and ran `make signoff` and `signoff run
+--release` for each grade. The fast grade gave SIGNOFF PASS in both, so
+**the fast grade of release 1.3 is signed off.** The 1.0 GHz grade is 1.2's
+layout to the same DEF. Its `make signoff` ended with SIGNOFF OPEN and its
+release check failed, both on the goal on the power outside the macros
+alone (16.68 mW against 16.5 mW), as in 1.2, so **the 1.0 GHz grade is not
+signed off.** Release 1.0 (r09) was, but draws 61.5 mW, 18.9 mW of it
+outside the macros.
 
 ## Targets and results
 
-| Target | Requirement or goal | 1.0 (r09) | 1.1 (r11) | 1.2 (r14) | Fast grade, 1.3 (r15) |
+| Target | Requirement or goal | 1.0 (r09) | 1.1 (r11) | 1.2 (r14) | Fast grade, 1.3 (r16) |
 |---|---|---|---|---|---|
 | Core clock at SS | 1.0 GHz, setup slack >= 0 | +35.2 ps | +34.4 ps | +37.8 ps | 0.9 ns: +30.3 ps |
 | Setup at TT and FF, func | >= 0 | +291.9 ps, +338.5 ps | +262.1 ps, +319.7 ps | +268.4 ps, +319.7 ps | +205.1 ps, +244.2 ps |
@@ -67,8 +73,9 @@ was, but draws 61.5 mW, 18.9 mW of it outside the macros.
 Bench figures come from the bench's own runs, the SLVT share from
 `scripts/vt_share.py`, the hold buffers from `make hold_report` and the
 floorplan's cell area from `make area_report`; the rest are the sign-off's
-figures of each release run. The fast grade's column is its sign-off of run
-r15 (`runs/r15_fast_closure.rst`), whose goals and bench bars are its own:
+figures of each release run. The fast grade's column is its release run
+r16, which reproduced the pre-release sign-off of r15
+(`runs/r15_fast_closure.rst`). Its goals and bench bars are its own:
 a 0.9 ns clock, power at most 61.0 mW and 19.5 mW outside the macros (1.2's
 energy per symbol and 5% for faster cells), and 4.44 and 3.55 Gsymbol/s.
 Release 1.3's 1.0 GHz grade is the layout of 1.2, to the same DEF, so its
@@ -94,8 +101,8 @@ sign-off DEF of each release run (um2):
 
 Closed in release 1.3:
 
-- The fast grade at a 0.9 ns core clock, signed off in the pre-release run
-  r15 with +30.3 ps of setup at SS and +4.5 ps of hold at FF, 56.9 mW on the
+- The fast grade at a 0.9 ns core clock, signed off in the release run r16
+  with +30.3 ps of setup at SS and +4.5 ps of hold at FF, 56.9 mW on the
   workload and 19.05 mW outside the macros. 1.2's layout at 0.9 ns missed by
   59.2 ps on 320 endpoints, nearly all in the X1 multiplies, the X2 adder
   trees and the weight update, and all of it cell delay. The fast grade
@@ -164,10 +171,10 @@ results are in `build/fast`.
 
 ## Documents
 
-- `doc/spec.rst`: the specification (pipeline, memories, scan, sizes, floorplan and clocking)
+- `doc/spec.rst`: the specification (pipeline, memories, scan, sizes, floorplan and clocking, speed grades)
 - `doc/interface.rst`: everything seen at the ports and registers, with the outcome wherever two requests meet
 - `doc/design_review.rst`: the plan review, each fault with its fix and covering run
-- `doc/integration.rst`: notes for chip integration: the hand-off views and what the timing models contain, the pin table, clocks, resets, scan and the SRAM power statement
+- `doc/integration.rst`: notes for chip integration: the hand-off views and what the timing models contain, the two speed grades, the pin tables, clocks, resets, scan and the SRAM power statement
 - `runs/`: the table of runs, a record of each run that decided something, the layout pictures, and `signoff.csv` with the recorded sign-off figures
 
 ## Known weaknesses
