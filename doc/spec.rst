@@ -14,13 +14,14 @@ size (see Sizes and margins).
 
 The block is one flat level, ``lesath_nlec``, on ASAP7 with five SRAM macros,
 closed at the slow corner (SS, 0.63 V, 100 C) in two speed grades: at
-1.0 GHz, and at a 0.9 ns core clock (1.11 GHz) in the fast grade. Everything seen at
-the ports and registers (formats, the pairing of samples with symbols,
-latency, visibility of updates, resets, the ring and the mailbox, and every
-case where two requests meet) is in the Lesath-NLEC interface description,
-which is the contract for the reference model and the testbench. This
-document describes how the block is built: the pipeline, the memories, scan
-and clock gating, sizes, the floorplan and the clocking.
+1.0 GHz, and at a 0.9 ns core clock (1.11 GHz) in the fast grade.
+Everything seen at the ports and registers (formats, the pairing of samples
+with symbols, latency, visibility of updates, resets, the ring and the
+mailbox, and every case where two requests meet) is in the Lesath-NLEC
+interface description, which is the contract for the reference model and
+the testbench. This document describes how the block is built: the
+pipeline, the memories, scan and clock gating, sizes, the floorplan and the
+clocking, and the two speed grades.
 
 Pipeline
 ========
