@@ -11,6 +11,7 @@
     "rtl/nlec_estimate.sv",
     "rtl/nlec_lane.sv",
     "rtl/nlec_ring_node.sv",
+    "rtl/nlec_revision.sv",
     "rtl/nlec_mailbox.sv",
     "rtl/lesath_nlec.sv"
   ],

@@ -498,8 +498,13 @@ Core address map
    * - 0x0004
      - INFO
      - RO
-     - [3:0] NUM_PRODUCTS
+     - [3:0] NUM_PRODUCTS, [7:4] revision
      - 
+   * - 0x0005
+     - CLIP
+     - W1C
+     - [3:0] one bit a lane, set by a full-scale residual
+     - 0
    * - 0x1000 + 16p + k
      - SEL
      - RW
@@ -519,6 +524,19 @@ Core address map
 Unused bits read as 0 and are ignored on write. An access that the core
 refuses sets ERROR and changes nothing: an address outside the map, a write
 to INFO, a SEL field above 5, or a BULK_DELAY write as described above.
+
+INFO's revision field tells a metal revision from its base. It reads 1 in
+release 1.4 and read 0 before.
+
+CLIP bit p is set at every edge at which ``ffe_res_valid`` is high and lane p's
+residual on ``ffe_res`` is +32767 or -32768, the two full-scale values. A bit
+stays set until a CLIP write with that bit at 1 clears it, so a write of 0 to
+a bit leaves it as it is. A read has no side effect. A full-scale residual at
+the edge of a clearing write leaves its bit set, and a core reset clears every
+bit. CLIP is write-one-to-clear rather than clear-on-read because of the ring
+reset. An access that the core has captured completes in the core even when a
+ring reset drops its result, so a clear-on-read register would lose the flags
+of such a read, while a read of CLIP loses nothing.
 
 Where requests meet
 ===================
@@ -556,6 +574,10 @@ Every case below has one outcome, or the order is stated as free.
      - the access is either completed and reported, or withdrawn with ABORTED; it is never performed twice
    * - ring reset during a mailbox access
      - a captured access completes in the core; its result is not reported, and the ring-side registers are cleared
+   * - CLIP write that clears bit p and a full-scale residual of lane p at the same edge
+     - the bit stays set; the write clears only the bits whose lanes are not at full scale at that edge
+   * - ring reset during a CLIP read or a clearing CLIP write
+     - the read changes nothing, so every flag stays set; a captured clearing write completes in the core and clears its bits, and its result is not reported
    * - a table access during a full-rate burst with adaptation on
      - the read waits for a cycle with no sample and the write for a cycle with no update; with adaptation off a write needs no bubble
    * - frames on the ring during and just after a ring reset

@@ -229,7 +229,9 @@ module lesath_nlec #(
     .acc_wdata     (acc_wdata),
     .acc_lane_sel  (acc_lane_sel),
     .acc_rdata_all (acc_rdata_all),
-    .acc_done_all  (acc_done_all)
+    .acc_done_all  (acc_done_all),
+    .res_valid     (ffe_res_valid),
+    .res           (ffe_res)
   );
 
   // Scan chains are stitched in layout

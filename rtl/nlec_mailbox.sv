@@ -5,6 +5,8 @@
 // before the reset is never performed twice. A request that falls while its
 // access runs was cut by a ring reset, and that access completes without an
 // acknowledge so that its result can't pass for that of the next request.
+// CLIP collects full-scale residuals, one flag a lane, and is cleared by a
+// write of ones, so that a read whose result a ring reset drops loses no flag.
 module nlec_mailbox #(
   parameter int NUM_PRODUCTS = 10
 ) (
@@ -32,7 +34,9 @@ module nlec_mailbox #(
   output logic [15:0] acc_wdata,
   output logic [3:0]  acc_lane_sel,
   input  logic [63:0] acc_rdata_all,
-  input  logic [3:0]  acc_done_all
+  input  logic [3:0]  acc_done_all,
+  input  logic        res_valid,
+  input  logic [63:0] res
 );
 
   localparam logic [3:0] PRODUCTS = 4'(NUM_PRODUCTS);
@@ -72,6 +76,11 @@ module nlec_mailbox #(
   logic        finish_error;
   logic        withdrawn;
 
+  logic [3:0]  revision;
+  logic [3:0]  full_scale;
+  logic [3:0]  clip_clear;
+  logic [3:0]  clip;
+
   // Payload, copied once per request
   always_ff @(posedge clk)
     if (ready && state == IDLE && req_sync) begin
@@ -81,7 +90,7 @@ module nlec_mailbox #(
     end
 
   // Address decode
-  assign is_config = addr[15:3] == 13'd0 && addr[2:0] <= 3'd4;
+  assign is_config = addr[15:3] == 13'd0 && addr[2:0] <= 3'd5;
   assign is_product = (addr[15:12] == 4'h1 || addr[15:12] == 4'h2) && addr[11:6] == 6'd0 && addr[3:0] < PRODUCTS;
   assign is_table = addr[15:12] == 4'h3 && !addr[11];
   assign lane = is_table ? addr[10:9] : addr[5:4];
@@ -111,7 +120,8 @@ module nlec_mailbox #(
       3'd1: config_rdata = {12'd0, adapt_en};
       3'd2: config_rdata = {8'd0, bulk_delay};
       3'd3: config_rdata = {9'd0, step_w, 1'b0, step_t};
-      default: config_rdata = {12'd0, PRODUCTS};
+      3'd5: config_rdata = {12'd0, clip};
+      default: config_rdata = {8'd0, revision, PRODUCTS};
     endcase
 
   always_ff @(posedge clk)
@@ -126,12 +136,33 @@ module nlec_mailbox #(
         3'd0: lane_en <= wdata[3:0];
         3'd1: adapt_en <= wdata[3:0];
         3'd2: bulk_delay <= wdata[7:0];
-        default: begin
+        3'd3: begin
           step_t <= wdata[2:0];
           step_w <= wdata[6:4];
         end
+        default: ;
       endcase
     end
+
+  // Revision of INFO, one tie cell a bit
+  nlec_revision u_revision (
+    .revision (revision)
+  );
+
+  // Full-scale residuals
+  for (genvar lane_index = 0; lane_index < 4; lane_index++) begin : u_full_scale
+    assign full_scale[lane_index] = res[16 * lane_index +: 16] == 16'h7fff
+                                 || res[16 * lane_index +: 16] == 16'h8000;
+  end
+
+  // A flag set at the edge of its clearing write stays set
+  assign clip_clear = ready && config_write && addr[2:0] == 3'd5 ? wdata[3:0] : 4'd0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      clip <= 4'd0;
+    else
+      clip <= (clip & ~clip_clear) | (res_valid ? full_scale : 4'd0);
 
   // ready is low in every cycle in which rst is high, so the pulse needs no reset
   always_ff @(posedge clk)
