@@ -4,7 +4,7 @@ SIM_DIR = $(BUILD)/sim
 BENCH_RUNS := $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 # The grade's core period; the fast grade's runs also name it themselves
 SIM_PERIOD_NS := $(shell python3 -c 'print($(CORE_PERIOD_PS) / 1000)')
-BENCH_SOURCES = model/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard model/macros/*.v)) $(RTL_FILES) \
+BENCH_SOURCES = $(sort $(wildcard model/cells/*.v)) $(sort $(wildcard model/macros/*.v)) $(RTL_FILES) \
   model/nlec_model.sv tb/lesath_nlec_tb.sv
 
 .PHONY: sim

@@ -41,8 +41,10 @@ set_reset_inputs {rst_core_n rst_ring_n}
 read_rtl -top $top {*}[expr {$products eq "" ? {} : [list -parameter NUM_PRODUCTS=$products]}] {*}$rtl_files
 link_design $top
 
-# Instantiated clock gates stay, also those that are always open
+# Instantiated clock gates stay, also those that are always open, and so
+# do the revision's tie cells, which a metal revision reconnects
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ TIE*}]
 
 # The constraints source the sign-off helper for port budgets
 read_sdc -read_dir /opt/signoff $sdc_file
