@@ -279,3 +279,68 @@ closure_map_fault:
 	grep 'CLOSURE MAP FAIL: .*no endpoint count' $(CLOSURE_DIR)/faults/cut.log
 	grep "CLOSURE MAP FAIL: .*cannot read '.* ? " $(CLOSURE_DIR)/faults/row.log
 	@echo "Closure map on bad inputs: both failed as they must"
+
+# Slack on the flow's own extraction, read as the ECO stage reads it, against
+# sign-off's parasitics of the same layout, with setup at SS and hold at FF
+# in both modes and one corner and mode a session. DELTA_DATABASE and
+# DELTA_SIGNOFF_RUN may name another build's ECO database and its sign-off
+# run, which must have judged the DEF beside that database.
+DELTA_DIR ?= $(LAYOUT_WORK)/extraction
+DELTA_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+DELTA_SIGNOFF_RUN ?= $(SIGNOFF_RUN)
+DELTA_DEF = $(dir $(DELTA_DATABASE))$(TOP).def
+DELTA_SESSION = $(ORFS) DELTA_DATABASE=$(abspath $(DELTA_DATABASE)) RUN_SCRIPT=$(abspath scripts/extraction_delta.tcl)
+
+.PHONY: extraction_delta
+extraction_delta:
+	test -f $(DELTA_DATABASE) || { echo "EXTRACTION DELTA FAIL: no database $(DELTA_DATABASE)"; exit 1; }
+	test -f $(DELTA_SIGNOFF_RUN)/report.json || \
+	  { echo "EXTRACTION DELTA FAIL: no sign-off report in $(DELTA_SIGNOFF_RUN)"; exit 1; }
+	judged=$$(sed -n 's|^ *"[^"]*/final/$(TOP)\.def": "\([0-9a-f]*\)",*$$|\1|p' $(DELTA_SIGNOFF_RUN)/report.json); \
+	built=$$(sha256sum < $(DELTA_DEF) | cut -d' ' -f1); \
+	[ -n "$$judged" ] && [ "$$judged" = "$$built" ] || \
+	  { echo "EXTRACTION DELTA FAIL: $(DELTA_SIGNOFF_RUN) did not judge $(DELTA_DEF)"; exit 1; }
+	mkdir -p $(DELTA_DIR)
+	rm -f $(DELTA_DIR)/*.tsv $(DELTA_DIR)/*.spef
+	$(call flatten_sdc,constraints/func.sdc,$(DELTA_DIR)/func.sdc)
+	$(call flatten_sdc,constraints/shift.sdc,$(DELTA_DIR)/shift.sdc)
+	for mode in func shift; do \
+	  for corner in slow:SS:setup fast:FF:hold; do \
+	    IFS=: read -r name spef check <<< "$$corner"; \
+	    for source in flow signoff; do \
+	      parasitics=$$([ $$source = flow ] && echo flow || echo $(abspath $(DELTA_SIGNOFF_RUN))/parasitics/$$spef.spef); \
+	      stem=$${mode}_$${check}_$$source; \
+	      $(DELTA_SESSION) LOG_DIR=$(abspath $(DELTA_DIR)) RUN_LOG_NAME_STEM=$$stem DELTA_SDC=$(abspath $(DELTA_DIR))/$$mode.sdc \
+	        DELTA_CORNER=$$name DELTA_PARASITICS=$$parasitics DELTA_REPORT=$(abspath $(DELTA_DIR))/$$stem.tsv \
+	        run > /dev/null || { grep -h 'FAIL\|Error' $(DELTA_DIR)/$$stem.log; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	python3 scripts/extraction_summary.py --hold-allowance $(ECO_HOLD_MARGIN) $(DELTA_DIR)
+
+# The extraction delta on bad inputs: a session given no parasitics file,
+# and the summary given one report cut short before its endpoint count and
+# one with a row that it cannot read
+.PHONY: extraction_delta_fault
+extraction_delta_fault:
+	@echo "Extraction delta on bad inputs: each must fail"
+	rm -rf $(DELTA_DIR)/faults
+	mkdir -p $(DELTA_DIR)/faults
+	! $(DELTA_SESSION) LOG_DIR=$(abspath $(DELTA_DIR))/faults RUN_LOG_NAME_STEM=no_parasitics \
+	  DELTA_SDC=$(abspath $(DELTA_DIR))/func.sdc DELTA_CORNER=slow \
+	  DELTA_PARASITICS=$(abspath $(DELTA_DIR))/faults/missing.spef \
+	  DELTA_REPORT=$(abspath $(DELTA_DIR))/faults/no_parasitics.tsv run > /dev/null
+	for fault in cut row; do \
+	  mkdir -p $(DELTA_DIR)/faults/$$fault && cp $(DELTA_DIR)/*.tsv $(DELTA_DIR)/faults/$$fault/ || exit 1; \
+	done
+	sed -i '/^# endpoints: /d' $(DELTA_DIR)/faults/cut/func_setup_signoff.tsv
+	awk '!done && /\t-?[0-9.]+$$/ {sub(/\t-?[0-9.]+$$/, "\t?"); done = 1} {print}' \
+	  $(DELTA_DIR)/func_hold_flow.tsv > $(DELTA_DIR)/faults/row/func_hold_flow.tsv
+	for fault in cut row; do \
+	  ! python3 scripts/extraction_summary.py --hold-allowance $(ECO_HOLD_MARGIN) $(DELTA_DIR)/faults/$$fault \
+	    > $(DELTA_DIR)/faults/$$fault.log || exit 1; \
+	done
+	grep 'EXTRACTION DELTA FAIL: no parasitics .*/missing.spef' $(DELTA_DIR)/faults/no_parasitics.log
+	grep 'EXTRACTION DELTA FAIL: .*no endpoint count' $(DELTA_DIR)/faults/cut.log
+	grep "EXTRACTION DELTA FAIL: .*cannot read '.*?'" $(DELTA_DIR)/faults/row.log
+	@echo "Extraction delta on bad inputs: all three failed as they must"
