@@ -58,6 +58,6 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.05
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS_CORE = 8
 include $(FLOW_DIR)/backend.mk

@@ -30,7 +30,7 @@ LAYOUT_FLOORPLAN_KEEP = $(LAYOUT_SYNTH_KEEP) 1_synth.odb 1_synth.sdc 2_floorplan
 # serves instead.
 LAYOUT_FLOORPLAN_INPUTS = flow/config.mk flow/layout.mk flow/floorplan.tcl flow/pins.tcl \
   flow/pdn.tcl flow/scan_swap.tcl
-LAYOUT_PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl
+LAYOUT_PLACE_INPUTS = flow/config.mk flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 .PHONY: floorplan place layout_check layout_picture
 

@@ -54,9 +54,44 @@ proc source_of { net { stop "" } } {
   return ""
 }
 
-proc is_scan_flop { inst } {
-  return [string match SDF* [[$inst getMaster] getName]]
+proc is_spare { inst } {
+  return [string match spare_* [$inst getName]]
 }
+
+proc is_scan_flop { inst } {
+  return [expr { [string match SDF* [[$inst getMaster] getName]] && ![is_spare $inst] }]
+}
+
+# Spare flops
+# They stay off the chains. Each must have CLK, D, SE and SI on a tie cell's
+# net and QN open, or it is in use under a spare's name.
+set spare_flops 0
+set untied {}
+foreach inst [$block getInsts] {
+  if { ![is_spare $inst] || ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  incr spare_flops
+  foreach pin {CLK D SE SI} {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [expr { $net eq "NULL" ? "" : [net_driver $net] }]
+    if { $driver eq "" || [string match *dbBTerm* $driver]
+         || ![string match TIE* [[[$driver getInst] getMaster] getName]] } {
+      lappend untied "[$inst getName]/$pin"
+    }
+  }
+  if { [[$inst findITerm QN] getNet] ne "NULL" } {
+    lappend untied "[$inst getName]/QN"
+  }
+}
+if { [llength $untied] > 0 } {
+  set listed [join [lrange $untied 0 3] ", "]
+  if { [llength $untied] > 4 } {
+    append listed " and [expr { [llength $untied] - 4 }] more"
+  }
+  utl::error FLW 943 "Spare flops are not tied off at $listed."
+}
+utl::info FLW 944 "$spare_flops spare flops left off the chains, all tied off."
 
 # Clock domain and clock gate of every scan flop
 # A flop that no gate drives has the gate "", so the ungated flops of each
