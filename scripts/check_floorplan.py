@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan, pin, macro and scan checks on the floorplan and placed DEFs."""
+"""Floorplan, pin, macro, scan and spare cell checks on the floorplan and placed DEFs."""
 import argparse
 import math
 import re
@@ -27,7 +27,12 @@ CORE_CHAINS = 8
 CHAIN_SPREAD = 2
 SCAN_ENABLE_FANOUT = 64
 
+# Spare cells for metal-only changes
+SPARE_PREFIX = "spare_"
+SPARE_GROUP = re.compile("^" + SPARE_PREFIX + r"(g\d+)_")
+
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TIE_CELLS = re.compile(r"^TIE(HI|LO)")
 PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
@@ -189,18 +194,19 @@ def pin_edge(component, master):
     return flip[orient].get(side, side)
 
 
-def utilization(design, masters):
+def utilization(design, masters, spares=True):
+    """Cells and macros as a share of the core, with or without the spare cells."""
     dbu = design["dbu"]
     rows = design["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[2] for r in rows), max(r[1] for r in rows) + round(ROW_HEIGHT_UM * dbu))
     cells = macros = 0.0
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = masters[component["master"]]
         area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
             macros += area
-        elif not PHYSICAL.match(component["master"]):
+        elif not PHYSICAL.match(component["master"]) and (spares or not name.startswith(SPARE_PREFIX)):
             cells += area
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     return core, 100.0 * (cells + macros) / core_area
@@ -212,15 +218,20 @@ def check_outline(check, floorplan, placed, masters):
     x0, y0, x1, y1 = placed["die"]
     check.expect(abs((x1 - x0) / (y1 - y0) - ASPECT) < ASPECT_TOLERANCE,
                  f"die {(x1 - x0) / dbu:.3f} x {(y1 - y0) / dbu:.3f} um is 2:1")
-    core, planned = utilization(floorplan, masters)
+    core, planned = utilization(floorplan, masters, spares=False)
     check.expect(abs((core[2] - core[0]) / (core[3] - core[1]) - ASPECT) < ASPECT_TOLERANCE,
                  f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um is 2:1")
+    # The targets hold for the design's own cells. Placement adds the spares,
+    # whose share is given beside each figure.
+    _, reached = utilization(placed, masters, spares=False)
+    spare_share = utilization(placed, masters)[1] - reached
     check.expect(abs(planned - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                  f"utilization with scan flops at the floorplan {planned:.2f}% "
-                 f"(target {UTILIZATION_PCT} +/- {UTILIZATION_TOLERANCE_PCT})", "floorplan_utilization")
-    _, reached = utilization(placed, masters)
+                 f"(target {UTILIZATION_PCT} +/- {UTILIZATION_TOLERANCE_PCT}; "
+                 f"{planned + spare_share:.2f}% with the spares)", "floorplan_utilization")
     check.expect(UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT <= reached <= planned + PLACED_GROWTH_PCT,
-                 f"utilization after placement {reached:.2f}% (at most {PLACED_GROWTH_PCT} over the floorplan)")
+                 f"utilization after placement {reached:.2f}% (at most {PLACED_GROWTH_PCT} over the floorplan; "
+                 f"{reached + spare_share:.2f}% with the spares)")
     return core
 
 
@@ -411,11 +422,15 @@ def check_chains(check, placed, masters):
             net = pins_of[inst].get(pass_input(inst))
         return None
 
-    flops = [i for i, c in components.items() if c["master"].startswith("SDF")]
+    # A spare flop found on a chain still gets its clock, so that the chain
+    # items below can name it.
+    scan_cells = [i for i, c in components.items() if c["master"].startswith("SDF")]
+    flops = [i for i in scan_cells if not i.startswith(SPARE_PREFIX)]
     plain = [i for i, c in components.items() if c["master"].startswith("DFF")]
-    check.expect(flops and not plain, f"{len(flops)} scan flops, {len(plain)} plain flops left")
+    check.expect(flops and not plain, f"{len(flops)} scan flops ({len(scan_cells) - len(flops)} spare flops "
+                 f"left out), {len(plain)} plain flops left")
     domain = {}
-    for inst in flops:
+    for inst in scan_cells:
         root = source(pins_of[inst].get("CLK"))
         domain[inst] = root[1] if root and root[0] == "PIN" else None
     first_stage = set()
@@ -469,7 +484,11 @@ def check_chains(check, placed, masters):
             lengths.append(len(members))
     check.expect(lengths and max(lengths) - min(lengths) <= CHAIN_SPREAD,
                  f"core chains balanced ({min(lengths, default=0)} to {max(lengths, default=0)} flops)")
-    check.expect(len(chained) == len(flops), f"{len(flops) - len(chained)} scan flops off the chains")
+    off = [inst for inst in flops if inst not in chained]
+    spares_on = [inst for inst in chained if inst.startswith(SPARE_PREFIX)]
+    check.expect(not off and not spares_on,
+                 f"{len(off)} scan flops off the chains, {len(spares_on)} spare flops on them"
+                 + (f" ({', '.join(spares_on[:4])})" if spares_on else ""))
     check.expect(len(first_stage) > 0, f"{len(first_stage)} synchronizer first stages found")
 
     widest = 0
@@ -483,6 +502,69 @@ def check_chains(check, placed, masters):
                                if d["direction"] == "OUTPUT" and p in pins_of[inst])
     check.expect(widest <= SCAN_ENABLE_FANOUT,
                  f"scan_en reaches its loads through a buffer tree (widest net {widest} loads)")
+
+
+def check_spares(check, placed, masters):
+    """Every input of a spare cell on a tie cell's net and every output open,
+    but for each group's own tie cell, which drives a net of spares alone."""
+    print("spare cells")
+    dbu = placed["dbu"]
+    components = placed["components"]
+    pins_of = defaultdict(dict)
+    driver = {}
+    for net, members in placed["nets"].items():
+        for inst, pin in members:
+            if inst == "PIN":
+                continue
+            pins_of[inst][pin] = net
+            if masters[components[inst]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                driver[net] = inst
+    tie_nets = {net for net, inst in driver.items() if TIE_CELLS.match(components[inst]["master"])}
+    group_ties = {net for net in tie_nets
+                  if all(inst.startswith(SPARE_PREFIX) for inst, _ in placed["nets"][net])}
+
+    spares = sorted(name for name in components if name.startswith(SPARE_PREFIX))
+    untied = []
+    ties = flops = 0
+    area = 0.0
+    centres = defaultdict(list)
+    for name in spares:
+        master = masters[components[name]["master"]]
+        area += master["size"][0] * master["size"][1]
+        flops += components[name]["master"].startswith("SDF")
+        for pin, info in master["pins"].items():
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            net = pins_of[name].get(pin)
+            if info["direction"] == "INPUT" and net not in tie_nets:
+                untied.append(f"{name}/{pin} " + ("open" if net is None else f"on {net}"))
+            elif info["direction"] == "OUTPUT" and net is not None:
+                if net in group_ties:
+                    ties += 1
+                else:
+                    untied.append(f"{name}/{pin} drives {net}")
+        group = SPARE_GROUP.match(name)
+        if group and components[name]["place"]:
+            x, y, _ = components[name]["place"]
+            centres[group[1]].append((x + master["size"][0] * dbu / 2, y + master["size"][1] * dbu / 2))
+
+    # Reach of the groups, Manhattan, from each functional flop's centre
+    groups = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+              for points in centres.values()]
+    farthest = 0.0
+    for name, component in components.items():
+        functional = component["master"].startswith("SDF") and not name.startswith(SPARE_PREFIX)
+        if functional and component["place"] and groups:
+            width, height = masters[component["master"]]["size"]
+            x = component["place"][0] + width * dbu / 2
+            y = component["place"][1] + height * dbu / 2
+            farthest = max(farthest, min(abs(x - gx) + abs(y - gy) for gx, gy in groups))
+    listed = ", ".join(untied[:4]) + (f" and {len(untied) - 4} more" if len(untied) > 4 else "")
+    check.expect(spares and not untied,
+                 f"{len(spares) - ties} spare cells and {ties} tie cells in {len(groups)} groups "
+                 f"({flops} flops, {area:.1f} um2, the farthest functional flop {farthest / dbu:.1f} um "
+                 f"from a group), each input on a tie net and each output open"
+                 + (f", not {listed}" if untied else ""))
 
 
 def main():
@@ -506,6 +588,7 @@ def main():
         boxes, macros = check_macros(check, placed, masters, core)
         check_pins(check, placed, boxes, macros)
         check_chains(check, placed, masters)
+        check_spares(check, placed, masters)
     except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
         print(f"FLOORPLAN CHECK FAIL: could not run ({type(error).__name__}: {error})")
         return 1

@@ -77,6 +77,40 @@ proc pin_net {instance pin} {
   return [dict get $::pins $instance $pin]
 }
 
+# Spare flops
+# They are on no chain. Each must have CLK, D, SE and SI on a tie cell's
+# output and QN open, or it is in use under a spare's name. An escaped name
+# keeps its backslash here.
+set spare_flops {}
+set functional {}
+set untied {}
+foreach flop $flops {
+  if {![string match spare_* [string trimleft $flop "\\"]]} {
+    lappend functional $flop
+    continue
+  }
+  lappend spare_flops $flop
+  foreach pin {CLK D SE SI} {
+    set net [pin_net $flop $pin]
+    set source [expr {[dict exists $driver $net] ? [dict get $driver $net] : ""}]
+    if {[lindex $source 0] ne "cell" || ![string match TIE* [dict get $masters [lindex $source 1]]]} {
+      lappend untied "$flop/$pin"
+    }
+  }
+  if {[pin_net $flop QN] ne ""} {
+    lappend untied "$flop/QN"
+  }
+}
+if {[llength $untied] > 0} {
+  set listed [join [lrange $untied 0 3] ", "]
+  if {[llength $untied] > 4} {
+    append listed " and [expr {[llength $untied] - 4}] more"
+  }
+  fail "spare flops not tied off at $listed"
+}
+puts "[llength $spare_flops] spare flops off the chains, all tied off"
+set flops $functional
+
 # Clock port of a flop, through the tree's buffers and the clock gates
 proc clock_root {net} {
   for {set depth 0} {$depth < 100} {incr depth} {
@@ -219,4 +253,4 @@ foreach line [split $output "\n"] {
 if {$status != 0 || ![string match "*SCAN FLUSH PASS*" $output]} {
   fail "simulation, see $log"
 }
-puts "SCAN FLUSH PASS: $chain_count chains of [join $lengths { }] flops"
+puts "SCAN FLUSH PASS: $chain_count chains of [join $lengths { }] flops, [llength $spare_flops] spare flops tied off"
