@@ -79,6 +79,8 @@ early: $(LAYOUT_WORK)/3_place.def
 
 # Own checks, each also shown failing on a bad input
 .PHONY: vt_share own_check_faults
+SCAN_CHAINS_CORE = $(shell sed -n 's/^export SCAN_CHAINS_CORE = //p' flow/config.mk)
+
 vt_share: $(SIGNOFF_VIEWS)/$(TOP).def
 	python3 scripts/vt_share.py $<
 
@@ -95,7 +97,22 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 	! $(MAKE) --no-print-directory layout_check FLOORPLAN_PENDING=$(CHECK_OUT)/stray_pending \
 	  > $(CHECK_OUT)/stray_pending.log
 	grep 'FAIL signoff/pending lists $(FLOORPLAN_KEY_PREFIX)floorplan_unknown' $(CHECK_OUT)/stray_pending.log
-	@echo "Own checks on bad inputs: all three failed as they must"
+	python3 scripts/spare_fault.py open $< $(CHECK_OUT)/spare_open.def spare_g00_nand2_1 A
+	! $(MAKE) --no-print-directory layout_check CHECKED_PLACEMENT=$(CHECK_OUT)/spare_open.def \
+	  > $(CHECK_OUT)/spare_open.log
+	grep 'FAIL .* spare cells .*, not spare_g00_nand2_1/A open' $(CHECK_OUT)/spare_open.log
+	python3 scripts/spare_fault.py named $< $(CHECK_OUT)/spare_named.def
+	! $(MAKE) --no-print-directory layout_check CHECKED_PLACEMENT=$(CHECK_OUT)/spare_named.def \
+	  > $(CHECK_OUT)/spare_named.log
+	grep 'FAIL .* spare cells .*, not spare_[^ ]*/CLK on ' $(CHECK_OUT)/spare_named.log
+	python3 scripts/spare_fault.py open $< $(CHECK_OUT)/spare_flop_open.def spare_g00_flop_1 D
+	for fault in spare_flop_open spare_named; do \
+	  ! DEF=$(CHECK_OUT)/$$fault.def SCAN_CHAINS_CORE=$(SCAN_CHAINS_CORE) \
+	    $(LAYOUT) -no_init -exit scripts/stitch_check.tcl > $(CHECK_OUT)/stitch_$$fault.log 2>&1 || exit 1; \
+	done
+	grep 'FLW-0943\] Spare flops are not tied off at spare_g00_flop_1/D\.' $(CHECK_OUT)/stitch_spare_flop_open.log
+	grep 'FLW-0943\] Spare flops are not tied off at spare_[^ ]*/CLK, ' $(CHECK_OUT)/stitch_spare_named.log
+	@echo "Own checks on bad inputs: all seven failed as they must"
 
 # Continuous integration: the 1.0 GHz grade, then the fast grade's bench at
 # its clock, its placement, floorplan check and early sign-off
