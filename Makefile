@@ -25,6 +25,23 @@ else
 $(error GRADE is base or fast, not '$(GRADE)')
 endif
 
+# Step: release 1.4 is a metal-only patch of a base layout that holds
+# release 1.3's function and a pool of spare cells. STEP=base signs off that
+# base (release 1.3's RTL and testbench under base/); the default,
+# STEP=patch, patches the base's routed database to the RTL in rtl/ and
+# signs off the result. Both steps share the grade's layout up to the ECO.
+STEP ?= patch
+ifeq ($(STEP),base)
+SIGNOFF_NAME := $(SIGNOFF_NAME)_base
+DESIGN_JSON := base/$(DESIGN_JSON)
+else ifneq ($(STEP),patch)
+$(error STEP is base or patch, not '$(STEP)')
+endif
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+NEW_RTL_FILES := $(call design_files,design.json)
+BASE_RTL_FILES := $(call design_files,base/design.json)
+RTL_FILES := $(if $(filter base,$(STEP)),$(BASE_RTL_FILES),$(NEW_RTL_FILES))
+
 # Path of a stamp whose content is the hash of FILES; it is rewritten, and so
 # gets a new date, only when that content changes. Stages depend on stamps so
 # that a fresh checkout does not redo them.

@@ -15,11 +15,15 @@ export MACRO_GATE_BUFFER = BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Repair margins, in ps
 # Hold is repaired to zero on the estimates of the tree and the global
-# route, and to a margin in the ECO on sign-off's own parasitics, so that
-# the hold buffers serve ends that miss.
+# route, and to a margin in the ECO on the flow's extraction, so that the
+# hold buffers serve ends that miss. The ECO's margin is the 5 ps allowance
+# for the chip's flat timing plus 2.1 ps, the most by which the flow's
+# extraction read hold better than the sign-off's at the 50 worst ends of
+# either grade (run r17). Setup read worse on the flow's extraction at every
+# such end, so its margin stays as it was.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 0
-export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100
 
 # Global route

@@ -70,19 +70,10 @@ $(LAYOUT_RESULTS)/$(TOP).gds: $(call content_stamp,gds,$(LAYOUT_RESULTS)/6_final
 	diff -q -I '^#' $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/$(TOP).def
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
-# Timing ECO on the routed database
-# Sign-off's parasitics are read only where it timed the main flow's layout;
-# otherwise the ECO extracts its own.
-ECO_SPEF = $(SIGNOFF_RUN)/parasitics/SS.spef $(SIGNOFF_RUN)/parasitics/FF.spef
+# Timing ECO on the routed database, on the flow's own extraction
 $(ECO_RESULTS)/$(TOP).gds: $(call content_stamp,eco,$(addprefix $(LAYOUT_RESULTS)/,6_final.odb 6_final.sdc) \
-    $(wildcard $(ECO_SPEF)) flow/eco.tcl flow/final.tcl $(BACKEND_SETTINGS))
-	spef=""; \
-	if cmp -s $(LAYOUT_RESULTS)/$(TOP).def $(SIGNOFF_VIEWS)/$(TOP).def; then \
-	  spef="slow $(abspath $(word 1,$(ECO_SPEF))) fast $(abspath $(word 2,$(ECO_SPEF)))"; \
-	  for file in $(ECO_SPEF); do [ $$file -nt $(SIGNOFF_VIEWS)/$(TOP).def ] || spef=""; done; \
-	fi; \
-	$(ORFS_ECO) ECO_START=$(abspath $(LAYOUT_RESULTS)) ECO_PARASITICS="$$spef" \
-	  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+    flow/eco.tcl flow/final.tcl $(BACKEND_SETTINGS))
+	$(ORFS_ECO) ECO_START=$(abspath $(LAYOUT_RESULTS)) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS_ECO) do-6_report do-gds
 	diff -q -I '^#' $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/$(TOP).def
 	cp $(ECO_RESULTS)/6_final.gds $@

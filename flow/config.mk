@@ -12,8 +12,8 @@ export NUM_CORES = 8
 export OR_SEED = 1
 
 # Netlist and constraints from synthesis
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/lesath_nlec.v
-export SDC_FILE ?= $(PROJECT_DIR)/build/synth/lesath_nlec.sdc
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth_base/lesath_nlec.v
+export SDC_FILE ?= $(PROJECT_DIR)/build/synth_base/lesath_nlec.sdc
 
 # The flow unsets SDC_FILE after synthesis, so the hooks read it under this name.
 export LESATH_SDC = $(SDC_FILE)

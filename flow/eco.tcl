@@ -11,19 +11,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Parasitics
-# Sign-off's own extraction is used where it timed this layout; otherwise
-# the rules of the flow are extracted here.
-set parasitics $::env(ECO_PARASITICS)
-if {![llength $parasitics]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_0_eco.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    lappend parasitics $corner $spef
-  }
-}
-dict for {corner spef} $parasitics {
+# The flow's own extraction, so that a clean checkout and a working folder
+# repair the same layout alike. The margins below cover its difference to
+# the sign-off's extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_0_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
@@ -45,9 +40,9 @@ proc write_result {} {
 }
 
 # Hold margin
-# Sign-off's parasitics leave the ECO within a picosecond of sign-off, so
-# its margin is the allowance for the chip's flat timing, where hold inside
-# a block reads a few picoseconds worse than alone.
+# The allowance for the chip's flat timing, where hold inside a block reads
+# a few picoseconds worse than alone, plus the largest amount by which the
+# flow's extraction read hold better than the sign-off's.
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 
 set setup_slack [sta::worst_slack_cmd max]

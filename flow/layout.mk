@@ -5,8 +5,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_WORK ?= $(BUILD)/layout
-LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
-LAYOUT_SDC ?= $(BUILD)/synth/$(TOP).sdc
+LAYOUT_NETLIST ?= $(BUILD)/synth_base/$(TOP).v
+LAYOUT_SDC ?= $(BUILD)/synth_base/$(TOP).sdc
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/$(TOP)/base
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/$(TOP)/base
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
