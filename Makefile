@@ -37,7 +37,7 @@ DESIGN_JSON := base/$(DESIGN_JSON)
 else ifneq ($(STEP),patch)
 $(error STEP is base or patch, not '$(STEP)')
 endif
-design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+design_files = $(shell python3 -c 'import json, os; print(" ".join(sorted(json.load(open("$(1)"))["files"], key=os.path.basename)))')
 NEW_RTL_FILES := $(call design_files,design.json)
 BASE_RTL_FILES := $(call design_files,base/design.json)
 RTL_FILES := $(if $(filter base,$(STEP)),$(BASE_RTL_FILES),$(NEW_RTL_FILES))
