@@ -12,7 +12,7 @@ SCAN_FLUSH_SIMULATION = $(SIMULATOR) sim -nospecify --top scan_flush_tb \
 # Each case starts from X. The RTL has no timescale of its own.
 XCHECK_DIR = $(BUILD)/own/xcheck
 XCHECK_CASES = core ring both
-XCHECK_RTL = $(SIMULATOR) sim --timescale 1ns/1ps --top reset_xcheck_tb \
+XCHECK_RTL = $(SIMULATOR) sim --timescale 1ns/1ps --top reset_xcheck_tb $(sort $(wildcard model/cells/TIE*.v)) \
   model/cells/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) tests/xcheck/reset_xcheck_tb.sv
 XCHECK_NETLIST = $(SIMULATOR) sim -nospecify --top reset_xcheck_tb \
   -f $(OWN_CELLS)/cells.f $(MACRO_MODELS) $(OWN_NETLIST) tests/xcheck/reset_xcheck_tb.sv
