@@ -152,7 +152,7 @@ own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_
 # and unit, and the setup and hold paths by path class (closure map)
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory handoff handoff_check_fault HANDOFF_FROM=eco
+	$(MAKE) --no-print-directory handoff handoff_check_fault HANDOFF_FROM=$(if $(filter base,$(STEP)),eco,patch)
 	$(MAKE) --no-print-directory layout_check
 	$(MAKE) --no-print-directory own_checks
 	signoff run $(SIGNOFF_CONFIG)

@@ -1,6 +1,9 @@
 # Clock tree to GDS, continuing from the placement of layout.mk
 
-SIGNOFF_VIEWS = $(LAYOUT_WORK)/final
+# The base's views are in final/, the patched layout's in patched/.
+BASE_VIEWS = $(LAYOUT_WORK)/final
+PATCHED_VIEWS = $(LAYOUT_WORK)/patched
+SIGNOFF_VIEWS = $(if $(filter base,$(STEP)),$(BASE_VIEWS),$(PATCHED_VIEWS))
 SIGNOFF_RUN ?= build/signoff/$(SIGNOFF_NAME)
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(TOP)
 
@@ -11,9 +14,9 @@ ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 
 # Copy a variant's DEF, GDS and picture to where sign-off reads them,
 # leaving files of equal content untouched.
-publish = mkdir -p $(SIGNOFF_VIEWS); \
+publish = mkdir -p $(2); \
   for file in $(addprefix $(1)/$(TOP).,def gds png); do \
-    cmp -s $$file $(SIGNOFF_VIEWS)/$$(basename $$file) || cp $$file $(SIGNOFF_VIEWS)/; \
+    cmp -s $$file $(2)/$$(basename $$file) || cp $$file $(2)/; \
   done
 
 BACKEND_SETTINGS = flow/config.mk flow/backend.mk $(TOOL_SETTINGS)
@@ -34,11 +37,11 @@ final: route
 
 gds: final
 	$(BACKEND_STAGE) $(LAYOUT_RESULTS)/$(TOP).gds
-	@$(call publish,$(LAYOUT_RESULTS))
+	@$(call publish,$(LAYOUT_RESULTS),$(BASE_VIEWS))
 
 eco: final
 	$(BACKEND_STAGE) $(ECO_RESULTS)/$(TOP).gds
-	@$(call publish,$(ECO_RESULTS))
+	@$(call publish,$(ECO_RESULTS),$(BASE_VIEWS))
 
 # Clock tree and repair
 $(LAYOUT_WORK)/4_cts.odb: $(call content_stamp,cts,$(addprefix $(LAYOUT_RESULTS)/,3_place.odb 3_place.sdc) \
@@ -78,12 +81,47 @@ $(ECO_RESULTS)/$(TOP).gds: $(call content_stamp,eco,$(addprefix $(LAYOUT_RESULTS
 	diff -q -I '^#' $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/$(TOP).def
 	cp $(ECO_RESULTS)/6_final.gds $@
 
+# Metal-only patch of the base towards the RTL in rtl/
+# The derivation reads the base's routed netlist and the new RTL's netlist,
+# and maps the patch onto the base's free spare cells; the stage then
+# connects them on the base's routed database and routes the changed nets.
+PATCH_RESULTS = $(LAYOUT_WORK)/results/asap7/$(TOP)/patch
+PATCH_DIR = $(LAYOUT_WORK)/patch
+ORFS_PATCH = $(ORFS) FLOW_VARIANT=patch
+PATCH_DERIVE = python3 scripts/eco/derive.py --flow-home $(FLOW_HOME) --free-tie u_mailbox.u_revision \
+  --inserted-port scan_out
+USED_SPARES = $(if $(filter patch,$(STEP)),$(PATCH_DIR)/used_spares.txt)
+FINAL_RESULTS = $(if $(filter base,$(STEP)),$(ECO_RESULTS),$(PATCH_RESULTS))
+
+.PHONY: patch
+patch: eco synth
+	$(BACKEND_STAGE) $(PATCH_DIR)/edits.tsv
+	$(BACKEND_STAGE) $(PATCH_RESULTS)/$(TOP).gds
+	@$(call publish,$(PATCH_RESULTS),$(PATCHED_VIEWS))
+
+$(PATCH_DIR)/edits.tsv: $(call content_stamp,patch_derive,$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/$(TOP).def \
+    $(SYNTH_DIR)/$(TOP).v scripts/eco/*.py)
+	rm -rf $(PATCH_DIR) && mkdir -p $(PATCH_DIR)
+	set -o pipefail; $(PATCH_DERIVE) --base $(ECO_RESULTS)/6_final.v --new $(SYNTH_DIR)/$(TOP).v --out $(PATCH_DIR) \
+	  | tee $(PATCH_DIR)/derive.log
+	set -o pipefail; python3 scripts/eco/assign.py --flow-home $(FLOW_HOME) --patch $(PATCH_DIR) \
+	  --base $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/$(TOP).def | tee $(PATCH_DIR)/assign.log
+
+$(PATCH_RESULTS)/$(TOP).gds: $(call content_stamp,patch,$(PATCH_DIR)/edits.tsv \
+    $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.sdc) flow/patch.tcl flow/final.tcl $(BACKEND_SETTINGS))
+	$(ORFS_PATCH) PATCH_START=$(abspath $(ECO_RESULTS)) PATCH_EDITS=$(abspath $(PATCH_DIR))/edits.tsv \
+	  RUN_SCRIPT=$(abspath flow/patch.tcl) RUN_LOG_NAME_STEM=6_0_patch run
+	$(ORFS_PATCH) do-6_report do-gds
+	diff -q -I '^#' $(PATCH_RESULTS)/6_final.def $(PATCH_RESULTS)/$(TOP).def
+	cp $(PATCH_RESULTS)/6_final.gds $@
+
 # Hold buffers by stage and endpoint class
 # Each stage's database is read in a session of its own, and the buffers
 # that it adds are those whose names the stage before lacks.
 HOLD_DIR = $(LAYOUT_WORK)/hold
 HOLD_STAGES = cts:$(LAYOUT_RESULTS)/4_cts.odb grt:$(LAYOUT_RESULTS)/5_1_grt.odb \
-  route:$(LAYOUT_RESULTS)/6_final.odb eco:$(ECO_RESULTS)/6_final.odb
+  route:$(LAYOUT_RESULTS)/6_final.odb eco:$(ECO_RESULTS)/6_final.odb \
+  $(if $(filter patch,$(STEP)),patch:$(PATCH_RESULTS)/6_final.odb)
 
 .PHONY: hold_report hold_causes
 hold_report:
@@ -121,15 +159,15 @@ ECO_HOLD_MARGIN = $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN = //p' flow/ba
 
 .PHONY: hold_account
 hold_account:
-	cmp -s $(ECO_RESULTS)/$(TOP).def $(SIGNOFF_VIEWS)/$(TOP).def || \
-	  { echo "hold_account: the sign-off views are not the ECO's layout"; exit 1; }
+	cmp -s $(FINAL_RESULTS)/$(TOP).def $(SIGNOFF_VIEWS)/$(TOP).def || \
+	  { echo "hold_account: the sign-off views are not the final layout"; exit 1; }
 	for file in $(HOLD_SPEF_DIR)/SS.spef $(HOLD_SPEF_DIR)/FF.spef; do \
 	  [ $$file -nt $(SIGNOFF_VIEWS)/$(TOP).def ] || { echo "hold_account: $$file is older than the layout"; exit 1; }; \
 	done
 	mkdir -p $(HOLD_DIR)
 	for corner in slow:SS fast:FF; do \
 	  $(ORFS) LOG_DIR=$(abspath $(HOLD_DIR)) RUN_LOG_NAME_STEM=hold_account_$${corner%%:*} \
-	    HOLD_DATABASE=$(abspath $(ECO_RESULTS)/6_final.odb) HOLD_SDC=$(abspath $(LAYOUT_SDC)) \
+	    HOLD_DATABASE=$(abspath $(FINAL_RESULTS)/6_final.odb) HOLD_SDC=$(abspath $(LAYOUT_SDC)) \
 	    HOLD_SPEF=$(abspath $(HOLD_SPEF_DIR))/$${corner#*:}.spef HOLD_CORNER=$${corner%%:*} \
 	    HOLD_REPORT=$(abspath $(HOLD_DIR))/hold_ends_$${corner#*:}.tsv \
 	    RUN_SCRIPT=$(abspath scripts/hold_account.tcl) run > /dev/null || exit 1; \
@@ -143,8 +181,8 @@ GATE_DIR = $(LAYOUT_WORK)/gates
 
 .PHONY: gate_timing
 gate_timing:
-	cmp -s $(ECO_RESULTS)/$(TOP).def $(SIGNOFF_VIEWS)/$(TOP).def || \
-	  { echo "gate_timing: the sign-off views are not the ECO's layout"; exit 1; }
+	cmp -s $(FINAL_RESULTS)/$(TOP).def $(SIGNOFF_VIEWS)/$(TOP).def || \
+	  { echo "gate_timing: the sign-off views are not the final layout"; exit 1; }
 	for file in $(HOLD_SPEF_DIR)/SS.spef $(HOLD_SPEF_DIR)/FF.spef; do \
 	  [ $$file -nt $(SIGNOFF_VIEWS)/$(TOP).def ] || { echo "gate_timing: $$file is older than the layout"; exit 1; }; \
 	done
@@ -152,7 +190,7 @@ gate_timing:
 	rm -f $(GATE_DIR)/gate_timing_*.tsv
 	for corner in slow:SS fast:FF; do \
 	  $(ORFS) LOG_DIR=$(abspath $(GATE_DIR)) RUN_LOG_NAME_STEM=gate_timing_$${corner%%:*} \
-	    GATE_DATABASE=$(abspath $(ECO_RESULTS)/6_final.odb) GATE_SDC=$(abspath $(LAYOUT_SDC)) \
+	    GATE_DATABASE=$(abspath $(FINAL_RESULTS)/6_final.odb) GATE_SDC=$(abspath $(LAYOUT_SDC)) \
 	    GATE_SPEF=$(abspath $(HOLD_SPEF_DIR))/$${corner#*:}.spef GATE_CORNER=$${corner%%:*} \
 	    GATE_REPORT=$(abspath $(GATE_DIR))/gate_timing_$${corner#*:}.tsv \
 	    RUN_SCRIPT=$(abspath scripts/gate_timing.tcl) run > /dev/null || exit 1; \
@@ -216,16 +254,16 @@ area_report_fault: $(AREA_FLOORPLAN)
 # CLOSURE_DATABASE and CLOSURE_SPEF_DIR may name another layout and its
 # parasitics, such as the 1.0 GHz grade's release timed with GRADE=fast.
 CLOSURE_DIR ?= $(LAYOUT_WORK)/closure
-CLOSURE_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+CLOSURE_DATABASE ?= $(FINAL_RESULTS)/6_final.odb
 CLOSURE_SPEF_DIR ?= $(HOLD_SPEF_DIR)
 CLOSURE_SETUP_PS ?= 150
 CLOSURE_HOLD_PS ?= 20
 
 .PHONY: closure_map
 closure_map:
-	@if [ "$(CLOSURE_DATABASE)" = "$(ECO_RESULTS)/6_final.odb" ]; then \
-	  cmp -s $(ECO_RESULTS)/$(TOP).def $(SIGNOFF_VIEWS)/$(TOP).def || \
-	    { echo "closure_map: the sign-off views are not the ECO's layout"; exit 1; }; \
+	@if [ "$(CLOSURE_DATABASE)" = "$(FINAL_RESULTS)/6_final.odb" ]; then \
+	  cmp -s $(FINAL_RESULTS)/$(TOP).def $(SIGNOFF_VIEWS)/$(TOP).def || \
+	    { echo "closure_map: the sign-off views are not the final layout"; exit 1; }; \
 	  for file in $(CLOSURE_SPEF_DIR)/SS.spef $(CLOSURE_SPEF_DIR)/FF.spef; do \
 	    [ $$file -nt $(SIGNOFF_VIEWS)/$(TOP).def ] || { echo "closure_map: $$file is older than the layout"; exit 1; }; \
 	  done; \
@@ -277,7 +315,7 @@ closure_map_fault:
 # DELTA_SIGNOFF_RUN may name another build's ECO database and its sign-off
 # run, which must have judged the DEF beside that database.
 DELTA_DIR ?= $(LAYOUT_WORK)/extraction
-DELTA_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+DELTA_DATABASE ?= $(FINAL_RESULTS)/6_final.odb
 DELTA_SIGNOFF_RUN ?= $(SIGNOFF_RUN)
 DELTA_DEF = $(dir $(DELTA_DATABASE))$(TOP).def
 DELTA_SESSION = $(ORFS) DELTA_DATABASE=$(abspath $(DELTA_DATABASE)) RUN_SCRIPT=$(abspath scripts/extraction_delta.tcl)

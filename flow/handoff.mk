@@ -3,10 +3,10 @@
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 
-# The views come from the main flow's database, or from the ECO's with
-# make handoff HANDOFF_FROM=eco.
+# The views come from the main flow's database, from the ECO's with
+# make handoff HANDOFF_FROM=eco, or from the patch's with HANDOFF_FROM=patch.
 HANDOFF_FROM ?= gds
-HANDOFF_RESULTS = $(if $(filter eco,$(HANDOFF_FROM)),$(ECO_RESULTS),$(LAYOUT_RESULTS))
+HANDOFF_RESULTS = $(if $(filter eco,$(HANDOFF_FROM)),$(ECO_RESULTS),$(if $(filter patch,$(HANDOFF_FROM)),$(PATCH_RESULTS),$(LAYOUT_RESULTS)))
 HANDOFF_DATABASE = $(HANDOFF_RESULTS)/6_final.odb
 
 HANDOFF_MODELS = $(foreach mode,func shift,$(foreach corner,SS FF TT,$(call handoff_model,$(corner),$(mode))))

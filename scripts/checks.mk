@@ -2,7 +2,7 @@
 # runs on bad inputs. The simulator's command lines are in tools/checks.mk.
 
 OWN_DIR = $(BUILD)/own
-OWN_DEF ?= $(BUILD)/layout/final/$(TOP).def
+OWN_DEF ?= $(SIGNOFF_VIEWS)/$(TOP).def
 OWN_NETLIST = $(OWN_DIR)/final/$(TOP).v
 OWN_CELLS = $(OWN_DIR)/cells
 ASAP7_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -30,7 +30,7 @@ $(OWN_CELLS)/cells.f:
 # Scan flush through every chain of the final netlist
 .PHONY: scan_flush own_check_faults_scripts
 scan_flush: $(OWN_NETLIST) $(OWN_CELLS)/cells.f
-	SIMULATION="$(SCAN_FLUSH_SIMULATION)" tclsh scripts/scan_flush.tcl $(OWN_NETLIST) $(SCAN_FLUSH_DIR)
+	SIMULATION="$(SCAN_FLUSH_SIMULATION)" USED_SPARES=$(USED_SPARES) tclsh scripts/scan_flush.tcl $(OWN_NETLIST) $(SCAN_FLUSH_DIR)
 
 # Bad inputs: each check must fail, and for the expected reason
 # A swapped pair of scan connections breaks the traced chains, and a clock

@@ -81,12 +81,27 @@ proc pin_net {instance pin} {
 # They are on no chain. Each must have CLK, D, SE and SI on a tie cell's
 # output and QN open, or it is in use under a spare's name. An escaped name
 # keeps its backslash here.
+# A metal-only patch puts some spares to use; USED_SPARES names a file that
+# lists them, and those are functional flops like any other.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  if {[catch {open $::env(USED_SPARES)} channel]} {
+    fail "cannot read $::env(USED_SPARES)"
+  }
+  set used_spares [split [string trim [read $channel]] \n]
+  close $channel
+}
 set spare_flops {}
 set functional {}
 set untied {}
+set used_flops 0
 foreach flop $flops {
-  if {![string match spare_* [string trimleft $flop "\\"]]} {
+  set bare [string trimleft $flop "\\"]
+  if {![string match spare_* $bare] || $bare in $used_spares} {
     lappend functional $flop
+    if {[string match spare_* $bare]} {
+      incr used_flops
+    }
     continue
   }
   lappend spare_flops $flop
@@ -108,7 +123,7 @@ if {[llength $untied] > 0} {
   }
   fail "spare flops not tied off at $listed"
 }
-puts "[llength $spare_flops] spare flops off the chains, all tied off"
+puts "[llength $spare_flops] spare flops off the chains, all tied off, and $used_flops in use by the patch"
 set flops $functional
 
 # Clock port of a flop, through the tree's buffers and the clock gates

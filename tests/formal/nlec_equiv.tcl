@@ -26,9 +26,9 @@ close $listed
 yosys read_verilog -lib fakeregfile_128x64.v fakeregfile_64x64.v
 
 # Both copies, the invariants in the original alone
-yosys read_slang --threads 1 -f original.f ICGx1_ASAP7_75t_R.sv nlec_invariants.sv --top lesath_nlec
+yosys read_slang --threads 1 -f original.f ICGx1_ASAP7_75t_R.sv TIEHIx1_ASAP7_75t_L.sv TIELOx1_ASAP7_75t_L.sv nlec_invariants.sv --top lesath_nlec
 yosys rename lesath_nlec nlec_original
-yosys read_slang --threads 1 -f mutant.f ICGx1_ASAP7_75t_R.sv --top lesath_nlec
+yosys read_slang --threads 1 -f mutant.f ICGx1_ASAP7_75t_R.sv TIEHIx1_ASAP7_75t_L.sv TIELOx1_ASAP7_75t_L.sv --top lesath_nlec
 yosys rename lesath_nlec nlec_mutant
 
 # Start of zeros, as in the sign-off
