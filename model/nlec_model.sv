@@ -8,6 +8,7 @@ package nlec_model_pkg;
   localparam int WINDOW = 6;
   localparam int SWEEP_CYCLES = 130;
   localparam int STAGES = 5;
+  localparam int REVISION = 1;
 
   // core address map
   localparam bit [15:0] ADDR_LANE_EN = 16'h0000;
@@ -15,6 +16,7 @@ package nlec_model_pkg;
   localparam bit [15:0] ADDR_BULK_DELAY = 16'h0002;
   localparam bit [15:0] ADDR_STEP = 16'h0003;
   localparam bit [15:0] ADDR_INFO = 16'h0004;
+  localparam bit [15:0] ADDR_CLIP = 16'h0005;
   localparam bit [15:0] ADDR_SEL = 16'h1000;
   localparam bit [15:0] ADDR_WEIGHT = 16'h2000;
   localparam bit [15:0] ADDR_TABLE = 16'h3000;
@@ -35,7 +37,7 @@ package nlec_model_pkg;
   } mb_access_t;
 
   typedef enum int {
-    OBJ_NONE, OBJ_LANE_EN, OBJ_ADAPT_EN, OBJ_BULK_DELAY, OBJ_STEP, OBJ_INFO,
+    OBJ_NONE, OBJ_LANE_EN, OBJ_ADAPT_EN, OBJ_BULK_DELAY, OBJ_STEP, OBJ_INFO, OBJ_CLIP,
     OBJ_SEL, OBJ_WEIGHT, OBJ_TABLE
   } object_e;
 
@@ -53,6 +55,10 @@ package nlec_model_pkg;
     if (value > 8191) return 8191;
     if (value < -8192) return -8192;
     return value;
+  endfunction
+
+  function automatic bit full_scale(int residual);
+    return residual == 32767 || residual == -32768;
   endfunction
 
   function automatic int table_index(int c0, int c1, int c2);
@@ -98,6 +104,9 @@ package nlec_model_pkg;
     bit out_valid;
     int out_res[NUM_LANES];
 
+    // full-scale flags
+    bit [3:0] clip;
+
     function new(int products = 0);
       num_products = products;
       clear();
@@ -132,6 +141,7 @@ package nlec_model_pkg;
       foreach (pipe_product[d, p, k]) pipe_product[d][p][k] = 0;
       out_valid = 0;
       foreach (out_res[p]) out_res[p] = 0;
+      clip = '0;
     endfunction
 
     function nlec_model copy();
@@ -160,6 +170,7 @@ package nlec_model_pkg;
       other.pipe_res = pipe_res;
       other.out_valid = out_valid;
       other.out_res = out_res;
+      other.clip = clip;
       return other;
     endfunction
 
@@ -171,6 +182,7 @@ package nlec_model_pkg;
       if (delay != other.delay || step_table != other.step_table) return 0;
       if (step_weight != other.step_weight) return 0;
       if (symbol_count != other.symbol_count || out_valid != other.out_valid) return 0;
+      if (clip != other.clip) return 0;
       for (int p = 0; p < NUM_LANES; p++) begin
         if (out_res[p] != other.out_res[p]) return 0;
         for (int k = 0; k < MAX_PRODUCTS; k++)
@@ -206,6 +218,7 @@ package nlec_model_pkg;
         ADDR_BULK_DELAY: return OBJ_BULK_DELAY;
         ADDR_STEP: return OBJ_STEP;
         ADDR_INFO: return OBJ_INFO;
+        ADDR_CLIP: return OBJ_CLIP;
         default: ;
       endcase
       if (addr[15:12] == 4'h1 || addr[15:12] == 4'h2) begin
@@ -244,7 +257,8 @@ package nlec_model_pkg;
         OBJ_ADAPT_EN: return {12'h0, adapt_en};
         OBJ_BULK_DELAY: return 16'(delay);
         OBJ_STEP: return 16'((step_weight << 4) | step_table);
-        OBJ_INFO: return 16'(num_products);
+        OBJ_INFO: return 16'((REVISION << 4) | num_products);
+        OBJ_CLIP: return {12'h0, clip};
         OBJ_SEL: return 16'((sel_b[lane][item] << 3) | sel_a[lane][item]);
         OBJ_WEIGHT: return 16'(weight[lane][item]);
         OBJ_TABLE: return 16'(entry[lane][item]);
@@ -287,6 +301,7 @@ package nlec_model_pkg;
         end
         OBJ_WEIGHT: weight[lane][item] = int'(signed'(access.data[13:0]));
         OBJ_TABLE: entry[lane][item] = int'(signed'(access.data));
+        OBJ_CLIP: clip &= ~access.data[3:0];
         default: ;
       endcase
     endfunction
@@ -302,6 +317,7 @@ package nlec_model_pkg;
     function bit step(fir_beat_t beat, bit has_access = 0, mb_access_t access = '0);
       bit ok = 1;
       bit update_loaded[NUM_LANES];
+      bit [3:0] clipped = '0;
       int new_entry[NUM_LANES];
       int new_weight[NUM_LANES][MAX_PRODUCTS];
       int sign;
@@ -320,6 +336,10 @@ package nlec_model_pkg;
         ready_edge = edges + SWEEP_CYCLES;
       end
 
+      // flags from the residuals that ffe_ holds as this edge samples them
+      if (out_valid)
+        foreach (out_res[p]) clipped[p] = full_scale(out_res[p]);
+
       // updates computed in U0 during the last cycle
       new_weight = weight;
       foreach (update_loaded[p]) begin
@@ -336,8 +356,10 @@ package nlec_model_pkg;
       foreach (update_loaded[p])
         if (update_loaded[p]) entry[p][pipe_index[4][p]] = new_entry[p];
 
-      // mailbox access, which wins over an update of the same weight
+      // mailbox access, which wins over an update of the same weight and
+      // loses to a full-scale residual of the lane whose flag it clears
       if (has_access && ok) apply(access);
+      clip |= clipped;
 
       // pipeline advance
       for (int d = STAGES - 1; d > 0; d--) begin

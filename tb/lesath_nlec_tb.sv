@@ -625,6 +625,10 @@ module lesath_nlec_tb;
   mb_access_t mb_current;
   longint     mb_issue = 0;
   longint     mb_landing_limit = -1;
+  longint     mb_landing_floor = -1;
+  longint     mb_landing_bound = -1;
+  real        command_taken_ns = 0.0;
+  event       command_started;
   int         acknowledge_bounds = 0;
 
   task automatic set_payload(bit write, bit [15:0] addr, bit [15:0] data);
@@ -664,6 +668,7 @@ module lesath_nlec_tb;
     wait (!master_busy);
     @(negedge clk_ring);
     replies_seen = replies;
+    -> command_started;
     for (int f = 0; f < 2; f++) begin
       for (int i = 0; i < 4; i++) begin
         ring_in_frame <= 1'b1;
@@ -671,6 +676,10 @@ module lesath_nlec_tb;
         if (f == 1 && i == 0) begin
           @(posedge clk_ring);
           first_byte_ns = $realtime;
+        end
+        if (f == 0 && i == 3) begin
+          @(posedge clk_ring);
+          command_taken_ns = $realtime;
         end
         @(negedge clk_ring);
       end
@@ -688,8 +697,10 @@ module lesath_nlec_tb;
   // DONE in the read right behind MB_CMD has passed the two synchronizer flops and
   // the DONE register, so the acknowledge was already high at the ring edge that
   // took the read's first byte. The access lands before the acknowledge rises, so
-  // before the last core edge at or before that ring edge.
-  task automatic mb_watched_start_body(bit write, bit [15:0] addr, bit [15:0] data);
+  // before the last core edge at or before that ring edge. A floored write is also
+  // bounded from below, because the ring side cannot raise the request before the
+  // ring edge that takes MB_CMD's last byte.
+  task automatic mb_watched_start_body(bit write, bit [15:0] addr, bit [15:0] data, bit floored = 0);
     byte unsigned code, status;
     real first_byte_ns;
     set_payload(write, addr, data);
@@ -700,6 +711,7 @@ module lesath_nlec_tb;
     if (code != CODE_DONE) fail($sformatf("MB_CMD for %h gave code %h", addr, code));
     shadow[MB_CMD] = {7'h0, write};
     mailbox_accesses++;
+    if (floored) mb_landing_floor = longint'($floor(command_taken_ns / core_period + 0.5 + 1.0e-6)) + 1;
     if (status[STATUS_DONE]) begin
       mb_landing_limit = longint'($floor(first_byte_ns / core_period + 0.5 + 1.0e-6)) - 1;
       acknowledge_bounds++;
@@ -722,6 +734,7 @@ module lesath_nlec_tb;
   task automatic mb_finish_body(output bit [15:0] rdata);
     byte unsigned status, low, high;
     longint done_cycle;
+    longint first_cycle;
     bit refused;
     int polls = 0;
     forever begin
@@ -741,10 +754,12 @@ module lesath_nlec_tb;
       rdata = {high, low};
     end
 
-    // INFO sizes the model, so its first read is taken as it comes.
+    // INFO sizes the model, so the product count of its first read is taken as it
+    // comes. The revision field is checked against the model like any read.
     if (mb_current.addr == ADDR_INFO && !mb_current.write && scoreboard.snapshot[0].num_products == 0) begin
-      if (rdata < 6 || rdata > MAX_PRODUCTS) fail($sformatf("INFO reads %0d products", rdata));
-      foreach (scoreboard.snapshot[i]) scoreboard.snapshot[i].num_products = int'(rdata);
+      if (rdata[3:0] < 6 || rdata[3:0] > MAX_PRODUCTS)
+        fail($sformatf("INFO reads %0d products", rdata[3:0]));
+      foreach (scoreboard.snapshot[i]) scoreboard.snapshot[i].num_products = int'(rdata[3:0]);
     end
     refused = scoreboard.snapshot[0].refuses(mb_current);
     if (status[STATUS_ERROR] != refused)
@@ -753,7 +768,11 @@ module lesath_nlec_tb;
                      status[STATUS_ERROR], refused));
     if (mb_landing_limit >= 0 && mb_landing_limit < done_cycle) done_cycle = mb_landing_limit;
     mb_landing_limit = -1;
-    scoreboard.resolve(mb_current, mb_issue + 1, done_cycle, 0, !mb_current.write && !refused, rdata);
+    first_cycle = mb_issue + 1;
+    if (mb_landing_floor > first_cycle) first_cycle = mb_landing_floor;
+    mb_landing_floor = -1;
+    mb_landing_bound = done_cycle;
+    scoreboard.resolve(mb_current, first_cycle, done_cycle, 0, !mb_current.write && !refused, rdata);
     wait_not_busy();
   endtask
 
@@ -776,7 +795,7 @@ module lesath_nlec_tb;
         mb_finish_body(agent_rdata);
       end
       MB_WATCHED: begin
-        mb_watched_start_body(agent_write, agent_addr, agent_data);
+        mb_watched_start_body(agent_write, agent_addr, agent_data, agent_flag);
         mb_finish_body(agent_rdata);
       end
       MB_START: mb_start_body(agent_write, agent_addr, agent_data, agent_flag);
@@ -807,6 +826,13 @@ module lesath_nlec_tb;
   task automatic mb_watched_write(bit [15:0] addr, bit [15:0] data);
     bit [15:0] unused;
     mb_call(MB_WATCHED, 1, addr, data, 0, unused);
+  endtask
+
+  // A write bounded by MB_CMD's last byte and by the acknowledge, which keeps the
+  // search over its landing edges short.
+  task automatic mb_bounded_write(bit [15:0] addr, bit [15:0] data);
+    bit [15:0] unused;
+    mb_call(MB_WATCHED, 1, addr, data, 1, unused);
   endtask
 
   task automatic mb_read(bit [15:0] addr, output bit [15:0] data);
@@ -891,7 +917,7 @@ module lesath_nlec_tb;
     rst_core_n <= 1'b1;
     wait_ready();
     mb_read(ADDR_INFO, info);
-    $display("INFO: %0d products a lane", info);
+    $display("INFO: %0d products a lane, revision %0d", info[3:0], info[7:4]);
   endtask
 
   task automatic configure(bit [15:0] step, bit [3:0] lanes, bit [3:0] adapt, bit random_selections);
@@ -1120,6 +1146,9 @@ module lesath_nlec_tb;
       wait_script_done();
       wait_core(8);
     end
+
+    // full-scale flags
+    test_clip_levels();
   endtask
 
   task automatic test_modes();
@@ -1325,6 +1354,9 @@ module lesath_nlec_tb;
     source.rate = RATE_FOUR_IN_FIVE;
     wait_ready();
     mb_check(table_addr(1, 5));
+
+    // full-scale flags
+    test_clip_core_reset();
   endtask
 
   // Settles an access cut by a reset: it may have landed before the reset or never.
@@ -1426,6 +1458,9 @@ module lesath_nlec_tb;
     end
     check_ring_registers();
     mb_read(ADDR_STEP, data);
+
+    // full-scale flags
+    test_clip_ring_reset();
   endtask
 
   // Sends a frame whose first byte is taken at the first edge after a ring reset.
@@ -1450,8 +1485,12 @@ module lesath_nlec_tb;
 
   // Reads back an object after a ring reset, while the core may still hold its acknowledge.
   task automatic mb_retry_busy(bit [15:0] addr);
-    byte unsigned reply, code;
     bit [15:0] data;
+    mb_retry_busy_read(addr, data);
+  endtask
+
+  task automatic mb_retry_busy_read(input bit [15:0] addr, output bit [15:0] data);
+    byte unsigned reply, code;
     int tries = 0;
     forever begin
       ring_register(1, MB_ADDR_LO, addr[7:0], reply, code);
@@ -1468,7 +1507,7 @@ module lesath_nlec_tb;
     byte unsigned reply[$];
     byte unsigned value, code, status;
     bit [15:0] data;
-    bit [15:0] refused[$] = '{16'h0005, 16'h00ff, 16'h0800, 16'h1040, 16'h100f, 16'h2040,
+    bit [15:0] refused[$] = '{16'h0006, 16'h00ff, 16'h0800, 16'h1040, 16'h100f, 16'h2040,
                               16'h20ff, 16'h3800, 16'h4000, 16'hffff};
     bringup();
 
@@ -1577,6 +1616,10 @@ module lesath_nlec_tb;
 
     // SEL writes against the acknowledge
     test_select_landing();
+
+    // full-scale flags
+    test_clip_flags();
+    test_clip_landing();
   endtask
 
   // A SEL write lands before the core raises the acknowledge. The ring clock runs at
@@ -1657,6 +1700,308 @@ module lesath_nlec_tb;
     for (int i = 0; i < 24; i++) source.push(1, 16'($urandom), 1, source.echo_sample());
     wait_script_done();
     wait_core(10);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Full-scale flags (CLIP)
+  // ------------------------------------------------------------------
+
+  // A disabled lane forwards its sample as its residual. So does an enabled lane with
+  // adaptation off whose table entries and weights are all zero, because both roundings
+  // then give an estimate of 0. Either way a sample sets the exact residual.
+  localparam bit [15:0] PLUS_FULL = 16'h7fff;
+  localparam bit [15:0] MINUS_FULL = 16'h8000;
+  localparam bit [15:0] PLUS_NEAR = 16'h7ffe;
+  localparam bit [15:0] MINUS_NEAR = 16'h8001;
+
+  // The model checks the read, and the value is also compared with one that the
+  // test knows on its own.
+  task automatic clip_expect(bit [3:0] flags, string when);
+    bit [15:0] data;
+    mb_read(ADDR_CLIP, data);
+    if (data !== {12'h0, flags})
+      fail($sformatf("CLIP reads %h %s, expected %h", data, when, flags));
+  endtask
+
+  function automatic bit [63:0] lanes(bit [15:0] lane0, bit [15:0] lane1, bit [15:0] lane2,
+                                       bit [15:0] lane3);
+    return {lane3, lane2, lane1, lane0};
+  endfunction
+
+  function automatic bit [63:0] lane_sample(bit [3:0] flags, bit [15:0] value, bit [15:0] other);
+    bit [63:0] sample;
+    for (int p = 0; p < NUM_LANES; p++) sample[16 * p +: 16] = flags[p] ? value : other;
+    return sample;
+  endfunction
+
+  // one sample with no symbol, then time for its residual to leave
+  task automatic send_sample(bit [63:0] sample);
+    source.push(0, 16'h0, 1, sample);
+    wait_script_done();
+    wait_core(8);
+  endtask
+
+  task automatic set_flags(bit [3:0] flags);
+    send_sample(lane_sample(flags, MINUS_FULL, 16'h0000));
+  endtask
+
+  // Each lane's flag at both full-scale values and at neither value next to them. In
+  // the four rounds every lane takes +32767, -32768, +32766 and -32767 once, and no
+  // two lanes reach full scale in the same two rounds, so a flag that followed another
+  // lane's residual would show. The lanes are disabled for the four rounds and enabled,
+  // with every weight and entry zero, for rounds 0 and 3 again, and last the clamp of
+  // an enabled lane gives full scale.
+  task automatic test_clip_levels();
+    bit [63:0] rounds[4];
+    bit [3:0] flags[4] = '{4'h5, 4'h9, 4'h6, 4'ha};
+    rounds[0] = lanes(PLUS_FULL, MINUS_NEAR, MINUS_FULL, PLUS_NEAR);
+    rounds[1] = lanes(MINUS_FULL, PLUS_NEAR, PLUS_NEAR, PLUS_FULL);
+    rounds[2] = lanes(PLUS_NEAR, PLUS_FULL, PLUS_FULL, MINUS_NEAR);
+    rounds[3] = lanes(MINUS_NEAR, MINUS_FULL, MINUS_NEAR, MINUS_FULL);
+
+    // flags from the extreme samples above, then a core reset
+    source.rate = RATE_IDLE;
+    wait_core(10);
+    mb_check(ADDR_CLIP);
+    pulse_core_reset(5);
+    wait_ready();
+    clip_expect(4'h0, "after a core reset");
+    foreach (rounds[r]) begin
+      send_sample(rounds[r]);
+      clip_expect(flags[r], $sformatf("after round %0d with the lanes disabled", r));
+      mb_bounded_write(ADDR_CLIP, 16'hffff);
+    end
+    mb_bounded_write(ADDR_LANE_EN, 16'h000f);
+    for (int r = 0; r < 4; r += 3) begin
+      send_sample(rounds[r]);
+      clip_expect(flags[r], $sformatf("after round %0d with the lanes enabled", r));
+      mb_bounded_write(ADDR_CLIP, 16'h000f);
+    end
+
+    // Weight 0 at +8191 (lanes 0 and 2) and -8192 (lanes 1 and 3) times the square of
+    // level -15 gives estimates of +1800 and -1800. A full-scale sample then leaves a
+    // residual short of full scale, and a sample 1800 inside it reaches full scale
+    // exactly or through the clamp.
+    for (int p = 0; p < NUM_LANES; p++) mb_bounded_write(weight_addr(p, 0), p % 2 ? 16'h2000 : 16'h1fff);
+    send_sample(lanes(PLUS_FULL, MINUS_FULL, PLUS_FULL, MINUS_FULL));
+    send_sample(lanes(-16'sd30967, 16'sd30966, -16'sd30967, 16'sd30966));
+    clip_expect(4'h0, "after residuals short of full scale");
+    send_sample(lanes(-16'sd30968, 16'sd30967, 16'sd0, 16'sd0));
+    clip_expect(4'h3, "after residuals at full scale without the clamp");
+    send_sample(lanes(-16'sd31000, 16'sd31000, -16'sd31000, 16'sd31000));
+    clip_expect(4'hf, "after clamped residuals");
+  endtask
+
+  // Sticky over traffic and reads, cleared bit by bit, and the addresses next to INFO
+  // and CLIP.
+  task automatic test_clip_flags();
+    int neighbour_bits[2] = '{1, 3};
+    source.rate = RATE_IDLE;
+    wait_core(10);
+    mb_bounded_write(ADDR_LANE_EN, 16'h0000);
+    set_flags(4'hf);
+    source.samples = SAMPLES_ECHO;
+    source.rate = RATE_FOUR_IN_FIVE;
+    wait_core(200);
+    source.rate = RATE_IDLE;
+    wait_core(10);
+    clip_expect(4'hf, "after traffic");
+
+    // One bit at a time, so that a clear taken from another bit of the data would show
+    mb_bounded_write(ADDR_CLIP, 16'hfff0);
+    clip_expect(4'hf, "after a write of fff0");
+    mb_bounded_write(ADDR_CLIP, 16'h0001);
+    clip_expect(4'he, "after a write of 0001");
+    mb_bounded_write(ADDR_CLIP, 16'h0004);
+    clip_expect(4'ha, "after a write of 0004");
+    mb_bounded_write(ADDR_CLIP, 16'h0008);
+    clip_expect(4'h2, "after a write of 0008");
+    mb_bounded_write(ADDR_CLIP, 16'h0002);
+    clip_expect(4'h0, "after a write of 0002");
+
+    // Unmapped addresses one bit away from INFO and CLIP are refused, and a write
+    // there leaves the flags.
+    set_flags(4'hf);
+    foreach (neighbour_bits[i]) begin
+      mb_check(ADDR_INFO ^ (16'h1 << neighbour_bits[i]));
+      mb_bounded_write(ADDR_CLIP ^ (16'h1 << neighbour_bits[i]), 16'hffff);
+    end
+    clip_expect(4'hf, "after writes next to CLIP");
+  endtask
+
+  // A clearing write meets a full-scale residual.
+  //
+  // Each trial sets all four flags and clears them with one write, while each lane
+  // carries one full-scale residual on four consecutive samples, so that the flags are
+  // set again at four consecutive edges. The core lands the write at an edge that the
+  // ports do not show, but before it raises the acknowledge, and with the ring at
+  // 6.99 ns the MB_STATUS read right behind MB_CMD bounds that edge from above (see
+  // test_select_landing). A lane whose flag is set at or after the bound must keep it,
+  // whatever edge the write took.
+  //
+  // The read of CLIP after the write shows where it landed. A flag set before the
+  // landing edge is cleared and one set at or after it is kept, so a read of e, c or 8
+  // puts the landing edge on the edge that set lane 1, 2 or 3, which kept its flag
+  // against the clear. The landing edge, counted from the start of the MB_CMD frame,
+  // moves little from trial to trial, so each trial aims lane 2 at the one found
+  // before. The model follows every landing edge that the bounds allow, and the read
+  // keeps the ones that agree with the core.
+  //
+  // Note that a core in which the clear won would read the same as one that landed an
+  // edge later. Only the bound tells the two apart, so the priority is proved only in
+  // a trial whose landing edge is the bound itself.
+  task automatic test_clip_landing();
+    int trials = 6;
+    int met = 0;
+    int at_bound = 0;
+    longint aim = 37;
+    source.rate = RATE_IDLE;
+    wait_core(10);
+    mb_bounded_write(ADDR_LANE_EN, 16'h0000);
+    ring_high_ns = RING_FAST_NS;
+    ring_low_ns = RING_FAST_NS;
+    for (int trial = 0; trial < trials; trial++) begin
+      longint start, bound, landing;
+      longint set_edge[NUM_LANES];
+      bit [3:0] kept;
+      bit [15:0] data;
+      set_flags(4'hf);
+      fork
+        begin
+          mb_bounded_write(ADDR_CLIP, 16'h000f);
+          bound = mb_landing_bound;
+        end
+        begin
+          // A beat pushed a quarter cycle after edge n is taken at edge n+1, and its
+          // residual is on ffe_res in cycle n+5, which sets the flag at edge n+6.
+          @(command_started);
+          @(posedge clk_core);
+          #(core_period / 4.0);
+          start = core_cycle;
+          for (longint i = 0; i < aim - 8; i++) source.push(0, 16'h0, 0, 64'h0);
+          for (int p = 0; p < NUM_LANES; p++) begin
+            source.push(0, 16'h0, 1, lane_sample(4'(1 << p), p % 2 ? MINUS_FULL : PLUS_FULL, 16'h0));
+            set_edge[p] = start + aim - 2 + p;
+          end
+        end
+      join
+      wait_script_done();
+      wait_core(8);
+      mb_read(ADDR_CLIP, data);
+
+      kept = 4'h0;
+      for (int p = 0; p < NUM_LANES; p++) kept[p] = set_edge[p] >= bound;
+      if ((data[3:0] & kept) != kept)
+        fail($sformatf("CLIP reads %h after a clearing write bounded at edge %0d, with flags set at edges %0d to %0d",
+                       data, bound, set_edge[0], set_edge[3]));
+
+      landing = -1;
+      for (int p = 1; p < NUM_LANES; p++)
+        if (data[3:0] == 4'(4'hf << p)) landing = set_edge[p];
+      if (landing >= 0) begin
+        met++;
+        if (landing == bound) at_bound++;
+        aim = landing - start;
+      end else if (data[3:0] == 4'hf) aim -= 2;
+      else if (data[3:0] == 4'h0) aim += 2;
+    end
+    ring_high_ns = RING_HIGH_NS;
+    ring_low_ns = RING_LOW_NS;
+    $display("%0d of %0d clearing writes landed at an edge that set a flag, %0d of them at their bound",
+             met, trials, at_bound);
+    if (met < trials / 2) fail("too few clearing writes landed at an edge that set a flag");
+  endtask
+
+  // Ring reset while a CLIP access is in flight. The reset is first sampled the given
+  // number of ring edges after the one that takes MB_CMD's last byte. From one edge on,
+  // the request has been high for a whole ring cycle, which the two-flop synchronizer
+  // cannot miss, so the access was captured and must complete in the core.
+  task automatic mb_cut_by_ring_reset(bit write, bit [15:0] data, int delay);
+    byte unsigned frame[4];
+    real taken_ns;
+    longint floor;
+    frame = '{8'h00, {write, 4'h0, 3'(MB_CMD)}, {7'h0, write}, 8'hee};
+    set_payload(write, ADDR_CLIP, data);
+    mb_current = '{write, ADDR_CLIP, data};
+    scoreboard.open_access();
+    wait (!master_busy);
+    @(negedge clk_ring);
+    mb_issue = core_cycle;
+    foreach (frame[i]) begin
+      ring_in_frame <= 1'b1;
+      ring_in_data <= frame[i];
+      @(posedge clk_ring);
+      taken_ns = $realtime;
+      @(negedge clk_ring);
+    end
+    ring_in_frame <= 1'b0;
+    ring_in_data <= 8'($urandom);
+    floor = longint'($floor(taken_ns / core_period + 0.5 + 1.0e-6)) + 1;
+    repeat (delay) @(negedge clk_ring);
+    rst_ring_n <= 1'b0;
+    repeat (2) @(negedge clk_ring);
+    rst_ring_n <= 1'b1;
+    shadow = '{default: 8'h00};
+    mailbox_accesses++;
+    wait_core(60);
+    scoreboard.resolve(mb_current, floor, core_cycle, delay == 0, 0, 16'h0);
+  endtask
+
+  // A read and a clearing write cut by a ring reset at each delay. A cut at delay 0
+  // may come before the ring side takes the command, so its outcome is left to the
+  // model and the read that follows.
+  task automatic test_clip_ring_reset();
+    bit [3:0] set_by[3] = '{4'hf, 4'h6, 4'h9};
+    bit [3:0] cleared_by[3] = '{4'h5, 4'hb, 4'h3};
+    bit [3:0] flags = 4'h0;
+    byte unsigned status;
+    bit [15:0] data;
+    source.rate = RATE_IDLE;
+    wait_core(10);
+    mb_bounded_write(ADDR_LANE_EN, 16'h0000);
+    mb_bounded_write(ADDR_CLIP, 16'h000f);
+    for (int delay = 0; delay < 3; delay++)
+      for (int write = 0; write < 2; write++) begin
+        if (!write) begin
+          set_flags(set_by[delay]);
+          flags |= set_by[delay];
+        end
+        mb_cut_by_ring_reset(write[0], {12'h0, cleared_by[delay]}, delay);
+        read_status(status);
+        if (status[STATUS_DONE] || status[STATUS_ERROR] || status[STATUS_ABORTED])
+          fail($sformatf("MB_STATUS %h reports a CLIP access from before the ring reset", status));
+        mb_retry_busy_read(ADDR_CLIP, data);
+        if (write) flags &= ~cleared_by[delay];
+        if (delay == 0) flags = data[3:0];
+        else if (data !== {12'h0, flags})
+          fail($sformatf("CLIP reads %h after a ring reset %0d ring cycles into a CLIP %s, expected %h",
+                         data, delay, write ? "write" : "read", flags));
+      end
+  endtask
+
+  // Core reset around the edge at which a full-scale residual sets the flags. The
+  // reset is first sampled from one edge before that edge to one after it, and no
+  // flag may survive it.
+  task automatic test_clip_core_reset();
+    source.rate = RATE_IDLE;
+    wait_core(10);
+    mb_bounded_write(ADDR_LANE_EN, 16'h0000);
+    set_flags(4'hf);
+    clip_expect(4'hf, "before a core reset");
+    for (int shift = -1; shift <= 1; shift++) begin
+      @(posedge clk_core);
+      #(core_period / 4.0);
+      source.push(0, 16'h0, 1, lane_sample(4'hf, shift == 0 ? MINUS_FULL : PLUS_FULL, 16'h0));
+
+      // The flags are set at edge n+6, where n is this cycle. The reset is driven on
+      // the falling edge before the edge that first samples it.
+      repeat (6 + shift) @(negedge clk_core);
+      rst_core_n <= 1'b0;
+      repeat (3) @(negedge clk_core);
+      rst_core_n <= 1'b1;
+      wait_ready();
+      clip_expect(4'h0, $sformatf("after a core reset %0d edges from a full-scale residual", shift));
+    end
   endtask
 
   // ------------------------------------------------------------------
