@@ -18,10 +18,11 @@ from compare import classify, compare_points, load
 def net_map(netlist):
     """Every driven net of the base by its literal, preferring cell outputs to ports."""
     found = {}
+    outputs = set(netlist.design["outputs"])
     for net, driver in netlist.drivers.items():
         if driver[0] == "assign":
             continue
-        if driver[0] == "cell" and (driver[1].startswith(netlist.spare_prefix) or driver[1] in netlist.clock_gates):
+        if driver[0] == "cell" and driver[1] in netlist.clock_gates:
             continue
         # clock nets behind the clock gates are no logic
         try:
@@ -30,9 +31,11 @@ def net_map(netlist):
             continue
         if literal in (0, 1):
             continue
-        if literal not in found or (found[literal][0] == "port" and driver[0] != "port"):
-            found[literal] = (driver[0], net)
-    return {literal: net for literal, (_, net) in found.items()}
+        # nets to the output ports last, since a tap there loads the port
+        rank = (driver[0] == "port", net in outputs, net)
+        if literal not in found or rank < found[literal]:
+            found[literal] = rank
+    return {literal: rank[2] for literal, rank in found.items()}
 
 
 class Patch:
@@ -134,15 +137,19 @@ def patch_module(graph, nodes, leaves, targets, base_nets, module_inputs):
             net = base_nets[value ^ polarity]
             port = module_inputs.setdefault(("base", net), f"in{len(module_inputs)}")
             names[literal] = port if not polarity else f"(~{port})"
+        elif value.startswith("reg:"):
+            # a spare flop gives the new register's complement on QN
+            port = module_inputs.setdefault(("register", value[4:]), f"in{len(module_inputs)}")
+            names[literal] = f"(~{port})"
         else:
-            port = module_inputs.setdefault(("input", value), f"in{len(module_inputs)}")
+            port = module_inputs.setdefault(("tie", value[4:]), f"in{len(module_inputs)}")
             names[literal] = port
     for node in sorted(nodes):
         a, b = graph.fanins[node]
         names[2 * node] = f"n{node}"
         lines.append(f"  wire n{node} = {signal(a)} & {signal(b)};")
     outputs = []
-    for index, (target, literal) in enumerate(targets):
+    for index, (_, _, literal) in enumerate(targets):
         if literal in (0, 1):
             value = f"1'b{literal}"
         else:
@@ -194,6 +201,8 @@ def main():
         targets = []
         added = []
         enables = []
+        old_nets = {}
+        pin_checks = []
         for point in changed:
             key = point[4:]
             _, data, enable, root = new.next_state(new_names[key])
@@ -206,13 +215,24 @@ def main():
                 if root != base_root:
                     logic.fail(f"register {key} changes its clock from {base_root} to {root}")
                 enables.append((key, base_enable, enable))
-            if result[point] != "added":
-                old_data = base.next_state(base_names[key])[1]
-                condition, value, cube = change_cube(graph, old_data, data, tempfile.mkdtemp(dir=args.out))
-                names = ", ".join(f"{'' if v else '!'}{graph.leaf_names[n]}" for n, v in sorted(cube.items()))
-                log(f"{key}: changes where {names}")
-                data = graph.ite(condition, value, old_data)
-            targets.append((key, data))
+            if result[point] == "added":
+                targets.append((key, "data", data))
+                continue
+            # The base's data keeps its path, and enters the patch at its last two
+            # gates: data = nand(hold, nand(!change, old)), with hold = !(change & new)
+            old_data = base.next_state(base_names[key])[1]
+            condition, value, cube = change_cube(graph, old_data, data, tempfile.mkdtemp(dir=args.out))
+            names = ", ".join(f"{'' if v else '!'}{graph.leaf_names[n]}" for n, v in sorted(cube.items()))
+            log(f"{key}: changes where {names}")
+            old_nets[key] = base.registers[base_names[key]][1]["D"]
+            pin_checks.append((key, base.literal(old_nets[key]), old_data))
+            targets.append((key, "keep", condition ^ 1))
+            targets.append((key, "hold", graph.conj(condition, value) ^ 1))
+        # the scan flop's data pin carries the register's data in functional mode
+        answers = graph.prove_batch([(a, b) for _, a, b in pin_checks], tempfile.mkdtemp(dir=args.out))
+        for (key, _, _), answer in zip(pin_checks, answers):
+            if not answer:
+                logic.fail(f"register {key}'s data pin is not its data in the base")
         answers = graph.prove_batch([(a, b) for _, a, b in enables], tempfile.mkdtemp(dir=args.out)) if enables else []
         for (key, _, _), answer in zip(enables, answers):
             if not answer:
@@ -224,7 +244,7 @@ def main():
         graph.simulate()
         patch = Patch(graph, base_nets, new_registers)
         for round_number in range(20):
-            nodes, leaves, candidates = patch.extract([literal for _, literal in targets])
+            nodes, leaves, candidates = patch.extract([literal for _, _, literal in targets])
             if not candidates:
                 break
             answers = graph.prove_batch(candidates, tempfile.mkdtemp(dir=args.out))
@@ -250,10 +270,12 @@ def main():
     with open(os.path.join(args.out, "patch.v"), "w") as channel:
         channel.write(text)
     description = {
-        "targets": [key for key, _ in targets],
+        "targets": {f"out{index}": {"register": key, "role": role} for index, (key, role, _) in enumerate(targets)},
+        "old_data": old_nets,
         "added": [{"register": key, "clock": root} for key, root in added],
         "inputs": {port: {"kind": kind, "name": name} for (kind, name), port in module_inputs.items()},
         "changed": changed,
+        "ties": {name: new.design["cells"][name][0] for name in new.free_ties},
     }
     with open(os.path.join(args.out, "patch.json"), "w") as channel:
         json.dump(description, channel, indent=1)

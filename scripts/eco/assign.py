@@ -1,0 +1,414 @@
+#!/usr/bin/env python3
+"""Patch logic mapped onto the base's free spare cells, and the database edits that connect it."""
+
+import argparse
+import gzip
+import json
+import math
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(__file__))
+import logic
+
+# Spare masters that the mapper may use, by the spare pool's logic cells
+LOGIC_KINDS = ("INV", "BUF", "NAND", "NOR", "AOI", "OAI", "XOR", "XNOR")
+
+
+def spare_liberty(flow_home, masters, path, scale=None):
+    """One Liberty file holding only the given masters, at SS, for the mapper."""
+    folder = os.path.join(flow_home, "platforms", "asap7", "lib", "NLDM")
+    header = None
+    blocks = {}
+    for group in ("SIMPLE", "INVBUF", "AO", "OA"):
+        found = sorted(name for name in os.listdir(folder) if name.startswith(f"asap7sc7p5t_{group}_LVT_SS_nldm_2"))
+        if not found:
+            logic.fail(f"no {group} LVT SS Liberty in {folder}")
+        with gzip.open(os.path.join(folder, found[0]), "rt") as channel:
+            text = channel.read()
+        first = text.find("\n  cell (")
+        if header is None:
+            header = text[:first]
+        for master in masters:
+            start = text.find(f"\n  cell ({master}) {{")
+            if start < 0:
+                continue
+            depth = 0
+            index = text.index("{", start)
+            while True:
+                if text[index] == "{":
+                    depth += 1
+                elif text[index] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                index += 1
+            blocks[master] = text[start:index + 1]
+    missing = [master for master in masters if master not in blocks]
+    if missing:
+        logic.fail(f"no Liberty cell for the spare masters {missing}")
+    with open(path, "w") as channel:
+        channel.write(header)
+        for master in masters:
+            block = blocks[master]
+            if scale and master in scale:
+                block = re.sub(r"(\n\s*area : )([\d.]+)",
+                               lambda match: f"{match.group(1)}{float(match.group(2)) * scale[master]:.5f}", block, count=1)
+            channel.write(block + "\n")
+        channel.write("\n}\n")
+
+
+def read_def(path):
+    """Die units, and each component's master and place."""
+    with open(path) as channel:
+        text = channel.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"\nCOMPONENTS (\d+) ;(.*?)\nEND COMPONENTS", text, re.S)
+    if not units or not section:
+        logic.fail(f"{path} lacks its UNITS or COMPONENTS")
+    scale = int(units.group(1))
+    components = {}
+    for entry in section.group(2).split(";"):
+        entry = " ".join(entry.split())
+        if not entry:
+            continue
+        match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if not match:
+            if "+ UNPLACED" in entry:
+                logic.fail(f"{path}: unplaced component in '{entry[:60]}'")
+            logic.fail(f"{path}: cannot read the component '{entry[:60]}'")
+        name = match.group(1).replace("\\", "")
+        components[name] = (match.group(2), int(match.group(3)) / scale, int(match.group(4)) / scale)
+    if len(components) != int(section.group(1)):
+        logic.fail(f"{path}: {len(components)} components read of {section.group(1)}")
+    return components
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--patch", required=True, help="folder of the derived patch")
+    parser.add_argument("--base", required=True, help="netlist of the base layout")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the base layout")
+    parser.add_argument("--flow-home", required=True)
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--clock-port", default="clk_core")
+    args = parser.parse_args()
+    try:
+        run(args)
+    except logic.EcoError as error:
+        print(f"ECO ASSIGN FAIL: {error}")
+        return 1
+    return 0
+
+
+def run(args):
+    with open(os.path.join(args.patch, "patch.json")) as channel:
+        description = json.load(channel)
+    components = read_def(args.def_path)
+    design = logic.read_verilog(args.base)
+    cells = logic.read_liberty(logic.liberty_files(args.flow_home))
+
+    # Free spares by master
+    spares = {name: place for name, place in components.items() if name.startswith(args.spare_prefix)}
+    tie_nets = set()
+    for name, (master, pins) in design["cells"].items():
+        if name.startswith(args.spare_prefix) and master.startswith("TIELO") and "_tie" in name:
+            tie_nets.update(pins.values())
+    free = {}
+    for name, (master, x, y) in spares.items():
+        if name not in design["cells"]:
+            logic.fail(f"spare {name} is in the DEF but not in the netlist")
+        pins = design["cells"][name][1]
+        cell = cells[master]
+        inputs_tied = all(pins.get(pin) in tie_nets for pin in cell["inputs"])
+        outputs_open = all(pin not in pins for pin in cell["outputs"])
+        if name.endswith("_tie"):
+            continue
+        if inputs_tied and outputs_open:
+            free.setdefault(master, []).append((name, x, y))
+    # Both inverter sizes serve an inverter of the patch
+    logic_masters = sorted(master for master in free if master.startswith(LOGIC_KINDS) and master != "INVx2_ASAP7_75t_L")
+    if "INVx2_ASAP7_75t_L" in free:
+        free.setdefault("INVx1_ASAP7_75t_L", []).extend(free.pop("INVx2_ASAP7_75t_L"))
+
+    # Mapping onto the spare masters
+    liberty = os.path.join(args.patch, "spares.lib")
+    # Two NAND2 a changed register are kept for its last gates; where the
+    # mapping leaves too few, it runs again without NAND2.
+    reserved = {"NAND2x1_ASAP7_75t_L": 2 * len(description["old_data"])}
+    mapped = os.path.join(args.patch, "mapped.v")
+    # A master that the pool runs short of is priced higher, and the mapping
+    # runs again, up to ten times.
+    scale = {}
+    for attempt in range(10):
+        spare_liberty(args.flow_home, logic_masters, liberty, scale)
+        script = (f"read_verilog {os.path.join(args.patch, 'patch.v')}; synth -flatten -top patch; "
+                  f"abc -liberty {liberty}; opt_clean -purge; write_verilog -noattr {mapped}")
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
+                                env=dict(os.environ, TMPDIR="/tmp"))
+        if result.returncode != 0:
+            logic.fail(f"mapping failed: {result.stderr[-400:]}")
+        patch = logic.read_verilog(mapped)
+        counts = dict(reserved)
+        for name, (master, pins) in patch["cells"].items():
+            counts[master] = counts.get(master, 0) + 1
+        print(f"mapping {attempt}: " + ", ".join(f"{master.split('_')[0]} {number}" for master, number in sorted(counts.items())))
+        short = [master for master, number in counts.items() if number > len(free.get(master, []))]
+        if not short:
+            break
+        for master in short:
+            scale[master] = scale.get(master, 1.0) * 1.4
+    for master, number in counts.items():
+        if number > len(free.get(master, [])):
+            logic.fail(f"the patch needs {number} {master}, and {len(free.get(master, []))} are free")
+    print("patch cells: " + ", ".join(f"{master} {number}" for master, number in sorted(counts.items())))
+
+    base = logic.Netlist(logic.Graph(), design, cells, "base")
+    nets = Nets(design, cells, components)
+
+    # Anchors: the base nets' drivers and the changed registers
+    inputs = description["inputs"]
+    targets = description["targets"]
+    fixed = {}
+    for port, source in inputs.items():
+        if source["kind"] == "base":
+            fixed[port] = nets.place(source["name"])
+    registers = {logic.register_key(name): name for name in base.registers}
+    added = {entry["register"] for entry in description["added"]}
+    old_data = description["old_data"]
+    for key, net in old_data.items():
+        fixed[f"old:{key}"] = nets.place(net)
+        fixed[f"data:{key}"] = components[registers[key]][1:]
+
+    # Patch cells and the new registers' flops, placed by their nets. A
+    # changed register takes its data through two NAND2 of its own.
+    members = {}
+    for name, (master, pins) in patch["cells"].items():
+        for pin, net in pins.items():
+            members.setdefault(net, []).append(name)
+    for port, target in targets.items():
+        key = target["register"]
+        if target["role"] == "data":
+            members.setdefault(port, []).append(f"flop:{key}")
+        else:
+            members.setdefault(port, []).append(f"{'first' if target['role'] == 'keep' else 'second'}:{key}")
+    for key in old_data:
+        members.setdefault(f"old:{key}", []).append(f"first:{key}")
+        members.setdefault(f"middle:{key}", []).extend([f"first:{key}", f"second:{key}"])
+        members.setdefault(f"data:{key}", []).append(f"second:{key}")
+    for port, source in inputs.items():
+        if source["kind"] == "register":
+            members.setdefault(port, []).append(f"flop:{source['name']}")
+        elif source["kind"] == "tie":
+            members.setdefault(port, []).append(f"tie:{source['name']}")
+    movable = sorted({member for group in members.values() for member in group})
+    masters = {name: master for name, (master, _) in patch["cells"].items()}
+    for member in movable:
+        if member.startswith("flop:"):
+            masters[member] = next(master for master in free if master.startswith("SDFH"))
+        elif member.startswith(("first:", "second:")):
+            masters[member] = "NAND2x1_ASAP7_75t_L"
+        elif member.startswith("tie:"):
+            masters[member] = "TIEHIx1_ASAP7_75t_L" if description["ties"][member[4:]].startswith("TIEHI") \
+                else "TIELOx1_ASAP7_75t_L"
+    position = {}
+    assignment = {}
+    wanted = {}
+    pool = {master: list(places) for master, places in free.items()}
+    while len(assignment) < len(movable):
+        relax(movable, members, fixed, position, assignment)
+        # the member with most fixed company goes first
+        best = max((member for member in movable if member not in assignment),
+                   key=lambda member: (member.startswith(("second:", "first:")), member.startswith("second:"),
+                                       fixed_company(member, members, fixed, assignment), member))
+        x, y = position[best]
+        candidates = pool.get(masters[best], [])
+        if not candidates:
+            logic.fail(f"no free {masters[best]} left for {best}")
+        choice = min(candidates, key=lambda spare: (abs(spare[1] - x) + abs(spare[2] - y), spare[0]))
+        candidates.remove(choice)
+        assignment[best] = choice
+        wanted[best] = (x, y)
+    with open(os.path.join(args.patch, "assignment.json"), "w") as channel:
+        json.dump({member: list(spare) for member, spare in sorted(assignment.items())}, channel, indent=1)
+    distances = sorted(abs(spare[1] - wanted[member][0]) + abs(spare[2] - wanted[member][1])
+                       for member, spare in assignment.items())
+    print(f"{len(assignment)} spares assigned, {distances[len(distances) // 2]:.1f} um from where their nets "
+          f"pull them at the median, {distances[-1]:.1f} um at most")
+    edits = connections(patch, assignment, base, design, cells, components, description, args)
+    with open(os.path.join(args.patch, "edits.tsv"), "w") as channel:
+        for edit in edits:
+            channel.write("\t".join(edit) + "\n")
+    print(f"{len(edits)} edits")
+
+
+def clean(text):
+    return re.sub(r"[^A-Za-z0-9_]", "_", text)
+
+
+def connections(patch, assignment, base, design, cells, components, description, args):
+    """The database edits: each used spare's pins, the changed registers' data and the new flops' scan."""
+    inputs = description["inputs"]
+    targets = description["targets"]
+    added = {entry["register"] for entry in description["added"]}
+    registers = {logic.register_key(name): name for name in base.registers}
+    net = {}
+    for port, source in inputs.items():
+        if source["kind"] == "base":
+            net[port] = source["name"]
+        elif source["kind"] == "register":
+            net[port] = f"eco_{clean(source['name'])}_qn"
+        else:
+            net[port] = f"eco_{clean(source['name'])}"
+    for port, target in targets.items():
+        net[port] = f"eco_{clean(target['register'])}_{target['role']}"
+    aliases = {}
+    for left, right in patch["assigns"]:
+        aliases[left] = right
+    edits = []
+    created = set()
+
+    def wire(name):
+        if name in aliases:
+            return wire(aliases[name])
+        if name in net:
+            actual = net[name]
+        elif re.fullmatch(r"1'b[01]", name):
+            logic.fail(f"the patch drives a constant {name}")
+        else:
+            actual = f"eco_{clean(name)}"
+        if not actual.startswith("eco_") or actual in created:
+            return actual
+        created.add(actual)
+        edits.append(("net", actual))
+        return actual
+
+    for name, (master, pins) in sorted(patch["cells"].items()):
+        spare = assignment[name][0]
+        for pin, signal in sorted(pins.items()):
+            edits.append(("connect", spare, pin, wire(signal)))
+    for member, spare in sorted(assignment.items()):
+        if member.startswith("tie:"):
+            port = next(port for port, source in inputs.items()
+                        if source["kind"] == "tie" and source["name"] == member[4:])
+            pin = "H" if description["ties"][member[4:]].startswith("TIEHI") else "L"
+            edits.append(("connect", spare[0], pin, wire(port)))
+    for port, target in sorted(targets.items()):
+        key = target["register"]
+        if target["role"] == "data":
+            continue
+        first = assignment[f"first:{key}"][0]
+        second = assignment[f"second:{key}"][0]
+        if target["role"] == "keep":
+            edits.append(("connect", first, "A", wire(port)))
+            edits.append(("connect", first, "B", description["old_data"][key]))
+            edits.append(("connect", first, "Y", wire(f"middle_{key}")))
+        else:
+            edits.append(("connect", second, "A", wire(port)))
+            edits.append(("connect", second, "B", wire(f"middle_{key}")))
+            edits.append(("connect", second, "Y", wire(f"data_{key}")))
+            edits.append(("connect", registers[key], "D", wire(f"data_{key}")))
+
+    # New registers on spare flops: the clock and scan enable of the nearest
+    # ungated functional flop, and a place in its chain just ahead of it
+    flops = []
+    for name, (master, pins) in design["cells"].items():
+        if name.startswith(args.spare_prefix) or name not in base.registers:
+            continue
+        enable, root = base.clock_enable(pins["CLK"])
+        if enable == 1 and root == args.clock_port:
+            flops.append((name, components[name][1], components[name][2], pins))
+    used_links = set()
+    for port, target in sorted(targets.items()):
+        key = target["register"]
+        if target["role"] != "data":
+            continue
+        spare = assignment[f"flop:{key}"]
+        neighbour = min((flop for flop in flops if flop[0] not in used_links and chain_link(flop, design, base)),
+                        key=lambda flop: (abs(flop[1] - spare[1]) + abs(flop[2] - spare[2]), flop[0]))
+        used_links.add(neighbour[0])
+        pins = neighbour[3]
+        qn = wire(next(port for port, source in inputs.items()
+                       if source["kind"] == "register" and source["name"] == key)) \
+            if any(source["kind"] == "register" and source["name"] == key for source in inputs.values()) \
+            else wire(f"{key}_qn")
+        edits.append(("connect", spare[0], "D", wire(port)))
+        edits.append(("connect", spare[0], "CLK", pins["CLK"]))
+        edits.append(("connect", spare[0], "SE", pins["SE"]))
+        edits.append(("connect", spare[0], "SI", pins["SI"]))
+        edits.append(("connect", spare[0], "QN", qn))
+        edits.append(("connect", neighbour[0], "SI", qn))
+    return edits
+
+
+def chain_link(flop, design, base):
+    """A flop whose scan input comes from a flop of the same ungated clock, and not a synchronizer's."""
+    name, _, _, pins = flop
+    source = base.drivers.get(pins.get("SI"))
+    if source is None or source[0] != "cell" or source[1] not in base.registers:
+        return False
+    master, source_pins = design["cells"][source[1]]
+    data = base.drivers.get(source_pins.get("D"))
+    if data is not None and data[0] == "cell" and data[1] in base.registers:
+        return False
+    return base.drivers.get(pins.get("D")) is None or base.drivers[pins["D"]][1] != source[1]
+
+
+def fixed_company(member, members, fixed, assignment):
+    count = 0
+    for net, group in members.items():
+        if member in group:
+            count += (net in fixed) + sum(1 for other in group if other in assignment)
+    return count
+
+
+def relax(movable, members, fixed, position, assignment, rounds=40):
+    """Each unassigned member at the mean of what shares its nets."""
+    neighbours = {member: [] for member in movable}
+    for net, group in members.items():
+        for member in group:
+            neighbours[member].extend([("net", net)] + [("member", other) for other in group if other != member])
+    anchors = [place for place in fixed.values()]
+    centre = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors))
+    for member in movable:
+        if member in assignment:
+            position[member] = assignment[member][1:]
+        elif member not in position:
+            position[member] = centre
+    for _ in range(rounds):
+        for member in movable:
+            if member in assignment:
+                continue
+            points = []
+            for kind, value in neighbours[member]:
+                if kind == "net" and value in fixed:
+                    points.append(fixed[value])
+                elif kind == "member":
+                    points.append(position[value])
+            if points:
+                position[member] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+class Nets:
+    """Places of the base nets' drivers."""
+
+    def __init__(self, design, cells, components):
+        self.components = components
+        self.driver = {}
+        for name, (master, pins) in design["cells"].items():
+            outputs = cells[master]["outputs"] if master in cells else {}
+            for pin, net in pins.items():
+                if pin in outputs or (master not in cells and pin.startswith("rdata_out")):
+                    self.driver[net] = name
+
+    def place(self, net):
+        name = self.driver.get(net)
+        if name is None or name not in self.components:
+            logic.fail(f"base net {net} has no placed driver")
+        return self.components[name][1:]
+
+
+if __name__ == "__main__":
+    sys.exit(main())
