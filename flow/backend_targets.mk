@@ -90,6 +90,9 @@ PATCH_DIR = $(LAYOUT_WORK)/patch
 ORFS_PATCH = $(ORFS) FLOW_VARIANT=patch
 PATCH_DERIVE = python3 scripts/eco/derive.py --flow-home $(FLOW_HOME) --free-tie u_mailbox.u_revision \
   --inserted-port scan_out
+# Setup margin in ps of the spare buffers' repair, on the global route's
+# estimate ahead of the detailed route
+PATCH_SETUP_MARGIN = 15
 USED_SPARES = $(if $(filter patch,$(STEP)),$(PATCH_DIR)/used_spares.txt)
 FINAL_RESULTS = $(if $(filter base,$(STEP)),$(ECO_RESULTS),$(PATCH_RESULTS))
 
@@ -110,6 +113,7 @@ $(PATCH_DIR)/edits.tsv: $(call content_stamp,patch_derive,$(ECO_RESULTS)/6_final
 $(PATCH_RESULTS)/$(TOP).gds: $(call content_stamp,patch,$(PATCH_DIR)/edits.tsv \
     $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.sdc) flow/patch.tcl flow/final.tcl $(BACKEND_SETTINGS))
 	$(ORFS_PATCH) PATCH_START=$(abspath $(ECO_RESULTS)) PATCH_EDITS=$(abspath $(PATCH_DIR))/edits.tsv \
+	  PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) \
 	  RUN_SCRIPT=$(abspath flow/patch.tcl) RUN_LOG_NAME_STEM=6_0_patch run
 	$(ORFS_PATCH) do-6_report do-gds
 	diff -q -I '^#' $(PATCH_RESULTS)/6_final.def $(PATCH_RESULTS)/$(TOP).def

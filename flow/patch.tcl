@@ -78,6 +78,103 @@ foreach net [lsort -unique $touched] {
 puts "Patch touched $rerouted nets"
 global_route -end_incremental
 
+# Timing with spare buffers
+# On a path that misses the margin on the global route's estimate, the
+# stage with the widest fanout keeps the path's own load, and its other loads
+# move behind the free spare buffer nearest to its driver. A spare is free
+# while its input is on its group's tie net and its output is open.
+proc free_buffers {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {[[$inst findITerm Y] getNet] eq "NULL" && $input ne "NULL" && [string match spare_* [$input getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc split_load {block net keep} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set best ""
+  foreach inst [free_buffers $block] {
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set output [odb::dbNet_create $block "eco_split_[$net getName]"]
+  $best setDoNotTouch 0
+  set input [$best findITerm A]
+  [$input getNet] setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  [$best findITerm Y] connect $output
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $keep && $iterm ne $input} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  puts "Split [$net getName] behind [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  return 1
+}
+
+set margin [sta::time_ui_sta $::env(PATCH_SETUP_MARGIN)]
+set split {}
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -global_routing
+  set ends [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin]
+  set edits 0
+  global_route -start_incremental
+  foreach end $ends {
+    set pins [lreverse [[$end path] pins]]
+    set best ""
+    set best_fanout 3
+    for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
+      set pin [lindex $pins $index]
+      if {[sta::pin_direction $pin] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [string match *dbBTerm* $iterm]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $split [$net getName]] >= 0} {
+        continue
+      }
+      set fanout [expr {[llength [$net getITerms]] - 1}]
+      if {$fanout > $best_fanout} {
+        set best $net
+        set best_fanout $fanout
+        set best_keep [sta::sta_to_db_pin [lindex $pins [expr {$index + 1}]]]
+      }
+    }
+    if {$best ne ""} {
+      lappend split [$best getName]
+      incr edits [split_load $block $best $best_keep]
+    }
+  }
+  global_route -end_incremental
+  puts "Spare buffer round $round: [llength $ends] ends under the margin, $edits loads split"
+  if {!$edits} {
+    break
+  }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
