@@ -72,3 +72,28 @@ plan against the requirements gave DR-7 to DR-11.
      - medium
      - An accepted BULK_DELAY write reloads the window at the new delay before the access completes.
      - bench run ``modes`` (D changed with traffic idle, then a sample with no symbol between)
+   * - DR-12
+     - Every spare, flops included, is created dont_touch after global placement; the clock tree step then stops with ODB-0370 on every base build.
+     - high
+     - Only the spare gates, tie cells and tie nets are dont_touch. The spare flops are left free, with clock, data, scan input and scan enable tied.
+     - base layouts of both grades built through the clock tree, routing and sign-off (runs r17 and r18)
+   * - DR-13
+     - Spare flops on no chain stop the stitcher (a flop whose clock comes from no clock port), and fail the floorplan check and the scan flush, so CI fails on every landing.
+     - high
+     - Spares carry the prefix ``spare_``. The stitcher, the floorplan check and the scan flush skip them, check that each is tied off and report their number. The scan flush takes the spares that a patch put to use as functional flops.
+     - ``make own_check_faults`` and ``own_check_faults_scripts``: each check fails on a spare input left open and on a chain flop given the prefix
+   * - DR-14
+     - The timing ECO read the sign-off's parasitics only when a sign-off run of the same DEF lay in the build folder, so a working folder and a clean checkout built different base layouts, and a patch can't read the parasitics of a layout that does not exist yet.
+     - high
+     - The timing ECO and the patch stage time the flow's own extraction. The ECO's hold margin is 8 ps, the 5 ps allowance plus the largest difference to the sign-off's extraction measured at the 50 worst ends of both grades (``make extraction_delta``).
+     - release run from a clean checkout compared with the working runs (run r19)
+   * - DR-15
+     - CLIP and the revision change the mailbox's read data register, whose multiplexer closed at 0.9 ns only by threshold swaps. A patch gate after its last gate adds delay that a metal-only change can't win back by resizing.
+     - high
+     - The base's data keeps its own path and meets the patch in two NAND2 spares next to the register, the changed value and its condition coming from registers that settle early. Paths that still miss get loads split off behind spare buffers.
+     - setup at SS of the patched layouts with the read data endpoints in the closure map (run r18)
+   * - DR-16
+     - A clear-on-read CLIP loses its flags when a ring reset drops the result of a read that the core has captured.
+     - high
+     - CLIP is write-one-to-clear, so a read has no side effect, and a full-scale residual at the edge of a clearing write keeps its flag.
+     - bench runs ``ring_reset`` (ring reset in a CLIP read and in a clearing write) and ``mailbox`` (clearing write at the edge of full-scale residuals)

@@ -369,3 +369,88 @@ delay (their wires add under 20 ps). The port budgets at 900 ps leave
 900 - 500 - 27 = 373 ps for the ``ffe_`` registers' clock-to-output and the
 wire to the pin.
 
+
+Metal revisions and spare cells
+===============================
+
+Release 1.4 changes the function after tape-out, so it is made in metal. The
+base is release 1.3's RTL laid out with a pool of spare cells in its base
+layers, and the change is a patch of that base's routed database that adds,
+removes, moves and resizes no cell. Only connections, wires and vias on M1 to
+M7 change.
+
+The pool
+--------
+
+The spare cells are placed after global placement, in 32 identical groups on
+an 8 by 4 grid over the standard-cell area. A group that would land on a
+macro or its halo slides along the row until it stands on free rows. Every
+functional flop lies within 20 um of a group. Each group holds a generic mix
+for metal fixes, chosen before any change was known:
+
+========================= ======== =========================================
+Master                    In group Use
+========================= ======== =========================================
+INVx1, INVx2              2, 1     inversion, inverter pairs for delay
+BUFx2                     1        load splitting and hold delay
+NAND2x1, NAND3x1          2, 1     logic
+NOR2x1, NOR3x1            2, 1     logic
+AOI21x1, OAI21x1          1, 1     logic and multiplexers
+AOI22x1, OAI22x1          1, 1     logic and multiplexers
+XOR2x2, XNOR2x2           1, 1     compares and parity
+TIEHIx1, TIELOx1          1, 1     constants, such as the revision bits
+SDFHx1                    1        a new register, on a scan chain
+TIELOx1 (the group's tie) 1        ties every input of the group
+========================= ======== =========================================
+
+That is 608 spares and 32 tie cells, 71.4 um2 in all and 2.0% of the placed
+cells. Every spare is LVT. A patch can't swap a threshold, and it has to meet
+the fast grade's 0.9 ns clock with cells that sit up to 20 um from the logic
+they join, so it takes the fastest threshold that the synthesis allows for
+flops and the faster of the two for logic without adding to the SLVT share
+(23% in the fast grade, against a cap of 25%). The x1 and x2 sizes drive a few
+loads over that distance, and the buffers split loads that a patch adds to a
+base net.
+
+The spare gates, the tie cells and the tie nets are dont_touch, so repair
+never sizes, moves or buffers them. The spare flops are not, because the
+clock tree builder stops on a dont_touch flop. Their clock, data, scan input
+and scan enable are tied low, and the scan stitcher, the floorplan check and
+the scan flush leave them off the chains and check that they are tied off.
+The utilization target of 54% applies to the design's own cells, and the
+floorplan check reports the figure with the spares beside it.
+
+The patch
+---------
+
+``make patch`` derives the patch from the new RTL and maps it onto the free
+spares. The new RTL is synthesized with the flow's settings, and both
+netlists are compared register by register from equal register states, so a
+register whose next state differs in any state, reachable or not, is
+patched. For a changed register the base's data keeps its own path, and the
+patch adds only a condition, the cube of register values that every
+difference needs, and the new value under it. The two meet the base's data
+in two NAND2 next to the register, so the base's late path gains two short
+gates and nothing else. A new register is a spare flop, which joins the
+nearest ungated leaf of the clock tree, takes the scan enable of its
+neighbour and enters that neighbour's chain just ahead of it. The rest of
+the patch is cut down to base nets of equal function wherever the SAT
+solver proves one, and mapped onto the spare masters, pricing a master that
+runs short higher until the pool holds the patch. Each gate then takes the
+free spare nearest to where its nets pull it.
+
+The stage connects the spares on the base's routed database and routes the
+changed nets. Where a path misses the setup margin on the global route's
+estimate, the widest stage on it keeps the path's own load and moves its
+other loads behind the nearest free spare buffer. It stops on any added,
+removed, moved or resized cell, on a routing violation and on an antenna
+violation, since no diode can be added.
+
+The revision
+------------
+
+INFO's revision field comes from four tie cells of its own, one a bit,
+which synthesis keeps (``nlec_revision``). In release 1.4's layout each bit
+is a spare tie cell of its own. A later metal revision changes a bit by
+moving its net from that tie cell to a free spare tie cell of the other
+value in the nearest group.

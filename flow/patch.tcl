@@ -112,7 +112,8 @@ proc split_load {block net keep} {
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
+  # a buffer farther than a group's reach costs more than it saves
+  if {$best eq "" || $best_distance > 20 * [$block getDbUnitsPerMicron]} {
     return 0
   }
   set output [odb::dbNet_create $block "eco_split_[$net getName]"]
@@ -154,6 +155,10 @@ for {set round 0} {$round < 8} {incr round} {
       }
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $split [$net getName]] >= 0} {
+        continue
+      }
+      # only the patch's own nets, whose loads are all spares or new
+      if {![string match spare_* [[$iterm getInst] getName]]} {
         continue
       }
       set fanout [expr {[llength [$net getITerms]] - 1}]

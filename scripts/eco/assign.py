@@ -193,11 +193,7 @@ def run(args):
         if target["role"] == "data":
             members.setdefault(port, []).append(f"flop:{key}")
         else:
-            members.setdefault(port, []).append(f"{'first' if target['role'] == 'keep' else 'second'}:{key}")
-    for key in old_data:
-        members.setdefault(f"old:{key}", []).append(f"first:{key}")
-        members.setdefault(f"middle:{key}", []).extend([f"first:{key}", f"second:{key}"])
-        members.setdefault(f"data:{key}", []).append(f"second:{key}")
+            fixed[port] = components[registers[key]][1:]
     for port, source in inputs.items():
         if source["kind"] == "register":
             members.setdefault(port, []).append(f"flop:{source['name']}")
@@ -208,8 +204,6 @@ def run(args):
     for member in movable:
         if member.startswith("flop:"):
             masters[member] = next(master for master in free if master.startswith("SDFH"))
-        elif member.startswith(("first:", "second:")):
-            masters[member] = "NAND2x1_ASAP7_75t_L"
         elif member.startswith("tie:"):
             masters[member] = "TIEHIx1_ASAP7_75t_L" if description["ties"][member[4:]].startswith("TIEHI") \
                 else "TIELOx1_ASAP7_75t_L"
@@ -217,12 +211,48 @@ def run(args):
     assignment = {}
     wanted = {}
     pool = {master: list(places) for master, places in free.items()}
+
+    # Last gates of each changed register, next to it: two NAND2, or an
+    # AOI21 and an inverter where the NAND2 nearby are taken, with one more
+    # inverter for the AOI21's product term
+    def nearest(master, x, y, count):
+        ranked = sorted(pool.get(master, []), key=lambda spare: (abs(spare[1] - x) + abs(spare[2] - y), spare[0]))
+        return ranked[:count] if len(ranked) >= count else None
+
+    stages = {}
+    last_gates = {}
+    spare_aoi = len(free.get("AOI21x1_ASAP7_75t_L", [])) - counts.get("AOI21x1_ASAP7_75t_L", 0)
+    spare_inverters = len(free.get("INVx1_ASAP7_75t_L", [])) - counts.get("INVx1_ASAP7_75t_L", 0)
+    for key in sorted(old_data, key=lambda key: ("result_rdata" not in key, key)):
+        x, y = components[registers[key]][1:]
+        nand = nearest("NAND2x1_ASAP7_75t_L", x, y, 2)
+        aoi = nearest("AOI21x1_ASAP7_75t_L", x, y, 1)
+        inverters = nearest("INVx1_ASAP7_75t_L", x, y, 2)
+
+        def cost(spares):
+            return max(abs(spare[1] - x) + abs(spare[2] - y) for spare in spares)
+        options = []
+        if nand:
+            options.append((cost(nand), "nand", {"first": nand[0], "second": nand[1]}))
+        if aoi and inverters and spare_aoi >= 1 and spare_inverters >= 2:
+            options.append((cost(aoi + inverters), "aoi", {"aoi": aoi[0], "output": inverters[0], "product": inverters[1]}))
+        if not options:
+            logic.fail(f"no spares left for the last gates of {key}")
+        _, kind, chosen = min(options, key=lambda option: option[0])
+        stages[key] = kind
+        if kind == "aoi":
+            spare_aoi -= 1
+            spare_inverters -= 2
+        for role, spare in chosen.items():
+            master = next(master for master, places in pool.items() if spare in places)
+            pool[master].remove(spare)
+            last_gates[f"{role}:{key}"] = spare
+            wanted[f"{role}:{key}"] = (x, y)
     while len(assignment) < len(movable):
         relax(movable, members, fixed, position, assignment)
         # the member with most fixed company goes first
         best = max((member for member in movable if member not in assignment),
-                   key=lambda member: (member.startswith(("second:", "first:")), member.startswith("second:"),
-                                       fixed_company(member, members, fixed, assignment), member))
+                   key=lambda member: (fixed_company(member, members, fixed, assignment), member))
         x, y = position[best]
         candidates = pool.get(masters[best], [])
         if not candidates:
@@ -231,24 +261,27 @@ def run(args):
         candidates.remove(choice)
         assignment[best] = choice
         wanted[best] = (x, y)
+    assignment.update(last_gates)
     with open(os.path.join(args.patch, "assignment.json"), "w") as channel:
         json.dump({member: list(spare) for member, spare in sorted(assignment.items())}, channel, indent=1)
     distances = sorted(abs(spare[1] - wanted[member][0]) + abs(spare[2] - wanted[member][1])
                        for member, spare in assignment.items())
     print(f"{len(assignment)} spares assigned, {distances[len(distances) // 2]:.1f} um from where their nets "
           f"pull them at the median, {distances[-1]:.1f} um at most")
-    edits = connections(patch, assignment, base, design, cells, components, description, args)
+    edits = connections(patch, assignment, base, design, cells, components, description, args, stages)
     with open(os.path.join(args.patch, "edits.tsv"), "w") as channel:
         for edit in edits:
             channel.write("\t".join(edit) + "\n")
     print(f"{len(edits)} edits")
+    with open(os.path.join(args.patch, "used_spares.txt"), "w") as channel:
+        channel.write("".join(f"{spare[0]}\n" for spare in sorted(assignment.values())))
 
 
 def clean(text):
     return re.sub(r"[^A-Za-z0-9_]", "_", text)
 
 
-def connections(patch, assignment, base, design, cells, components, description, args):
+def connections(patch, assignment, base, design, cells, components, description, args, stages):
     """The database edits: each used spare's pins, the changed registers' data and the new flops' scan."""
     inputs = description["inputs"]
     targets = description["targets"]
@@ -299,17 +332,36 @@ def connections(patch, assignment, base, design, cells, components, description,
         key = target["register"]
         if target["role"] == "data":
             continue
-        first = assignment[f"first:{key}"][0]
-        second = assignment[f"second:{key}"][0]
-        if target["role"] == "keep":
-            edits.append(("connect", first, "A", wire(port)))
-            edits.append(("connect", first, "B", description["old_data"][key]))
-            edits.append(("connect", first, "Y", wire(f"middle_{key}")))
+        old = description["old_data"][key]
+        if stages[key] == "nand":
+            # data = nand(hold, nand(keep, old))
+            first = assignment[f"first:{key}"][0]
+            second = assignment[f"second:{key}"][0]
+            if target["role"] == "keep":
+                edits.append(("connect", first, "A", wire(port)))
+                edits.append(("connect", first, "B", old))
+                edits.append(("connect", first, "Y", wire(f"middle_{key}")))
+            else:
+                edits.append(("connect", second, "A", wire(port)))
+                edits.append(("connect", second, "B", wire(f"middle_{key}")))
+                edits.append(("connect", second, "Y", wire(f"data_{key}")))
+                edits.append(("connect", registers[key], "D", wire(f"data_{key}")))
         else:
-            edits.append(("connect", second, "A", wire(port)))
-            edits.append(("connect", second, "B", wire(f"middle_{key}")))
-            edits.append(("connect", second, "Y", wire(f"data_{key}")))
-            edits.append(("connect", registers[key], "D", wire(f"data_{key}")))
+            # data = !aoi21(keep, old, !hold)
+            gate = assignment[f"aoi:{key}"][0]
+            if target["role"] == "keep":
+                edits.append(("connect", gate, "A1", wire(port)))
+                edits.append(("connect", gate, "A2", old))
+            else:
+                product = assignment[f"product:{key}"][0]
+                output = assignment[f"output:{key}"][0]
+                edits.append(("connect", product, "A", wire(port)))
+                edits.append(("connect", product, "Y", wire(f"product_{key}")))
+                edits.append(("connect", gate, "B", wire(f"product_{key}")))
+                edits.append(("connect", gate, "Y", wire(f"middle_{key}")))
+                edits.append(("connect", output, "A", wire(f"middle_{key}")))
+                edits.append(("connect", output, "Y", wire(f"data_{key}")))
+                edits.append(("connect", registers[key], "D", wire(f"data_{key}")))
 
     # New registers on spare flops: the clock and scan enable of the nearest
     # ungated functional flop, and a place in its chain just ahead of it
