@@ -4,8 +4,8 @@ design = "design.json"
 # The 1.0 GHz grade: core clock 1.0 ns
 [files]
 synth = "build/synth/lesath_nlec.v"
-def = "build/layout/final/lesath_nlec.def"
-gds = "build/layout/final/lesath_nlec.gds"
+def = "build/layout/patched/lesath_nlec.def"
+gds = "build/layout/patched/lesath_nlec.gds"
 
 [[mode]]
 name = "func"
@@ -31,3 +31,9 @@ max = 55.0
 figure = "power_outside_macros_mw"
 value = "power_mw - macro_power_mw"
 max = 16.5
+
+# Release 1.4 is a metal-only patch of the base's routed layout: every cell
+# stays as it is, and only connections, wires and vias change.
+[frozen]
+start = "build/layout/final/lesath_nlec.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]

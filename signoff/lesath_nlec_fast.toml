@@ -5,8 +5,8 @@ design = "design_fast.json"
 # a build folder of its own, from the same RTL, constraint files and flow
 [files]
 synth = "build/fast/synth/lesath_nlec.v"
-def = "build/fast/layout/final/lesath_nlec.def"
-gds = "build/fast/layout/final/lesath_nlec.gds"
+def = "build/fast/layout/patched/lesath_nlec.def"
+gds = "build/fast/layout/patched/lesath_nlec.gds"
 
 [[mode]]
 name = "func"
@@ -35,3 +35,9 @@ max = 61.0
 figure = "power_outside_macros_mw"
 value = "power_mw - macro_power_mw"
 max = 19.5
+
+# Release 1.4 is a metal-only patch of the base's routed layout: every cell
+# stays as it is, and only connections, wires and vias change.
+[frozen]
+start = "build/fast/layout/final/lesath_nlec.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
