@@ -268,7 +268,7 @@ def run(args):
                        for member, spare in assignment.items())
     print(f"{len(assignment)} spares assigned, {distances[len(distances) // 2]:.1f} um from where their nets "
           f"pull them at the median, {distances[-1]:.1f} um at most")
-    edits = connections(patch, assignment, base, design, cells, components, description, args, stages)
+    edits = connections(patch, assignment, base, design, cells, components, description, args, stages, pool)
     with open(os.path.join(args.patch, "edits.tsv"), "w") as channel:
         for edit in edits:
             channel.write("\t".join(edit) + "\n")
@@ -281,7 +281,7 @@ def clean(text):
     return re.sub(r"[^A-Za-z0-9_]", "_", text)
 
 
-def connections(patch, assignment, base, design, cells, components, description, args, stages):
+def connections(patch, assignment, base, design, cells, components, description, args, stages, pool):
     """The database edits: each used spare's pins, the changed registers' data and the new flops' scan."""
     inputs = description["inputs"]
     targets = description["targets"]
@@ -309,7 +309,24 @@ def connections(patch, assignment, base, design, cells, components, description,
         if name in net:
             actual = net[name]
         elif re.fullmatch(r"1'b[01]", name):
-            logic.fail(f"the patch drives a constant {name}")
+            # a constant input takes a free spare tie cell of its own
+            value = name[-1]
+            actual = f"eco_constant_{value}"
+            if actual not in created:
+                master = "TIEHIx1_ASAP7_75t_L" if value == "1" else "TIELOx1_ASAP7_75t_L"
+                used = [spare for spare in assignment.values()]
+                x = sum(spare[1] for spare in used) / len(used)
+                y = sum(spare[2] for spare in used) / len(used)
+                candidates = [spare for spare in pool.get(master, [])]
+                if not candidates:
+                    logic.fail(f"no free {master} left for a constant")
+                tie = min(candidates, key=lambda spare: (abs(spare[1] - x) + abs(spare[2] - y), spare[0]))
+                pool[master].remove(tie)
+                assignment[f"constant:{value}"] = tie
+                created.add(actual)
+                edits.append(("net", actual))
+                edits.append(("connect", tie[0], "H" if value == "1" else "L", actual))
+            return actual
         else:
             actual = f"eco_{clean(name)}"
         if not actual.startswith("eco_") or actual in created:

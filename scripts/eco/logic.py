@@ -469,8 +469,9 @@ def unescape(name):
 
 def net_name(text):
     text = text.strip()
-    if re.fullmatch(r"1'b[01]", text):
-        return text
+    constant = re.fullmatch(r"1'[bhd]([01])", text)
+    if constant:
+        return f"1'b{constant.group(1)}"
     if text.startswith("{"):
         fail(f"concatenation '{text[:40]}' in a connection")
     text = re.sub(r"\s+(\[\d+\])$", r"\1", text)
