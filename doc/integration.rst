@@ -440,3 +440,22 @@ Open items
   give.
 - Both grades' views share their file and library names, so a chip that
   needs both grades must rename one set.
+
+Release 1.4: revision, CLIP and spare cells
+===========================================
+
+INFO[7:4] reads the revision, 1 in release 1.4 and 0 before, so software can
+tell a metal revision from its base. CLIP at 0x0005 holds one flag a lane,
+set by a full-scale residual and cleared by writing ones (see the interface
+description, Core address map).
+
+Release 1.4 is a metal-only change of a base that holds release 1.3's
+function and 608 spare cells with 32 tie cells (71.4 um2) in 32 groups over
+the standard-cell area. Every functional flop lies within 20 um of a group.
+The mix of each group is given in the specification, Metal revisions and
+spare cells. The 1.0 GHz grade's patch used 210 spares and three spare
+buffers (run r18), which leaves about 400 for a later metal fix, among them
+28 scan flops, 28 tie cells of each value and most of the XOR2, XNOR2,
+AOI22 and OAI22 cells. The spares are LVT; every used spare is named in the
+patch stage's ``used_spares.txt``, and the unused ones keep their inputs on
+their group's tie net. The fast grade's release 1.4 views do not exist yet.

@@ -264,6 +264,42 @@ fill and taps, macros aside.
      - 0
      - 32,420 placed
      - 11,595 die
+   * - r17 ECO base of 1.4, 1.0 GHz grade, working folder
+     - whole sign-off, SIGNOFF FAIL: power goal and record
+     - +27.6 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 32,711 placed
+     - 54.44% at the floorplan, 55.10% with spares
+   * - r17 ECO base of 1.4, fast grade, working folder
+     - GDS and ECO; own checks stopped on SLVT 26.17%
+     - not timed by the sign-off
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 33,284 in the DEF
+     - 54.41% at the floorplan
+   * - r18 patch of 1.4, 1.0 GHz grade, attempt 1
+     - patch routed
+     - -54.8 (flow)
+     - -176.5
+     - +8.1 (flow)
+     - 0
+     - 0
+     - no cell added
+     - 11,595 die
+   * - r18 patch of 1.4, 1.0 GHz grade, attempt 3
+     - patch routed, sign-off in r18
+     - -11.0 (flow)
+     - -35.6
+     - +7.3 (flow)
+     - 0
+     - 0
+     - no cell added
+     - 11,595 die
 
 The records below give the paths and report lines behind each row.
 
@@ -282,5 +318,7 @@ The records below give the paths and report lines behind each row.
 - ``r14_release.rst``: the release run of 1.2 from a clean checkout, with the worst setup and hold endpoints.
 - ``r15_fast_closure.rst``: the closure map of 1.2's layout at 0.9 ns by path class, the synthesis trials at 900 and 1000 ps, and the fast grade closed by the layout's repair.
 - ``r16_release.rst``: the release run of 1.3 from a clean checkout for both grades, with both grades' figures and the fast grade's five worst setup and hold paths.
+- ``r17_eco_base.rst``: the ECO base with spare cells in both grades, the flow's extraction against the sign-off's, which set the ECO's hold margin, and the base's sign-off.
+- ``r18_patch.rst``: the metal-only patch of the 1.0 GHz grade, its derivation, three routed attempts and its sign-off.
 
-Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), and ``r16_fast_routed.png`` (the fast grade of release 1.3).
+Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3) and ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 3).

@@ -24,6 +24,10 @@ Only the branch is kept, so each release is named by its commit.
 | 1.2 | 7b639e7 | r14 (`runs/r14_release.rst`) | no: power outside the macros 16.68 mW (goal 16.5) | area: synthesis at the highest effort without a power weight and with SLVT priced a tenth above its twins (`runs/r12_area.rst`); the macros' clock gates fed ahead of their registers (`runs/r13_macro_clocks.rst`); `make area_report`; the release run runs the floorplan check |
 | 1.3, 1.0 GHz grade | f224554 | r16 (`runs/r16_release.rst`) | no: power outside the macros 16.68 mW (goal 16.5) | the layout of 1.2, rebuilt from the same checkout as the fast grade |
 | 1.3, fast grade | f224554 | r16 (`runs/r16_release.rst`) | yes | a second speed grade at a 0.9 ns core clock in the same outline and pins: 1.2's netlist closed by the layout's threshold repair (`runs/r15_fast_closure.rst`); `make signoff GRADE=fast`, `make closure_map` |
+| 1.4 base, 1.0 GHz grade | this branch | r17 (`runs/r17_eco_base.rst`), working folder | no: power outside the macros 16.78 mW (goal 16.5); its figures are not yet in `runs/signoff.csv` | release 1.3's RTL with 608 spare cells and 32 tie cells in the base layers; the timing ECO on the flow's own extraction |
+| 1.4 base, fast grade | this branch | r17, working folder | no: SLVT 26.17% of the cells (cap 25%) | as the 1.0 GHz grade's base; its sign-off did not run |
+| 1.4, 1.0 GHz grade | this branch | r18 (`runs/r18_patch.rst`), working folder | no: see r18 | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 210 spares (`make patch`) |
+| 1.4, fast grade | none | none | no: not patched | |
 
 Releases 1.1 to 1.3 have the outline, the pins and the frozen
 `NUM_PRODUCTS` = 10 of 1.0, and the same behaviour at every port: the bench
@@ -97,6 +101,34 @@ sign-off DEF of each release run (um2):
 | Scan-enable tree | 0.0, 21.7 | 0.0, 23.1 | 0.0, 23.4 | 0.0, 24.2 |
 | Standard cells | 4,552.2, 4,746.0 | 4,794.4, 5,000.0 | 4,601.8, 4,819.2 | 4,598.4, 4,845.7 |
 
+## Release 1.4: a metal-only change on spare cells
+
+Release 1.4 adds CLIP (0x0005, write-one-to-clear flags of full-scale
+residuals, one a lane) and the revision field INFO[7:4], which reads 1. The
+change is made as after tape-out: a base layout holds release 1.3's function
+and a pool of spare cells, and `make patch` derives the change from the new
+RTL and connects it to the spares in metal only (see the specification,
+Metal revisions and spare cells). **Release 1.4 is not finished.** What
+stands:
+
+- The 1.0 GHz grade's base (run r17) was built from release 1.3's RTL, whose
+  netlist came out bit for bit as 1.3's, and its whole sign-off passed 27
+  checks and failed two: the power outside the macros (16.78 mW against
+  16.5 mW) and the record, since `runs/signoff.csv` has no row for
+  `lesath_nlec_base` yet. Setup at SS is +27.6 ps and hold at FF +7.1 ps.
+- The fast grade's base was laid out, and its own checks stopped on the
+  SLVT share, 26.17% against the cap of 25%; 1.3's fast layout had 23.18%.
+- The patch of the 1.0 GHz grade (run r18) changes 16 registers, adds 4 on
+  spare flops and uses 210 of the 608 spares. It routes with no violation
+  and no antenna fault and moves no cell. On the flow's extraction setup
+  misses by 11.0 ps at the read data register, after two earlier attempts
+  missed by 54.8 and 295.7 ps; its sign-off is in r18.
+- The fast grade was not patched.
+
+Utilization of the 1.0 GHz grade's base: 54.44% of the design's own cells at
+the floorplan (55.10% with the spares), and 57.55% routed with the spares
+and taps (run r17).
+
 ## Closed and open
 
 Closed in release 1.3:
@@ -154,6 +186,9 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants on the RTL; synthesis, floorplan and placement; the floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed block; the own checks on bad inputs; then the fast grade's bench at 0.9 ns, its placement, floorplan check and early sign-off |
+| `STEP=base` | with any target below: release 1.4's base, release 1.3's RTL and testbench (`base/`) laid out with the spare cells and signed off as `lesath_nlec_base` or `lesath_nlec_fast_base`; the default, `STEP=patch`, is release 1.4, the base's layout patched to the RTL in `rtl/` |
+| `make patch` | the metal-only patch: the new RTL's synthesis, the changed registers, the patch mapped onto the base's free spares, connected and routed on the base's routed database (`scripts/eco`, `flow/patch.tcl`) |
+| `make extraction_delta` | setup and hold at the worst ends on the flow's extraction against the sign-off's parasitics of the same layout, which sets the ECO's hold margin |
 | `GRADE=fast` | with any target below: the fast grade at a 0.9 ns core clock, in `build/fast`, signed off as `lesath_nlec_fast` (the default, `GRADE=base`, is the 1.0 GHz grade in `build`) |
 | `make model`, `make sim` | the reference model through the linter; every bench run in the simulator |
 | `make synth`, `make floorplan`, `make place` | one stage each, redone when its inputs' content changes |
@@ -179,6 +214,16 @@ results are in `build/fast`.
 
 ## Known weaknesses
 
+- The bench can't tell a CLIP write that lands one edge later from one in
+  which the clear beats a full-scale residual at the same edge, because the
+  interface fixes the write's edge only up to the acknowledge. A model with
+  the clear winning passes the whole bench, so a mutant of that priority
+  would survive; none was drawn.
+- The patch is derived from the two netlists with every register state free,
+  so it also matches the new RTL in states that no run reaches. That is what
+  the sign-off's equivalence check compares, and it costs gates (step
+  registers are patched for writes to 0x0005 in states where config_q and
+  refused_q disagree with the address).
 - The fast grade uses 23.18% SLVT cells against the cap of 25%, because its
   repair closes the X1 and X2 paths by threshold. A change that lengthens
   those paths would need the multiply's netlist or RTL changed instead
