@@ -43,6 +43,7 @@ Attempt                                      Setup at SS   TNS       Max slew
 2: two NAND2, loads split behind any buffer  -295.7 ps     -3394 ps  n/a
 3: nearest NAND2 pair or AOI21 and inverter,
    only the patch's nets split               -11.0 ps      -35.6 ps  330.1 ps
+4: as 3, each constant on a spare tie cell   -40.1 ps      -137.4 ps 349.3 ps
 ============================================ ============= ========= ===========
 
 Times are on the flow's extraction at the end of the stage; the limit on
@@ -57,8 +58,18 @@ arrives at 1100 ps and gains two short gates.
 
 The third layout used 210 spares (the mapped logic, 16 last stages, 4 flops
 and 4 revision ties) and three spare buffers, touched 371 nets and routed
-with no violation and no antenna fault. The picture is
-``r18_patched_routed.png``; the used spares are not marked in it.
+with no violation and no antenna fault. Its picture is
+``r18_patched_routed.png``; the used spares are not marked in it. It is not
+a valid layout, though: its mapped patch drove some inputs with a constant,
+which the stage read as a net name, so one NAND2 input (``spare_g10_nand2_2/A``,
+the hold term of ``refused_q``) was left undriven, and the sign-off's
+structure check failed on it. Attempt 4 gives each constant a spare tie
+cell. Its mapping and placement came out differently, with 206 spares, 365
+nets touched and the read data 40.1 ps short. The spread between attempts 3
+and 4 comes from the greedy placement of the patch on the spares, which
+nothing in the stage steers by timing. Clock skew can't be borrowed and no
+cell resized, so what is left is the placement of the last gates and the
+load on the shared change conditions.
 
 Sign-off
 --------
