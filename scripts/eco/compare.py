@@ -76,7 +76,12 @@ def classify(graph, points, log):
 def load(graph, cells, path, label, free_ties, spare_prefix="spare_"):
     """A netlist in the graph; unused spare cells are set aside, since they drive nothing."""
     design = logic.read_verilog(path)
-    spares = {name: design["cells"].pop(name) for name in list(design["cells"]) if name.startswith(spare_prefix)}
+    # a spare with every output open drives nothing
+    spares = {}
+    for name in list(design["cells"]):
+        master, pins = design["cells"][name]
+        if name.startswith(spare_prefix) and master in cells and not any(pin in pins for pin in cells[master]["outputs"]):
+            spares[name] = design["cells"].pop(name)
     ties = {name for name, (master, _) in design["cells"].items()
             if master.startswith("TIE") and any(name.startswith(prefix) for prefix in free_ties)}
     netlist = logic.Netlist(graph, design, cells, label, free_ties=ties)

@@ -57,9 +57,10 @@ class Patch:
 
     def base_equal(self, literal):
         """A base literal equal to this one by simulation, exact or still to be proved."""
-        for candidate in (literal, literal ^ 1):
-            if candidate in self.base_nets:
-                return candidate, True
+        # the answer is a literal equal to this one; the module inverts a base
+        # net that holds its complement
+        if literal in self.base_nets or literal ^ 1 in self.base_nets:
+            return literal, True
         # A node whose first match was refuted is rebuilt from its fanins, since
         # a rarely true node can match a long list of rarely true base nets
         if literal in self.refuted_nodes:
