@@ -73,10 +73,15 @@ $(LAYOUT_RESULTS)/$(TOP).gds: $(call content_stamp,gds,$(LAYOUT_RESULTS)/6_final
 	diff -q -I '^#' $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/$(TOP).def
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
+# Timing ECO on the routed database, on the flow's own extraction. Its
+# share of SLVT cells stays under the specification's cap of 25% by half a
+# point, for the spares and repairs that come after it.
+ECO_SLVT_SHARE = 24.5
 # Timing ECO on the routed database, on the flow's own extraction
 $(ECO_RESULTS)/$(TOP).gds: $(call content_stamp,eco,$(addprefix $(LAYOUT_RESULTS)/,6_final.odb 6_final.sdc) \
     flow/eco.tcl flow/final.tcl $(BACKEND_SETTINGS))
-	$(ORFS_ECO) ECO_START=$(abspath $(LAYOUT_RESULTS)) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS_ECO) ECO_START=$(abspath $(LAYOUT_RESULTS)) ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) \
+	  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS_ECO) do-6_report do-gds
 	diff -q -I '^#' $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/$(TOP).def
 	cp $(ECO_RESULTS)/6_final.gds $@

@@ -45,12 +45,36 @@ proc write_result {} {
 # flow's extraction read hold better than the sign-off's.
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 
+# Threshold share
+# The fast grade's repair closes by SLVT swaps. Where SLVT passes
+# ECO_SLVT_SHARE percent of the cells, the SLVT cells with the most setup
+# slack take their LVT twins, a hundred at a time, and a batch after which
+# setup misses the margin is taken back.
+proc vt_counts {block} {
+  set slvt 0
+  set total 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master] || ![regexp {_ASAP7_75t_(SL|L|R|SRAM)$} $master]} {
+      continue
+    }
+    incr total
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  return [list $slvt $total]
+}
+
+lassign [vt_counts $block] slvt total
+set excess [expr {int(ceil($slvt - $::env(ECO_SLVT_SHARE) / 100.0 * $total))}]
+puts "SLVT [format %.2f [expr {100.0 * $slvt / $total}]]% of $total cells, $excess over the ECO's share"
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
   [sta::max_fanout_violation_count]}]
 if {$setup_slack >= [sta::time_ui_sta $::env(SETUP_SLACK_MARGIN)] &&
-    $hold_slack >= [sta::time_ui_sta $::env(HOLD_SLACK_MARGIN)] && !$limit_violations} {
+    $hold_slack >= [sta::time_ui_sta $::env(HOLD_SLACK_MARGIN)] && !$limit_violations && $excess <= 0} {
   puts "No timing to mend: the database goes on unchanged"
   write_result
   exit
@@ -76,6 +100,53 @@ global_route -start_incremental
 source_env_var_if_exists LESATH_TOOL_TCL
 repair_design_helper
 repair_timing_helper
+
+# SLVT cells over the share take their LVT twins
+lassign [vt_counts $block] slvt total
+set excess [expr {int(ceil($slvt - $::env(ECO_SLVT_SHARE) / 100.0 * $total))}]
+if {$excess > 0} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match *_ASAP7_75t_SL [$master getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_SL$} [$master getName] _ASAP7_75t_L]]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set pin_slack [get_property $pin slack_max]
+        if {$pin_slack ne "" && $pin_slack < $slack} {
+          set slack $pin_slack
+        }
+      }
+    }
+    lappend candidates [list $slack $inst $master $twin]
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  set swapped 0
+  set margin [sta::time_ui_sta $::env(SETUP_SLACK_MARGIN)]
+  for {set start 0} {$swapped < $excess && $start < [llength $candidates]} {incr start 100} {
+    set batch [lrange $candidates $start [expr {$start + 99}]]
+    foreach entry $batch {
+      [lindex $entry 1] swapMaster [lindex $entry 3]
+    }
+    if {[sta::worst_slack_cmd max] < $margin} {
+      foreach entry $batch {
+        [lindex $entry 1] swapMaster [lindex $entry 2]
+      }
+      puts "A batch of LVT swaps missed the setup margin and was taken back"
+      break
+    }
+    incr swapped [llength $batch]
+  }
+  lassign [vt_counts $block] slvt total
+  puts "$swapped SLVT cells took their LVT twins: SLVT [format %.2f [expr {100.0 * $slvt / $total}]]%"
+}
 
 # Unchanged cells held in place
 # Only new and resized cells move in legalization, so that the routing of
