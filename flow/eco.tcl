@@ -54,12 +54,12 @@ proc vt_counts {block} {
   set slvt 0
   set total 0
   foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master] || ![regexp {_ASAP7_75t_(SL|L|R|SRAM)$} $master]} {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $name] || ![regexp {_ASAP7_75t_(SL|L|R|SRAM)$} $name]} {
       continue
     }
     incr total
-    if {[string match *_ASAP7_75t_SL $master]} {
+    if {[string match *_ASAP7_75t_SL $name]} {
       incr slvt
     }
   }
@@ -107,11 +107,11 @@ set excess [expr {int(ceil($slvt - $::env(ECO_SLVT_SHARE) / 100.0 * $total))}]
 if {$excess > 0} {
   set candidates {}
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match *_ASAP7_75t_SL [$master getName]] || [$inst isDoNotTouch]} {
+    set slvt_master [$inst getMaster]
+    if {![string match *_ASAP7_75t_SL [$slvt_master getName]] || [$inst isDoNotTouch]} {
       continue
     }
-    set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_SL$} [$master getName] _ASAP7_75t_L]]
+    set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_SL$} [$slvt_master getName] _ASAP7_75t_L]]
     if {$twin eq "NULL"} {
       continue
     }
@@ -125,7 +125,7 @@ if {$excess > 0} {
         }
       }
     }
-    lappend candidates [list $slack $inst $master $twin]
+    lappend candidates [list $slack $inst $slvt_master $twin]
   }
   set candidates [lsort -real -decreasing -index 0 $candidates]
   set swapped 0

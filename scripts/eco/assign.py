@@ -223,26 +223,37 @@ def run(args):
     last_gates = {}
     spare_aoi = len(free.get("AOI21x1_ASAP7_75t_L", [])) - counts.get("AOI21x1_ASAP7_75t_L", 0)
     spare_inverters = len(free.get("INVx1_ASAP7_75t_L", [])) - counts.get("INVx1_ASAP7_75t_L", 0)
+    # The two gates on the base's path share a group, since a wire between
+    # groups costs more than a gate
+    def group_of(spare):
+        return spare[0].split("_")[1]
+
     for key in sorted(old_data, key=lambda key: ("result_rdata" not in key, key)):
         x, y = components[registers[key]][1:]
-        nand = nearest("NAND2x1_ASAP7_75t_L", x, y, 2)
-        aoi = nearest("AOI21x1_ASAP7_75t_L", x, y, 1)
-        inverters = nearest("INVx1_ASAP7_75t_L", x, y, 2)
-
-        def cost(spares):
-            return max(abs(spare[1] - x) + abs(spare[2] - y) for spare in spares)
         options = []
-        if nand:
-            options.append((cost(nand), "nand", {"first": nand[0], "second": nand[1]}))
-        if aoi and inverters and spare_aoi >= 1 and spare_inverters >= 2:
-            options.append((cost(aoi + inverters), "aoi", {"aoi": aoi[0], "output": inverters[0], "product": inverters[1]}))
+        groups = {}
+        for master in ("NAND2x1_ASAP7_75t_L", "AOI21x1_ASAP7_75t_L", "INVx1_ASAP7_75t_L"):
+            for spare in pool.get(master, []):
+                groups.setdefault(group_of(spare), {}).setdefault(master, []).append(spare)
+        for group, found in groups.items():
+            nand = sorted(found.get("NAND2x1_ASAP7_75t_L", []))
+            aoi = sorted(found.get("AOI21x1_ASAP7_75t_L", []))
+            inverters = sorted(found.get("INVx1_ASAP7_75t_L", []))
+            if len(nand) >= 2:
+                distance = max(abs(spare[1] - x) + abs(spare[2] - y) for spare in nand[:2])
+                options.append((distance, 0, "nand", {"first": nand[0], "second": nand[1]}))
+            if aoi and inverters and spare_aoi >= 1 and spare_inverters >= 2:
+                distance = max(abs(spare[1] - x) + abs(spare[2] - y) for spare in (aoi[0], inverters[0]))
+                options.append((distance, 1, "aoi", {"aoi": aoi[0], "output": inverters[0]}))
         if not options:
             logic.fail(f"no spares left for the last gates of {key}")
-        _, kind, chosen = min(options, key=lambda option: option[0])
-        stages[key] = kind
+        _, _, kind, chosen = min(options, key=lambda option: (option[0], option[1], option[3][next(iter(option[3]))][0]))
         if kind == "aoi":
             spare_aoi -= 1
             spare_inverters -= 2
+            chosen["product"] = nearest("INVx1_ASAP7_75t_L", x, y, 2)[0] \
+                if nearest("INVx1_ASAP7_75t_L", x, y, 2)[0] != chosen["output"] else nearest("INVx1_ASAP7_75t_L", x, y, 2)[1]
+        stages[key] = kind
         for role, spare in chosen.items():
             master = next(master for master, places in pool.items() if spare in places)
             pool[master].remove(spare)
@@ -409,6 +420,30 @@ def connections(patch, assignment, base, design, cells, components, description,
         edits.append(("connect", spare[0], "SI", pins["SI"]))
         edits.append(("connect", spare[0], "QN", qn))
         edits.append(("connect", neighbour[0], "SI", qn))
+    # A base net that feeds three patch inputs or more reaches them through a
+    # spare buffer among them, so the patch's wires don't load its driver
+    olds = set(description["old_data"].values())
+    taps = {}
+    for index, edit in enumerate(edits):
+        if edit[0] == "connect" and not edit[3].startswith("eco_") and edit[3] not in olds \
+                and edit[1].startswith(args.spare_prefix) and edit[2] not in ("CLK", "SE", "SI", "QN"):
+            taps.setdefault(edit[3], []).append(index)
+    for base_net, indices in sorted(taps.items()):
+        if len(indices) < 3:
+            continue
+        places = [components[edits[index][1]][1:] for index in indices]
+        x = sum(place[0] for place in places) / len(places)
+        y = sum(place[1] for place in places) / len(places)
+        buffers = pool.get("BUFx2_ASAP7_75t_L", [])
+        if not buffers:
+            break
+        buffer = min(buffers, key=lambda spare: (abs(spare[1] - x) + abs(spare[2] - y), spare[0]))
+        buffers.remove(buffer)
+        assignment[f"tap:{base_net}"] = buffer
+        tap = f"eco_tap_{clean(base_net)}"
+        for index in indices:
+            edits[index] = ("connect", edits[index][1], edits[index][2], tap)
+        edits.extend([("net", tap), ("connect", buffer[0], "A", base_net), ("connect", buffer[0], "Y", tap)])
     return edits
 
 
