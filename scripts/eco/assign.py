@@ -443,7 +443,8 @@ def connections(patch, assignment, base, design, cells, components, description,
         tap = f"eco_tap_{clean(base_net)}"
         for index in indices:
             edits[index] = ("connect", edits[index][1], edits[index][2], tap)
-        edits.extend([("net", tap), ("connect", buffer[0], "A", base_net), ("connect", buffer[0], "Y", tap)])
+        edits.insert(0, ("net", tap))
+        edits.extend([("connect", buffer[0], "A", base_net), ("connect", buffer[0], "Y", tap)])
     return edits
 
 
