@@ -428,6 +428,7 @@ def connections(patch, assignment, base, design, cells, components, description,
         if edit[0] == "connect" and not edit[3].startswith("eco_") and edit[3] not in olds \
                 and edit[1].startswith(args.spare_prefix) and edit[2] not in ("CLK", "SE", "SI", "QN"):
             taps.setdefault(edit[3], []).append(index)
+    tap_nets = []
     for base_net, indices in sorted(taps.items()):
         if len(indices) < 3:
             continue
@@ -443,9 +444,9 @@ def connections(patch, assignment, base, design, cells, components, description,
         tap = f"eco_tap_{clean(base_net)}"
         for index in indices:
             edits[index] = ("connect", edits[index][1], edits[index][2], tap)
-        edits.insert(0, ("net", tap))
+        tap_nets.append(("net", tap))
         edits.extend([("connect", buffer[0], "A", base_net), ("connect", buffer[0], "Y", tap)])
-    return edits
+    return tap_nets + edits
 
 
 def chain_link(flop, design, base):
