@@ -7,20 +7,20 @@ lesath_nlec,bench_table_lag_symbols,5
 lesath_nlec,bench_weight_lag_symbols,4
 lesath_nlec,bench_workload_end_ns,32919
 lesath_nlec,bench_workload_start_ns,14919
-lesath_nlec,cell_area_um2,4819.2
+lesath_nlec,cell_area_um2,4881.56
 lesath_nlec,core_area_um2,10946.1
 lesath_nlec,die_area_um2,11594.6
 lesath_nlec,excepted_endpoints,212
 lesath_nlec,exceptions,6
-lesath_nlec,hold_slack_ns,0.00503
+lesath_nlec,hold_slack_ns,0.007091
 lesath_nlec,max_delays_ns,1
 lesath_nlec,period_ns,1
-lesath_nlec,power_mw,52.314
-lesath_nlec,power_outside_macros_mw,16.6804
-lesath_nlec,setup_slack_ns,0.037803
-lesath_nlec,synth_cells,29582
-lesath_nlec,timed_endpoints,19528
-lesath_nlec,wire_length_um,207221
+lesath_nlec,power_mw,52.5115
+lesath_nlec,power_outside_macros_mw,16.8778
+lesath_nlec,setup_slack_ns,0.020838
+lesath_nlec,synth_cells,29526
+lesath_nlec,timed_endpoints,19544
+lesath_nlec,wire_length_um,216469
 lesath_nlec_fast,bench_cycles,34530
 lesath_nlec_fast,bench_latency_cycles,4
 lesath_nlec_fast,bench_peak_gsym_s,4.444
