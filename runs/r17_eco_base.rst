@@ -88,13 +88,21 @@ mutants, all / control          100% / 95%
 The fast grade's base
 ---------------------
 
-``make STEP=base GRADE=fast signoff`` stopped in the own checks::
+The first ``make STEP=base GRADE=fast signoff`` stopped in the own checks::
 
    cells 33284  LVT 10967  RVT 13605  SLVT 8712  macros 5
    VT SHARE FAIL: SLVT 26.17% of cells, cap 25%
 
-Release 1.3's fast layout had 23.18%. The spares shift the placement, and
-the layout's repair, which closes the fast grade by threshold, swapped about
-a thousand more cells. Its sign-off did not run. This needs a cap on the
-repair's threshold swaps, or the X1 and X2 paths closed another way
-(``runs/r15_fast_closure.rst``); neither was tried.
+Release 1.3's fast layout had 23.18%. The tree's repair gave fewer cells a
+new threshold than in 1.3 (7,425 against 8,196), but from a placement that
+the spares had shifted, and the base ended with about a thousand more SLVT
+cells. The timing ECO now holds the share: where SLVT passes 24.5% of the
+cells, the SLVT cells with the most setup slack take their LVT twins, a
+hundred at a time, and a batch after which setup misses the 10 ps margin is
+taken back. On the fast grade's base::
+
+   SLVT 26.21% of 33236 cells, 570 over the ECO's share
+   600 SLVT cells took their LVT twins: SLVT 24.37%
+
+The 1.0 GHz grade's base, at about 10% SLVT, came out of the new ECO to the
+same DEF as before, byte for byte.

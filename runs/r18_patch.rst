@@ -44,6 +44,11 @@ Attempt                                      Setup at SS   TNS       Max slew
 3: nearest NAND2 pair or AOI21 and inverter,
    only the patch's nets split               -11.0 ps      -35.6 ps  330.1 ps
 4: as 3, each constant on a spare tie cell   -40.1 ps      -137.4 ps 349.3 ps
+5: as 4, register outputs with their polarity -29.7 ps     -29.7 ps  396.0 ps
+6: as 5, both last gates in one group,
+   base nets with three patch loads or more
+   reached through a spare buffer             -2.3 ps      -2.3 ps   met
+7: as 6, the buffers' nets made in order     +2.8 ps       0 ps      met
 ============================================ ============= ========= ===========
 
 Times are on the flow's extraction at the end of the stage; the limit on
@@ -71,5 +76,59 @@ nothing in the stage steers by timing. Clock skew can't be borrowed and no
 cell resized, so what is left is the placement of the last gates and the
 load on the shared change conditions.
 
+Attempts 1 to 4 were wrong in function as well. The derivation took a base
+net that holds a node's complement, such as a register's QN, for the node
+itself, so the change conditions read ``config_q`` and its kind inverted. The
+sign-off of attempt 4 found it (``equiv`` and ``rtl``: 11 of 4,433 registers
+differ, and every gate-level run read INFO as 000a), and so did the stage's
+own compare once the spare flops were named as the registers they hold::
+
+   changed  reg:u_mailbox.result_rdata[0] ... reg:u_mailbox.step_w[0]   (11 registers)
+
+Attempt 5 inverts such a net. Its patched netlist, with the four spare flops
+named as the CLIP registers, equals the new RTL's netlist at every one of
+5,225 compare points by the stage's own compare. It uses 220 spares and
+touched 381 nets. Its worst setup end on the flow's extraction is still the
+read data path, and the change conditions that many last gates share drive
+AOI21 inputs at 396 ps of slew, over the 320 ps limit.
+
+In attempt 5 the read data's last two gates still sat in two groups 18 um
+apart, since the nearest free inverter was elsewhere: the AOI21 took 60 ps
+and the inverter 49 ps behind a base path that arrives at 1049 ps. Its
+sign-off (``frozen``, ``equiv``, ``rtl``, ``structure`` and gate-level
+simulation passed) read -14.6 ps at ``result_rdata[6]`` and 380 ps of slew
+at seven AOI21 inputs, all on one base net that fed five patch gates across
+the die. Attempt 6 takes each register's two last gates from one group,
+and a base net with three patch loads or more reaches them through a free
+spare buffer among them. Its routed netlist failed the stage's own
+compare, with a net of two drivers: each buffer's net was put at the head
+of the edit list as it was made, which shifted the later buffers' edits
+onto the wrong lines. Attempt 7 lists the nets once, ahead of the edits. Its patched netlist equals the new
+RTL's netlist at all 5,225 compare points by the stage's own compare.
+
 Sign-off
 --------
+
+The sign-off of attempt 7 (``signoff run signoff/lesath_nlec.toml --record``):
+
+The fast grade
+--------------
+
+``make GRADE=fast patch`` on the fast grade's base (run r17, 24.37% SLVT)
+derived the same 20 registers and routed with no violation, but the flow's
+extraction read::
+
+   worst slack max -104.7
+   tns max -630.9
+   spare_g13_nor2_2/B   320.00  448.21 -128.21 (VIOLATED)
+
+The worst path is the base's own path to ``step_w[2]``, which arrived at
+936.8 ps in the base and arrives at 1071.7 ps after the patch, before the
+patch's two gates add 70 ps more. The patch's taps load base nets on that
+path with long wires: ``_34183_`` went from 1.1 to 11.4 fF (15.9 to 63.7
+ps), ``_35736_`` from 3 to 4 loads and the old data net from 5.5 to 9.4 fF.
+The 1.0 GHz grade has the slack to carry such loads and the fast grade has
+not. The fix is to reach base nets on late paths only through spare
+buffers next to their drivers, and to take register outputs rather than
+decode nets, which needs more buffers than the 32 of the pool. That was not
+tried. The fast grade's release 1.4 is open.

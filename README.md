@@ -26,7 +26,7 @@ Only the branch is kept, so each release is named by its commit.
 | 1.3, fast grade | f224554 | r16 (`runs/r16_release.rst`) | yes | a second speed grade at a 0.9 ns core clock in the same outline and pins: 1.2's netlist closed by the layout's threshold repair (`runs/r15_fast_closure.rst`); `make signoff GRADE=fast`, `make closure_map` |
 | 1.4 base, 1.0 GHz grade | this branch | r17 (`runs/r17_eco_base.rst`), working folder | no: power outside the macros 16.78 mW (goal 16.5); its figures are not yet in `runs/signoff.csv` | release 1.3's RTL with 608 spare cells and 32 tie cells in the base layers; the timing ECO on the flow's own extraction |
 | 1.4 base, fast grade | this branch | r17, working folder | no: SLVT 26.17% of the cells (cap 25%) | as the 1.0 GHz grade's base; its sign-off did not run |
-| 1.4, 1.0 GHz grade | this branch | r18 (`runs/r18_patch.rst`), working folder | no: setup at the read data register, see r18 | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 206 spares (`make patch`) |
+| 1.4, 1.0 GHz grade | this branch | r18 (`runs/r18_patch.rst`), working folder | no: setup -14.6 ps at the read data register, slew at 7 spare inputs, see r18 | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 220 spares (`make patch`) |
 | 1.4, fast grade | none | none | no: not patched | |
 
 Releases 1.1 to 1.3 have the outline, the pins and the frozen
@@ -119,11 +119,14 @@ stands:
 - The fast grade's base was laid out, and its own checks stopped on the
   SLVT share, 26.17% against the cap of 25%; 1.3's fast layout had 23.18%.
 - The patch of the 1.0 GHz grade (run r18) changes 16 registers and adds 4
-  on spare flops. Four attempts were routed, each with no violation and no
-  antenna fault, and none moved a cell. The last one uses 206 of the 608
-  spares and misses setup at the read data register by 40.1 ps on the
-  flow's extraction (the third missed by 11.0 ps but left one spare input
-  undriven). Its sign-off is in r18.
+  on spare flops. Five attempts were routed, each with no violation and no
+  antenna fault, and none moved a cell. The first four were wrong in
+  function (a register's QN taken for its state). The fifth uses 220 of the
+  608 spares. Its sign-off passed `frozen` (the base layers, pins, pin
+  order, outline and ports unchanged), `equiv` against the new RTL's
+  netlist, `structure`, the bench at gate level and the whole bench, and
+  failed setup at SS by 14.6 ps at one read data register and the slew
+  limit at 7 spare inputs (380 ps against 320). See r18 for the rest.
 - The fast grade was not patched.
 
 Utilization of the 1.0 GHz grade's base: 54.44% of the design's own cells at
