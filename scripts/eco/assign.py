@@ -94,10 +94,8 @@ def main():
     parser.add_argument("--flow-home", required=True)
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--clock-port", default="clk_core")
-    parser.add_argument("--tap-slack", type=float, default=80.0,
-                        help="setup slack in ps under which a base net gets a buffer next to its driver")
-    parser.add_argument("--tap-reach", type=float, default=25.0,
-                        help="distance in um from a base driver beyond which its patch loads are tapped")
+    parser.add_argument("--tap-slack", type=float, default=150.0,
+                        help="setup slack in ps under which a tapped base net gets a buffer next to its driver")
     parser.add_argument("--keep-buffers", type=int, default=4,
                         help="spare buffers left for the stage's repair")
     args = parser.parse_args()
@@ -438,20 +436,14 @@ def connections(patch, assignment, base, design, cells, components, description,
     # A base net on a late path is tapped next to its driver, so the patch
     # adds one short load to that path; one that feeds three patch inputs or
     # more is tapped among them. A few buffers stay for the stage's repair.
-    # A patch load far from the base driver is tapped too, since its wire
-    # would slow the driver's edge for every load. Where the buffers run out,
-    # an inverter pair serves.
     slack = read_slack(os.path.join(args.patch, "slack.tsv"))
-
-    def reach(net):
-        x, y = nets.place(net)
-        return max(abs(components[edits[index][1]][1] - x) + abs(components[edits[index][1]][2] - y)
-                   for index in taps[net])
-    late = sorted((slack.get(net, float("inf")), net) for net in taps
-                  if slack.get(net, float("inf")) < args.tap_slack or reach(net) > args.tap_reach)
+    late = sorted((slack[net], net) for net in taps if slack.get(net, float("inf")) < args.tap_slack)
     order = [(net, "driver") for _, net in late] + \
-        [(net, "loads") for net in sorted(taps) if len(taps[net]) >= 3 and (slack.get(net, float("inf")), net) not in late]
+        [(net, "loads") for net in sorted(taps) if len(taps[net]) >= 3 and slack.get(net, float("inf")) >= args.tap_slack]
     for base_net, where in order:
+        if len(pool.get("BUFx2_ASAP7_75t_L", [])) <= args.keep_buffers:
+            print(f"no spare buffer left for {base_net}")
+            continue
         indices = taps[base_net]
         if where == "driver":
             x, y = nets.place(base_net)
@@ -459,32 +451,15 @@ def connections(patch, assignment, base, design, cells, components, description,
             places = [components[edits[index][1]][1:] for index in indices]
             x = sum(place[0] for place in places) / len(places)
             y = sum(place[1] for place in places) / len(places)
-
-        def nearest_free(master):
-            return min(pool[master], key=lambda spare: (abs(spare[1] - x) + abs(spare[2] - y), spare[0]))
+        buffers = pool.get("BUFx2_ASAP7_75t_L", [])
+        buffer = min(buffers, key=lambda spare: (abs(spare[1] - x) + abs(spare[2] - y), spare[0]))
+        buffers.remove(buffer)
+        assignment[f"tap:{base_net}"] = buffer
         tap = f"eco_tap_{clean(base_net)}"
-        if len(pool.get("BUFx2_ASAP7_75t_L", [])) > args.keep_buffers:
-            buffer = nearest_free("BUFx2_ASAP7_75t_L")
-            pool["BUFx2_ASAP7_75t_L"].remove(buffer)
-            assignment[f"tap:{base_net}"] = buffer
-            edits.extend([("connect", buffer[0], "A", base_net), ("connect", buffer[0], "Y", tap)])
-        elif len(pool.get("INVx1_ASAP7_75t_L", [])) >= 2:
-            first = nearest_free("INVx1_ASAP7_75t_L")
-            pool["INVx1_ASAP7_75t_L"].remove(first)
-            second = nearest_free("INVx1_ASAP7_75t_L")
-            pool["INVx1_ASAP7_75t_L"].remove(second)
-            assignment[f"tap:{base_net}"] = first
-            assignment[f"tap2:{base_net}"] = second
-            middle = f"eco_tapn_{clean(base_net)}"
-            tap_nets.append(("net", middle))
-            edits.extend([("connect", first[0], "A", base_net), ("connect", first[0], "Y", middle),
-                          ("connect", second[0], "A", middle), ("connect", second[0], "Y", tap)])
-        else:
-            print(f"no spare buffer or inverter pair left for {base_net}")
-            continue
         for index in indices:
             edits[index] = ("connect", edits[index][1], edits[index][2], tap)
         tap_nets.append(("net", tap))
+        edits.extend([("connect", buffer[0], "A", base_net), ("connect", buffer[0], "Y", tap)])
     return tap_nets + edits
 
 
