@@ -112,8 +112,6 @@ $(PATCH_DIR)/edits.tsv: $(call content_stamp,patch_derive,$(ECO_RESULTS)/6_final
 	rm -rf $(PATCH_DIR) && mkdir -p $(PATCH_DIR)
 	set -o pipefail; $(PATCH_DERIVE) --base $(ECO_RESULTS)/6_final.v --new $(SYNTH_DIR)/$(TOP).v --out $(PATCH_DIR) \
 	  | tee $(PATCH_DIR)/derive.log
-	python3 -c 'import json, sys; print("\n".join(sorted(source["name"] for source in json.load(sys.stdin)["inputs"].values() if source["kind"] == "base")))' \
-	  < $(PATCH_DIR)/patch.json > $(PATCH_DIR)/base_nets.txt
 	$(ORFS_PATCH) PATCH_START=$(abspath $(ECO_RESULTS)) PATCH_DIR=$(abspath $(PATCH_DIR)) \
 	  RUN_SCRIPT=$(abspath flow/patch_slack.tcl) RUN_LOG_NAME_STEM=6_0_patch_slack run
 	set -o pipefail; python3 scripts/eco/assign.py --flow-home $(FLOW_HOME) --patch $(PATCH_DIR) \

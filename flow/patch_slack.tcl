@@ -15,12 +15,17 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-set block [ord::get_db_block]
-set channel [open $::env(PATCH_DIR)/base_nets.txt]
-set names [split [string trim [read $channel]] \n]
+package require json
+set channel [open $::env(PATCH_DIR)/patch.json]
+set description [json::json2dict [read $channel]]
 close $channel
+set block [ord::get_db_block]
 set output [open $::env(PATCH_DIR)/slack.tsv w]
-foreach name $names {
+dict for {port source} [dict get $description inputs] {
+  if {[dict get $source kind] ne "base"} {
+    continue
+  }
+  set name [dict get $source name]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "no base net $name"
