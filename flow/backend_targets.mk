@@ -108,12 +108,10 @@ patch: eco synth
 	@$(call publish,$(PATCH_RESULTS),$(PATCHED_VIEWS))
 
 $(PATCH_DIR)/edits.tsv: $(call content_stamp,patch_derive,$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/$(TOP).def \
-    $(SYNTH_DIR)/$(TOP).v scripts/eco/*.py flow/patch_slack.tcl)
+    $(SYNTH_DIR)/$(TOP).v scripts/eco/*.py)
 	rm -rf $(PATCH_DIR) && mkdir -p $(PATCH_DIR)
 	set -o pipefail; $(PATCH_DERIVE) --base $(ECO_RESULTS)/6_final.v --new $(SYNTH_DIR)/$(TOP).v --out $(PATCH_DIR) \
 	  | tee $(PATCH_DIR)/derive.log
-	$(ORFS_PATCH) PATCH_START=$(abspath $(ECO_RESULTS)) PATCH_DIR=$(abspath $(PATCH_DIR)) \
-	  RUN_SCRIPT=$(abspath flow/patch_slack.tcl) RUN_LOG_NAME_STEM=6_0_patch_slack run
 	set -o pipefail; python3 scripts/eco/assign.py --flow-home $(FLOW_HOME) --patch $(PATCH_DIR) \
 	  --base $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/$(TOP).def | tee $(PATCH_DIR)/assign.log
 

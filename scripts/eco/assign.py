@@ -94,10 +94,6 @@ def main():
     parser.add_argument("--flow-home", required=True)
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--clock-port", default="clk_core")
-    parser.add_argument("--tap-slack", type=float, default=150.0,
-                        help="setup slack in ps under which a tapped base net gets a buffer next to its driver")
-    parser.add_argument("--keep-buffers", type=int, default=4,
-                        help="spare buffers left for the stage's repair")
     args = parser.parse_args()
     try:
         run(args)
@@ -283,7 +279,7 @@ def run(args):
                        for member, spare in assignment.items())
     print(f"{len(assignment)} spares assigned, {distances[len(distances) // 2]:.1f} um from where their nets "
           f"pull them at the median, {distances[-1]:.1f} um at most")
-    edits = connections(patch, assignment, base, design, cells, components, description, args, stages, pool, nets)
+    edits = connections(patch, assignment, base, design, cells, components, description, args, stages, pool)
     with open(os.path.join(args.patch, "edits.tsv"), "w") as channel:
         for edit in edits:
             channel.write("\t".join(edit) + "\n")
@@ -296,7 +292,7 @@ def clean(text):
     return re.sub(r"[^A-Za-z0-9_]", "_", text)
 
 
-def connections(patch, assignment, base, design, cells, components, description, args, stages, pool, nets):
+def connections(patch, assignment, base, design, cells, components, description, args, stages, pool):
     """The database edits: each used spare's pins, the changed registers' data and the new flops' scan."""
     inputs = description["inputs"]
     targets = description["targets"]
@@ -433,25 +429,15 @@ def connections(patch, assignment, base, design, cells, components, description,
                 and edit[1].startswith(args.spare_prefix) and edit[2] not in ("CLK", "SE", "SI", "QN"):
             taps.setdefault(edit[3], []).append(index)
     tap_nets = []
-    # A base net on a late path is tapped next to its driver, so the patch
-    # adds one short load to that path; one that feeds three patch inputs or
-    # more is tapped among them. A few buffers stay for the stage's repair.
-    slack = read_slack(os.path.join(args.patch, "slack.tsv"))
-    late = sorted((slack[net], net) for net in taps if slack.get(net, float("inf")) < args.tap_slack)
-    order = [(net, "driver") for _, net in late] + \
-        [(net, "loads") for net in sorted(taps) if len(taps[net]) >= 3 and slack.get(net, float("inf")) >= args.tap_slack]
-    for base_net, where in order:
-        if len(pool.get("BUFx2_ASAP7_75t_L", [])) <= args.keep_buffers:
-            print(f"no spare buffer left for {base_net}")
+    for base_net, indices in sorted(taps.items()):
+        if len(indices) < 3:
             continue
-        indices = taps[base_net]
-        if where == "driver":
-            x, y = nets.place(base_net)
-        else:
-            places = [components[edits[index][1]][1:] for index in indices]
-            x = sum(place[0] for place in places) / len(places)
-            y = sum(place[1] for place in places) / len(places)
+        places = [components[edits[index][1]][1:] for index in indices]
+        x = sum(place[0] for place in places) / len(places)
+        y = sum(place[1] for place in places) / len(places)
         buffers = pool.get("BUFx2_ASAP7_75t_L", [])
+        if not buffers:
+            break
         buffer = min(buffers, key=lambda spare: (abs(spare[1] - x) + abs(spare[2] - y), spare[0]))
         buffers.remove(buffer)
         assignment[f"tap:{base_net}"] = buffer
@@ -461,24 +447,6 @@ def connections(patch, assignment, base, design, cells, components, description,
         tap_nets.append(("net", tap))
         edits.extend([("connect", buffer[0], "A", base_net), ("connect", buffer[0], "Y", tap)])
     return tap_nets + edits
-
-
-def read_slack(path):
-    """Setup slack in ps at the driver of each base net that the patch taps."""
-    slack = {}
-    try:
-        with open(path) as channel:
-            for line in channel:
-                fields = line.rstrip("\n").split("\t")
-                if len(fields) != 2:
-                    logic.fail(f"cannot read '{line.strip()}' in {path}")
-                try:
-                    slack[fields[0]] = float(fields[1]) if fields[1] not in ("", "INF", "inf") else float("inf")
-                except ValueError:
-                    logic.fail(f"cannot read the slack '{fields[1]}' in {path}")
-    except OSError as error:
-        logic.fail(f"cannot read {path}: {error}")
-    return slack
 
 
 def chain_link(flop, design, base):
