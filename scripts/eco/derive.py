@@ -276,7 +276,7 @@ def main():
         "added": [{"register": key, "clock": root} for key, root in added],
         "inputs": {port: {"kind": kind, "name": name} for (kind, name), port in module_inputs.items()},
         "changed": changed,
-        "ties": {name: new.design["cells"][name][0] for name in new.free_ties},
+        "ties": {name: new.design["cells"][name][0] for name in sorted(new.free_ties)},
     }
     with open(os.path.join(args.out, "patch.json"), "w") as channel:
         json.dump(description, channel, indent=1)
