@@ -430,14 +430,16 @@ register whose next state differs in any state, reachable or not, is
 patched. For a changed register the base's data keeps its own path, and the
 patch adds only a condition, the cube of register values that every
 difference needs, and the new value under it. The two meet the base's data
-in two NAND2 next to the register, so the base's late path gains two short
-gates and nothing else. A new register is a spare flop, which joins the
+in two NAND2, or an AOI21 and an inverter, from the one spare group nearest
+the register, so the base's late path gains two short gates and nothing
+else. A new register is a spare flop, which joins the
 nearest ungated leaf of the clock tree, takes the scan enable of its
 neighbour and enters that neighbour's chain just ahead of it. The rest of
 the patch is cut down to base nets of equal function wherever the SAT
 solver proves one, and mapped onto the spare masters, pricing a master that
 runs short higher until the pool holds the patch. Each gate then takes the
-free spare nearest to where its nets pull it.
+free spare nearest to where its nets pull it. A base net that feeds three
+patch inputs or more reaches them through a spare buffer placed among them.
 
 The stage connects the spares on the base's routed database and routes the
 changed nets. Where a path misses the setup margin on the global route's

@@ -2,7 +2,7 @@ r18: the metal-only patch of the 1.0 GHz grade
 ==============================================
 
 ``make patch`` took the 1.0 GHz grade's base (run r17) to release 1.4's RTL:
-CLIP at 0x0005 and the revision in INFO[7:4]. Three attempts were routed;
+CLIP at 0x0005 and the revision in INFO[7:4]. Eight attempts were routed;
 each kept every cell where it was.
 
 Derivation
@@ -49,6 +49,8 @@ Attempt                                      Setup at SS   TNS       Max slew
    base nets with three patch loads or more
    reached through a spare buffer             -2.3 ps      -2.3 ps   met
 7: as 6, the buffers' nets made in order     +2.8 ps       0 ps      met
+8: as 7, late or far base nets tapped next
+   to their drivers                          +19.5 ps      0 ps      367.1 ps
 ============================================ ============= ========= ===========
 
 Times are on the flow's extraction at the end of the stage; the limit on
@@ -63,8 +65,7 @@ arrives at 1100 ps and gains two short gates.
 
 The third layout used 210 spares (the mapped logic, 16 last stages, 4 flops
 and 4 revision ties) and three spare buffers, touched 371 nets and routed
-with no violation and no antenna fault. Its picture is
-``r18_patched_routed.png``; the used spares are not marked in it. It is not
+with no violation and no antenna fault. It is not
 a valid layout, though: its mapped patch drove some inputs with a constant,
 which the stage read as a net name, so one NAND2 input (``spare_g10_nand2_2/A``,
 the hold term of ``refused_q``) was left undriven, and the sign-off's
@@ -106,10 +107,56 @@ of the edit list as it was made, which shifted the later buffers' edits
 onto the wrong lines. Attempt 7 lists the nets once, ahead of the edits. Its patched netlist equals the new
 RTL's netlist at all 5,225 compare points by the stage's own compare.
 
+Attempt 8 tapped every base net with less than 80 ps of setup slack, or with
+a patch load over 25 um from its driver, through a spare buffer or an
+inverter pair next to the driver. It gained setup but broke the slew limit
+where the nearest free spare stood far from the driver, so it was taken
+back, and the stage is that of attempt 7.
+
 Sign-off
 --------
 
-The sign-off of attempt 7 (``signoff run signoff/lesath_nlec.toml --record``):
+The sign-off of attempt 7 (``signoff run signoff/lesath_nlec.toml --record``)::
+
+   SIGNOFF OPEN lesath_nlec (not signed off): 28 passed; open: goals;
+   not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passed but the goal on the power outside the macros, which is
+listed in ``signoff/pending``. Among them:
+
+- ``frozen``: the base layers, pins, pin order, outline and ports equal the
+  base's (the DEFs hold the same 71,162 instances in the same places). The
+  check's figures are 5 cells added, 0 removed, 0 moved, 0 resized and 424
+  nets rerouted. We did not find what the five added cells are, since no
+  instance differs between the two DEFs.
+- ``equiv`` against the new RTL's netlist and ``rtl`` against the new RTL,
+  with the spare flops paired with the CLIP registers by the check itself.
+- The whole bench at gate level (``gatesim``), 24 of 24.
+- ``slack`` and ``electrical`` in both modes: setup +18.3 ps at SS, hold
+  +7.2 ps at FF, no slew, capacitance or fanout over its limit.
+
+====================================== ========================== ==========================
+Figure                                 Base (r17)                 Patched
+====================================== ========================== ==========================
+setup at SS / TT / FF, func            +27.6 / +281.7 / +329.3 ps +18.3 / +244.5 / +304.5 ps
+setup at SS, shift                     +729.4 ps                  +729.1 ps
+hold at FF / TT / SS                   +7.1 / +12.9 / +21.6 ps    +7.2 / +12.9 / +21.5 ps
+power, total / outside the macros      52.41 / 16.78 mW           52.52 / 16.89 mW
+leakage                                0.692 mW                   0.692 mW
+wire length                            207,153 um                 217,323 um
+IR drop                                2.39%                      2.39%
+clock latency / skew / port skew at SS 196.4 / 22.3 / 8.8 ps      196.8 / 22.2 / 8.8 ps
+====================================== ========================== ==========================
+
+The patch costs 0.11 mW outside the macros on the workload. The first build
+of attempt 7 gave a patched DEF (sha256 77ff3b7c...) that a rebuild from the
+same commit did not give again (fb150d4d...); its sign-off read +20.8 ps.
+We did not find the cause. After the derivation's list of tie cells was put
+in name order, the working folder and a clean checkout with an empty build
+folder and an empty HOME (``make STEP=base eco``, then ``make patch``) gave
+the same base DEF (5a9a84f5...) and the same patched DEF (fb150d4d...), and
+the sign-off above is of that layout. Its picture is
+``r18_patched_routed.png``; the used spares are not marked in it.
 
 The fast grade
 --------------
@@ -128,7 +175,24 @@ patch's two gates add 70 ps more. The patch's taps load base nets on that
 path with long wires: ``_34183_`` went from 1.1 to 11.4 fF (15.9 to 63.7
 ps), ``_35736_`` from 3 to 4 loads and the old data net from 5.5 to 9.4 fF.
 The 1.0 GHz grade has the slack to carry such loads and the fast grade has
-not. The fix is to reach base nets on late paths only through spare
-buffers next to their drivers, and to take register outputs rather than
-decode nets, which needs more buffers than the 32 of the pool. That was not
-tried. The fast grade's release 1.4 is open.
+not. Two more attempts tapped the base nets next to their drivers:
+
+============================================ ============= ==========
+Fast grade attempt                           Setup at SS   TNS
+============================================ ============= ==========
+F1: the stage of attempt 7                   -104.7 ps     -630.9 ps
+F2: nets under 150 ps of slack tapped
+    through a buffer next to the driver      -132.1 ps     -1021.7 ps
+F3: nets under 80 ps of slack or with a
+    load over 25 um away, by buffer or
+    inverter pair                            -128.3 ps     -712.4 ps
+============================================ ============= ==========
+
+58 of the patch's 101 base nets have less than 150 ps of slack in the fast
+grade, and the pool holds 32 buffers. F2 left 31 late nets untapped and F3
+30, and the taps that were made put a cell, often from the next group, on
+a late path. What limits the fast grade is the pool: a patch of this size
+on a base closed by threshold swaps needs a buffer next to each late net it
+reads, or spare groups dense enough near the mailbox to build its decode
+from register outputs there. The working folder holds F1 again, the stage
+of attempt 7. The fast grade's release 1.4 is open.

@@ -24,10 +24,10 @@ Only the branch is kept, so each release is named by its commit.
 | 1.2 | 7b639e7 | r14 (`runs/r14_release.rst`) | no: power outside the macros 16.68 mW (goal 16.5) | area: synthesis at the highest effort without a power weight and with SLVT priced a tenth above its twins (`runs/r12_area.rst`); the macros' clock gates fed ahead of their registers (`runs/r13_macro_clocks.rst`); `make area_report`; the release run runs the floorplan check |
 | 1.3, 1.0 GHz grade | f224554 | r16 (`runs/r16_release.rst`) | no: power outside the macros 16.68 mW (goal 16.5) | the layout of 1.2, rebuilt from the same checkout as the fast grade |
 | 1.3, fast grade | f224554 | r16 (`runs/r16_release.rst`) | yes | a second speed grade at a 0.9 ns core clock in the same outline and pins: 1.2's netlist closed by the layout's threshold repair (`runs/r15_fast_closure.rst`); `make signoff GRADE=fast`, `make closure_map` |
-| 1.4 base, 1.0 GHz grade | this branch | r17 (`runs/r17_eco_base.rst`), working folder | no: power outside the macros 16.78 mW (goal 16.5); its figures are not yet in `runs/signoff.csv` | release 1.3's RTL with 608 spare cells and 32 tie cells in the base layers; the timing ECO on the flow's own extraction |
-| 1.4 base, fast grade | this branch | r17, working folder | no: SLVT 26.17% of the cells (cap 25%) | as the 1.0 GHz grade's base; its sign-off did not run |
-| 1.4, 1.0 GHz grade | this branch | r18 (`runs/r18_patch.rst`), working folder | no: setup -14.6 ps at the read data register, slew at 7 spare inputs, see r18 | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 220 spares (`make patch`) |
-| 1.4, fast grade | none | none | no: not patched | |
+| 1.4 base, 1.0 GHz grade | this branch | r17 (`runs/r17_eco_base.rst`), working folder | no: power outside the macros 16.78 mW (goal 16.5) | release 1.3's RTL with 608 spare cells and 32 tie cells in the base layers; the timing ECO on the flow's own extraction |
+| 1.4 base, fast grade | this branch | r17, working folder | see r17 | as the 1.0 GHz grade's base, with the ECO holding SLVT under 24.5% |
+| 1.4, 1.0 GHz grade | this branch | r18 (`runs/r18_patch.rst`), working folder and a clean checkout | no: power outside the macros 16.89 mW (goal 16.5) | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 249 spares (`make patch`) |
+| 1.4, fast grade | none | r18 | no: setup misses by 104.7 ps after the patch | |
 
 Releases 1.1 to 1.3 have the outline, the pins and the frozen
 `NUM_PRODUCTS` = 10 of 1.0, and the same behaviour at every port: the bench
@@ -108,30 +108,35 @@ residuals, one a lane) and the revision field INFO[7:4], which reads 1. The
 change is made as after tape-out: a base layout holds release 1.3's function
 and a pool of spare cells, and `make patch` derives the change from the new
 RTL and connects it to the spares in metal only (see the specification,
-Metal revisions and spare cells). **Release 1.4 is not finished.** What
-stands:
+Metal revisions and spare cells).
 
-- The 1.0 GHz grade's base (run r17) was built from release 1.3's RTL, whose
-  netlist came out bit for bit as 1.3's, and its whole sign-off passed 27
-  checks and failed two: the power outside the macros (16.78 mW against
-  16.5 mW) and the record, since `runs/signoff.csv` has no row for
-  `lesath_nlec_base` yet. Setup at SS is +27.6 ps and hold at FF +7.1 ps.
-- The fast grade's base was laid out, and its own checks stopped on the
-  SLVT share, 26.17% against the cap of 25%; 1.3's fast layout had 23.18%.
-- The patch of the 1.0 GHz grade (run r18) changes 16 registers and adds 4
-  on spare flops. Five attempts were routed, each with no violation and no
-  antenna fault, and none moved a cell. The first four were wrong in
-  function (a register's QN taken for its state). The fifth uses 220 of the
-  608 spares. Its sign-off passed `frozen` (the base layers, pins, pin
-  order, outline and ports unchanged), `equiv` against the new RTL's
-  netlist, `structure`, the bench at gate level and the whole bench, and
-  failed setup at SS by 14.6 ps at one read data register and the slew
-  limit at 7 spare inputs (380 ps against 320). See r18 for the rest.
-- The fast grade was not patched.
+- **The 1.0 GHz grade of release 1.4 is done as far as release 1.3's was.**
+  Its patched layout (run r18, attempt 7) signed off with SIGNOFF OPEN on
+  the power goal alone: 28 checks passed, `frozen` among them, which judged
+  the base layers, pins, pin order, outline and ports unchanged from the
+  base, and `equiv` and `rtl` against the new RTL. A clean checkout with an
+  empty build folder rebuilt its base and patched DEFs byte for byte. No
+  `--release` run was made.
+- **The fast grade's base is signed off; its patch is not.** The base
+  passed every check after the timing ECO held SLVT to 24.37% (run r17).
+  Three patches of the fast grade missed setup by 104.7 to 132.1 ps, because
+  the patch's taps load the base's late nets and the pool has too few
+  buffers to isolate them all (run r18).
 
-Utilization of the 1.0 GHz grade's base: 54.44% of the design's own cells at
-the floorplan (55.10% with the spares), and 57.55% routed with the spares
-and taps (run r17).
+| Figure | 1.0 GHz base (r17) | 1.0 GHz, 1.4 (r18) | Fast base (r17) |
+|---|---|---|---|
+| setup at SS, func | +27.6 ps | +18.3 ps | see r17 |
+| hold at FF | +7.1 ps | +7.2 ps | see r17 |
+| power, total / outside the macros (goal 16.5 and 19.5) | 52.41 / 16.78 mW | 52.52 / 16.89 mW | see r17 |
+| cells added, removed, moved, resized (`frozen`) | | 5, 0, 0, 0 | |
+| nets rerouted (`frozen`) | | 424 | |
+| spares used, of 608 | | 249 and 3 split buffers | |
+| IR drop | 2.39% | 2.39% | |
+
+The utilization at the floorplan is 54.44% of the design's own cells in the
+1.0 GHz grade and 55.10% with the spares; routed, with the spares and taps,
+it is 57.55%. The CLIP logic costs 0.11 mW on the workload outside the
+macros (16.78 to 16.89 mW), mostly the patch's wires and the four flops.
 
 ## Closed and open
 
