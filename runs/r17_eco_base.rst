@@ -106,3 +106,20 @@ taken back. On the fast grade's base::
 
 The 1.0 GHz grade's base, at about 10% SLVT, came out of the new ECO to the
 same DEF as before, byte for byte.
+
+The fast grade's base was then signed off as ``lesath_nlec_fast_base`` with
+``--record``::
+
+   SIGNOFF PASS lesath_nlec_fast_base: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+=============================== =====================================
+Figure                          Fast base
+=============================== =====================================
+setup at SS / TT / FF, func     +33.0 / +192.2 / +238.3 ps
+hold at FF / TT / SS            +7.5 / +12.8 / +16.1 ps
+power, total / outside macros   57.13 / 19.28 mW (goal 19.5)
+SLVT share                      24.37%
+IR drop                         2.55%
+cells placed                    33,284
+=============================== =====================================

@@ -195,4 +195,6 @@ a late path. What limits the fast grade is the pool: a patch of this size
 on a base closed by threshold swaps needs a buffer next to each late net it
 reads, or spare groups dense enough near the mailbox to build its decode
 from register outputs there. The working folder holds F1 again, the stage
-of attempt 7. The fast grade's release 1.4 is open.
+of attempt 7, and the clean checkout above rebuilt the fast grade's base
+(fe3dcf65...) and F1's patched DEF (07361b4d...) byte for byte as well. The
+fast grade's release 1.4 is open.

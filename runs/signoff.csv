@@ -43,3 +43,25 @@ lesath_nlec_fast,setup_slack_ns,0.030264
 lesath_nlec_fast,synth_cells,29582
 lesath_nlec_fast,timed_endpoints,19528
 lesath_nlec_fast,wire_length_um,210040
+lesath_nlec_fast_base,bench_cycles,34530
+lesath_nlec_fast_base,bench_latency_cycles,4
+lesath_nlec_fast_base,bench_peak_gsym_s,4.444
+lesath_nlec_fast_base,bench_sustained_gsym_s,3.556
+lesath_nlec_fast_base,bench_table_lag_symbols,5
+lesath_nlec_fast_base,bench_weight_lag_symbols,4
+lesath_nlec_fast_base,bench_workload_end_ns,31058.1
+lesath_nlec_fast_base,bench_workload_start_ns,14858.1
+lesath_nlec_fast_base,cell_area_um2,4931.95
+lesath_nlec_fast_base,core_area_um2,10946.1
+lesath_nlec_fast_base,die_area_um2,11594.6
+lesath_nlec_fast_base,excepted_endpoints,212
+lesath_nlec_fast_base,exceptions,6
+lesath_nlec_fast_base,hold_slack_ns,0.007511
+lesath_nlec_fast_base,max_delays_ns,0.9
+lesath_nlec_fast_base,period_ns,0.9
+lesath_nlec_fast_base,power_mw,57.1326
+lesath_nlec_fast_base,power_outside_macros_mw,19.2781
+lesath_nlec_fast_base,setup_slack_ns,0.033008
+lesath_nlec_fast_base,synth_cells,29582
+lesath_nlec_fast_base,timed_endpoints,19528
+lesath_nlec_fast_base,wire_length_um,211218

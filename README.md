@@ -25,7 +25,7 @@ Only the branch is kept, so each release is named by its commit.
 | 1.3, 1.0 GHz grade | f224554 | r16 (`runs/r16_release.rst`) | no: power outside the macros 16.68 mW (goal 16.5) | the layout of 1.2, rebuilt from the same checkout as the fast grade |
 | 1.3, fast grade | f224554 | r16 (`runs/r16_release.rst`) | yes | a second speed grade at a 0.9 ns core clock in the same outline and pins: 1.2's netlist closed by the layout's threshold repair (`runs/r15_fast_closure.rst`); `make signoff GRADE=fast`, `make closure_map` |
 | 1.4 base, 1.0 GHz grade | this branch | r17 (`runs/r17_eco_base.rst`), working folder | no: power outside the macros 16.78 mW (goal 16.5) | release 1.3's RTL with 608 spare cells and 32 tie cells in the base layers; the timing ECO on the flow's own extraction |
-| 1.4 base, fast grade | this branch | r17, working folder | see r17 | as the 1.0 GHz grade's base, with the ECO holding SLVT under 24.5% |
+| 1.4 base, fast grade | this branch | r17, working folder | yes (SIGNOFF PASS, recorded) | as the 1.0 GHz grade's base, with the ECO holding SLVT under 24.5% |
 | 1.4, 1.0 GHz grade | this branch | r18 (`runs/r18_patch.rst`), working folder and a clean checkout | no: power outside the macros 16.89 mW (goal 16.5) | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 249 spares (`make patch`) |
 | 1.4, fast grade | none | r18 | no: setup misses by 104.7 ps after the patch | |
 
@@ -125,13 +125,15 @@ Metal revisions and spare cells).
 
 | Figure | 1.0 GHz base (r17) | 1.0 GHz, 1.4 (r18) | Fast base (r17) |
 |---|---|---|---|
-| setup at SS, func | +27.6 ps | +18.3 ps | see r17 |
-| hold at FF | +7.1 ps | +7.2 ps | see r17 |
-| power, total / outside the macros (goal 16.5 and 19.5) | 52.41 / 16.78 mW | 52.52 / 16.89 mW | see r17 |
+| sign-off | FAIL on the power goal and the record (OPEN once recorded) | OPEN on the power goal | PASS |
+| setup at SS, func | +27.6 ps | +18.3 ps | +33.0 ps |
+| hold at FF | +7.1 ps | +7.2 ps | +7.5 ps |
+| power, total / outside the macros (goal 16.5 at 1.0 GHz, 19.5 fast) | 52.41 / 16.78 mW | 52.52 / 16.89 mW | 57.13 / 19.28 mW |
+| SLVT share (cap 25%) | about 10% | about 10% | 24.37% |
 | cells added, removed, moved, resized (`frozen`) | | 5, 0, 0, 0 | |
 | nets rerouted (`frozen`) | | 424 | |
-| spares used, of 608 | | 249 and 3 split buffers | |
-| IR drop | 2.39% | 2.39% | |
+| spares used, of 608 | | 249, and 3 buffers on the patch's own nets | |
+| IR drop | 2.39% | 2.39% | 2.55% |
 
 The utilization at the floorplan is 54.44% of the design's own cells in the
 1.0 GHz grade and 55.10% with the spares; routed, with the spares and taps,
