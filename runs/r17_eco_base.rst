@@ -68,9 +68,12 @@ checks and the whole sign-off::
    not applicable: frozen, antenna, rebuilt, levels, faults
 
 The goal that failed is the power outside the macros, 16.78 mW against
-16.5 mW (1.3: 16.68 mW). The record failed because ``runs/signoff.csv`` has
-no row for ``lesath_nlec_base``: the run was not made with ``--record``, so
-the base's figures are not recorded yet.
+16.5 mW (1.3: 16.68 mW). The record failed because ``runs/signoff.csv`` had
+no row for ``lesath_nlec_base``. A second run with ``--record``, on the same
+DEF after the ECO's threshold step left it unchanged, gave::
+
+   SIGNOFF OPEN lesath_nlec_base (not signed off): 27 passed; open: goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 =============================== ===============
 Figure                          1.0 GHz base

@@ -198,3 +198,19 @@ from register outputs there. The working folder holds F1 again, the stage
 of attempt 7, and the clean checkout above rebuilt the fast grade's base
 (fe3dcf65...) and F1's patched DEF (07361b4d...) byte for byte as well. The
 fast grade's release 1.4 is open.
+
+The sign-off of F1 (``signoff run signoff/lesath_nlec_fast.toml``)::
+
+   SIGNOFF FAIL lesath_nlec_fast (not signed off): 27 passed;
+   failed: slack, electrical, record
+
+   fail setup/func/SS: -0.07659 ns (at least 0), u_mailbox.cmd_write$_DFFE_PP_/QN
+        to u_mailbox.step_w[2]$_SDFFE_PP0P_/D; 13 of 9689 endpoints miss, by 0.4959 ns in all
+   fail slew/func/SS: 5 pins over; worst spare_g13_nor2_2/B 0.4588 ns (at most 0.32)
+
+``frozen`` (5 cells added, 0 removed, moved or resized, 417 nets rerouted),
+``equiv``, ``rtl`` and the gate-level bench passed, so the fast grade's patch
+is right in function and misses on timing alone. Hold at FF is +7.4 ps, and
+the power outside the macros 19.39 mW (goal 19.5). The misses stand in
+``signoff/pending`` with these figures; the record is not written, since the
+layout is not final.

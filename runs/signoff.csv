@@ -21,6 +21,28 @@ lesath_nlec,setup_slack_ns,0.018291
 lesath_nlec,synth_cells,29526
 lesath_nlec,timed_endpoints,19544
 lesath_nlec,wire_length_um,217323
+lesath_nlec_base,bench_cycles,32940
+lesath_nlec_base,bench_latency_cycles,4
+lesath_nlec_base,bench_peak_gsym_s,4
+lesath_nlec_base,bench_sustained_gsym_s,3.2
+lesath_nlec_base,bench_table_lag_symbols,5
+lesath_nlec_base,bench_weight_lag_symbols,4
+lesath_nlec_base,bench_workload_end_ns,32919
+lesath_nlec_base,bench_workload_start_ns,14919
+lesath_nlec_base,cell_area_um2,4881.56
+lesath_nlec_base,core_area_um2,10946.1
+lesath_nlec_base,die_area_um2,11594.6
+lesath_nlec_base,excepted_endpoints,212
+lesath_nlec_base,exceptions,6
+lesath_nlec_base,hold_slack_ns,0.007056
+lesath_nlec_base,max_delays_ns,1
+lesath_nlec_base,period_ns,1
+lesath_nlec_base,power_mw,52.4098
+lesath_nlec_base,power_outside_macros_mw,16.7763
+lesath_nlec_base,setup_slack_ns,0.027609
+lesath_nlec_base,synth_cells,29582
+lesath_nlec_base,timed_endpoints,19528
+lesath_nlec_base,wire_length_um,207153
 lesath_nlec_fast,bench_cycles,34530
 lesath_nlec_fast,bench_latency_cycles,4
 lesath_nlec_fast,bench_peak_gsym_s,4.444

@@ -7,11 +7,14 @@ FIR cannot model (a 512-entry pattern table and ten Volterra products of
 symbol pairs), subtracts it and adapts by sign-error LMS. It is one flat
 ASAP7 block with five SRAM macros, closed at SS (0.63 V, 100 C) in two speed
 grades: at 1.0 GHz, and at a 0.9 ns core clock (1.11 GHz) in the fast grade.
-Both grades have the same RTL, netlist, outline and pins.
+Both grades have the same RTL, netlist, outline and pins. Release 1.4 adds a
+register by a metal-only patch on spare cells.
 
 ![Routed block of the 1.0 GHz grade, run r14](runs/r14_routed.png)
 
 ![Routed block of the fast grade, run r16](runs/r16_fast_routed.png)
+
+![Release 1.4's patched 1.0 GHz grade, run r18](runs/r18_patched_routed.png)
 
 ## Releases
 
@@ -125,20 +128,20 @@ Metal revisions and spare cells).
 
 | Figure | 1.0 GHz base (r17) | 1.0 GHz, 1.4 (r18) | Fast base (r17) |
 |---|---|---|---|
-| sign-off | FAIL on the power goal and the record (OPEN once recorded) | OPEN on the power goal | PASS |
+| sign-off | OPEN on the power goal, recorded | OPEN on the power goal, recorded | PASS, recorded |
 | setup at SS, func | +27.6 ps | +18.3 ps | +33.0 ps |
 | hold at FF | +7.1 ps | +7.2 ps | +7.5 ps |
 | power, total / outside the macros (goal 16.5 at 1.0 GHz, 19.5 fast) | 52.41 / 16.78 mW | 52.52 / 16.89 mW | 57.13 / 19.28 mW |
-| SLVT share (cap 25%) | about 10% | about 10% | 24.37% |
+| SLVT share (cap 25%) | 11.30% | 11.30% | 24.37% |
 | cells added, removed, moved, resized (`frozen`) | | 5, 0, 0, 0 | |
 | nets rerouted (`frozen`) | | 424 | |
-| spares used, of 608 | | 249, and 3 buffers on the patch's own nets | |
+| spares used, of 608 | | 249 | |
 | IR drop | 2.39% | 2.39% | 2.55% |
 
 The utilization at the floorplan is 54.44% of the design's own cells in the
 1.0 GHz grade and 55.10% with the spares; routed, with the spares and taps,
 it is 57.55%. The CLIP logic costs 0.11 mW on the workload outside the
-macros (16.78 to 16.89 mW), mostly the patch's wires and the four flops.
+macros (16.78 to 16.89 mW); we did not split that figure by cell.
 
 ## Closed and open
 
@@ -235,13 +238,15 @@ results are in `build/fast`.
   the sign-off's equivalence check compares, and it costs gates (step
   registers are patched for writes to 0x0005 in states where config_q and
   refused_q disagree with the address).
-- The fast grade uses 23.18% SLVT cells against the cap of 25%, because its
-  repair closes the X1 and X2 paths by threshold. A change that lengthens
-  those paths would need the multiply's netlist or RTL changed instead
-  (`runs/r15_fast_closure.rst`).
-- The fast grade's hold at FF is +4.5 ps, on scan links from a weight bit's
-  QN, 0.5 ps under the ECO's 5 ps margin, which the ECO's own extraction
-  read as met.
+- The fast grade closes by threshold: its base holds 24.37% SLVT cells
+  against the cap of 25%, after the timing ECO gave 600 of the slackest
+  SLVT cells their LVT twins (run r17). It also leaves too little slack on
+  the base nets that a patch reads for the spare pool to take release 1.4's
+  patch (run r18).
+- The first build of the 1.0 GHz grade's seventh patch attempt gave a DEF
+  that its rebuild from the same commit did not; every build since, in the
+  working folder and from a clean checkout, gave the same DEF. The cause
+  was not found (run r18).
 
 - Mutant 100 of release 1.0 (105 in the draw of 1.1: the SEL write guard's
   `register_done` stuck at 0 in lane 2) still survives in the sign-off,
