@@ -144,8 +144,11 @@ def run(args):
     scale = {}
     for attempt in range(10):
         spare_liberty(args.flow_home, logic_masters, liberty, scale)
-        script = (f"read_verilog {os.path.join(args.patch, 'patch.v')}; synth -flatten -top patch; "
-                  f"abc -liberty {liberty}; opt_clean -purge; write_verilog -noattr {mapped}")
+        # A plain mapping script, since the default one gave other cells
+        # under another machine load
+        script = (f"read_verilog {os.path.join(args.patch, 'patch.v')}; synth -flatten -top patch -noabc; "
+                  f"abc -liberty {liberty} -script +strash;dc2;map;topo; opt_clean -purge; "
+                  f"write_verilog -noattr {mapped}")
         result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
                                 env=dict(os.environ, TMPDIR="/tmp"))
         if result.returncode != 0:
