@@ -147,7 +147,7 @@ def run(args):
         # A plain mapping script, since the default one gave other cells
         # under another machine load
         script = (f"read_verilog {os.path.join(args.patch, 'patch.v')}; synth -flatten -top patch -noabc; "
-                  f"abc -liberty {liberty} -script +strash;dc2;map;topo; opt_clean -purge; "
+                  f"abc -liberty {liberty} -script +strash;dc2;map,-a;topo; opt_clean -purge; "
                   f"write_verilog -noattr {mapped}")
         result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
                                 env=dict(os.environ, TMPDIR="/tmp"))
