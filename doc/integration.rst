@@ -453,8 +453,8 @@ Release 1.4 is a metal-only change of a base that holds release 1.3's
 function and 608 spare cells with 32 tie cells (71.4 um2) in 32 groups over
 the standard-cell area. Every functional flop lies within 20 um of a group.
 The mix of each group is given in the specification, Metal revisions and
-spare cells. The 1.0 GHz grade's patch used 249 spares (run r18), which leaves
-359 for a later metal fix, among them 28 scan flops, about 27 tie cells of each value and every
+spare cells. The 1.0 GHz grade's patch used 222 spares (run r18), which leaves
+386 for a later metal fix, among them 28 scan flops, about 27 tie cells of each value and every
 XOR2, XNOR2, AOI22 and OAI22 cell. The spares are LVT; every used spare is
 named in the patch stage's ``used_spares.txt``, and the unused ones keep
 their inputs on their group's tie net. The fast grade is not patched, so

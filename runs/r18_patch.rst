@@ -2,7 +2,7 @@ r18: the metal-only patch of the 1.0 GHz grade
 ==============================================
 
 ``make patch`` took the 1.0 GHz grade's base (run r17) to release 1.4's RTL:
-CLIP at 0x0005 and the revision in INFO[7:4]. Eight attempts were routed;
+CLIP at 0x0005 and the revision in INFO[7:4]. Nine attempts were routed;
 each kept every cell where it was.
 
 Derivation
@@ -51,6 +51,7 @@ Attempt                                      Setup at SS   TNS       Max slew
 7: as 6, the buffers' nets made in order     +2.8 ps       0 ps      met
 8: as 7, late or far base nets tapped next
    to their drivers                          +19.5 ps      0 ps      367.1 ps
+9: as 7, a plain area mapping               -0.4 ps       -0.4 ps   met
 ============================================ ============= ========= ===========
 
 Times are on the flow's extraction at the end of the stage; the limit on
@@ -113,10 +114,22 @@ inverter pair next to the driver. It gained setup but broke the slew limit
 where the nearest free spare stood far from the driver, so it was taken
 back, and the stage is that of attempt 7.
 
+Attempt 7 did not come out the same every time. Its first build gave one
+patched DEF (sha256 77ff3b7c...), two later builds, one of them from a clean
+checkout, another (fb150d4d...), and a fourth build the first again. The
+derivation gave the same patch each time, but the mapping onto the spare
+masters did not: the synthesis run's default ABC script mapped the same
+patch to other cells when the machine was loaded by other runs, and the
+pricing rounds then took another course. Attempt 9 maps with a plain
+script (``strash; dc2; map -a; topo``) after a synthesis without ABC, which
+gave the same cells in eight runs side by side. It uses 222 spares, and
+its patched netlist equals the new RTL's netlist at all 5,225 compare
+points by the stage's own compare. The sign-off below is of attempt 9.
+
 Sign-off
 --------
 
-The sign-off of attempt 7 (``signoff run signoff/lesath_nlec.toml --record``)::
+The sign-off of attempt 9 (``signoff run signoff/lesath_nlec.toml --record``)::
 
    SIGNOFF OPEN lesath_nlec (not signed off): 28 passed; open: goals;
    not applicable: antenna, rebuilt, levels, faults, record
@@ -126,36 +139,32 @@ listed in ``signoff/pending``. Among them:
 
 - ``frozen``: the base layers, pins, pin order, outline and ports equal the
   base's (the DEFs hold the same 71,162 instances in the same places). The
-  check's figures are 5 cells added, 0 removed, 0 moved, 0 resized and 424
+  check's figures are 5 cells added, 0 removed, 0 moved, 0 resized and 393
   nets rerouted. We did not find what the five added cells are, since no
   instance differs between the two DEFs.
 - ``equiv`` against the new RTL's netlist and ``rtl`` against the new RTL,
   with the spare flops paired with the CLIP registers by the check itself.
 - The whole bench at gate level (``gatesim``), 24 of 24.
-- ``slack`` and ``electrical`` in both modes: setup +18.3 ps at SS, hold
-  +7.2 ps at FF, no slew, capacitance or fanout over its limit.
+- ``slack`` and ``electrical`` in both modes: setup +12.6 ps at SS, hold
+  +7.1 ps at FF, no slew, capacitance or fanout over its limit.
 
 ====================================== ========================== ==========================
 Figure                                 Base (r17)                 Patched
 ====================================== ========================== ==========================
-setup at SS / TT / FF, func            +27.6 / +281.7 / +329.3 ps +18.3 / +244.5 / +304.5 ps
+setup at SS / TT / FF, func            +27.6 / +281.7 / +329.3 ps +12.6 / +243.2 / +306.2 ps
 setup at SS, shift                     +729.4 ps                  +729.1 ps
-hold at FF / TT / SS                   +7.1 / +12.9 / +21.6 ps    +7.2 / +12.9 / +21.5 ps
-power, total / outside the macros      52.41 / 16.78 mW           52.52 / 16.89 mW
+hold at FF / TT / SS                   +7.1 / +12.9 / +21.6 ps    +7.1 / +12.9 / +21.5 ps
+power, total / outside the macros      52.41 / 16.78 mW           52.51 / 16.87 mW
 leakage                                0.692 mW                   0.692 mW
-wire length                            207,153 um                 217,323 um
+wire length                            207,153 um                 216,243 um
 IR drop                                2.39%                      2.39%
-clock latency / skew / port skew at SS 196.4 / 22.3 / 8.8 ps      196.8 / 22.2 / 8.8 ps
+clock latency / skew / port skew at SS 196.4 / 22.3 / 8.8 ps      196.8 / 22.3 / 8.9 ps
 ====================================== ========================== ==========================
 
-The patch costs 0.11 mW outside the macros on the workload. The first build
-of attempt 7 gave a patched DEF (sha256 77ff3b7c...) that a rebuild from the
-same commit did not give again (fb150d4d...); its sign-off read +20.8 ps.
-We did not find the cause. After the derivation's list of tie cells was put
-in name order, the working folder and a clean checkout with an empty build
-folder and an empty HOME (``make STEP=base eco``, then ``make patch``) gave
-the same base DEF (5a9a84f5...) and the same patched DEF (fb150d4d...), and
-the sign-off above is of that layout. Its picture is
+The patch costs 0.10 mW outside the macros on the workload. A clean
+checkout with an empty build folder and an empty HOME (``make STEP=base
+eco``, then ``make patch``) gave the same base DEF (5a9a84f5...) and the same
+patched DEF (d97ad4c4...) as the working folder. Its picture is
 ``r18_patched_routed.png``; the used spares are not marked in it.
 
 The fast grade
@@ -194,10 +203,11 @@ grade, and the pool holds 32 buffers. F2 left 31 late nets untapped and F3
 a late path. What limits the fast grade is the pool: a patch of this size
 on a base closed by threshold swaps needs a buffer next to each late net it
 reads, or spare groups dense enough near the mailbox to build its decode
-from register outputs there. The working folder holds F1 again, the stage
-of attempt 7, and the clean checkout above rebuilt the fast grade's base
-(fe3dcf65...) and F1's patched DEF (07361b4d...) byte for byte as well. The
-fast grade's release 1.4 is open.
+from register outputs there. F1 to F3 ran with the default mapping of
+attempt 7, and a clean checkout rebuilt the fast grade's base (fe3dcf65...)
+and F1's patched DEF (07361b4d...) byte for byte. The fast grade was not
+patched again with attempt 9's mapping. The fast grade's release 1.4 is
+open.
 
 The sign-off of F1 (``signoff run signoff/lesath_nlec_fast.toml``)::
 

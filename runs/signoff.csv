@@ -12,15 +12,15 @@ lesath_nlec,core_area_um2,10946.1
 lesath_nlec,die_area_um2,11594.6
 lesath_nlec,excepted_endpoints,212
 lesath_nlec,exceptions,6
-lesath_nlec,hold_slack_ns,0.007204
+lesath_nlec,hold_slack_ns,0.007149
 lesath_nlec,max_delays_ns,1
 lesath_nlec,period_ns,1
-lesath_nlec,power_mw,52.523
-lesath_nlec,power_outside_macros_mw,16.8894
-lesath_nlec,setup_slack_ns,0.018291
+lesath_nlec,power_mw,52.508
+lesath_nlec,power_outside_macros_mw,16.8745
+lesath_nlec,setup_slack_ns,0.012614
 lesath_nlec,synth_cells,29526
 lesath_nlec,timed_endpoints,19544
-lesath_nlec,wire_length_um,217323
+lesath_nlec,wire_length_um,216243
 lesath_nlec_base,bench_cycles,32940
 lesath_nlec_base,bench_latency_cycles,4
 lesath_nlec_base,bench_peak_gsym_s,4

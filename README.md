@@ -29,7 +29,7 @@ Only the branch is kept, so each release is named by its commit.
 | 1.3, fast grade | f224554 | r16 (`runs/r16_release.rst`) | yes | a second speed grade at a 0.9 ns core clock in the same outline and pins: 1.2's netlist closed by the layout's threshold repair (`runs/r15_fast_closure.rst`); `make signoff GRADE=fast`, `make closure_map` |
 | 1.4 base, 1.0 GHz grade | this branch | r17 (`runs/r17_eco_base.rst`), working folder | no: power outside the macros 16.78 mW (goal 16.5) | release 1.3's RTL with 608 spare cells and 32 tie cells in the base layers; the timing ECO on the flow's own extraction |
 | 1.4 base, fast grade | this branch | r17, working folder | yes (SIGNOFF PASS, recorded) | as the 1.0 GHz grade's base, with the ECO holding SLVT under 24.5% |
-| 1.4, 1.0 GHz grade | this branch | r18 (`runs/r18_patch.rst`), working folder and a clean checkout | no: power outside the macros 16.89 mW (goal 16.5) | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 249 spares (`make patch`) |
+| 1.4, 1.0 GHz grade | this branch | r18 (`runs/r18_patch.rst`), working folder and a clean checkout | no: power outside the macros 16.87 mW (goal 16.5) | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 222 spares (`make patch`) |
 | 1.4, fast grade | none | r18 | no: setup misses by 104.7 ps after the patch | |
 
 Releases 1.1 to 1.3 have the outline, the pins and the frozen
@@ -114,7 +114,7 @@ RTL and connects it to the spares in metal only (see the specification,
 Metal revisions and spare cells).
 
 - **The 1.0 GHz grade of release 1.4 is done as far as release 1.3's was.**
-  Its patched layout (run r18, attempt 7) signed off with SIGNOFF OPEN on
+  Its patched layout (run r18, attempt 9) signed off with SIGNOFF OPEN on
   the power goal alone: 28 checks passed, `frozen` among them, which judged
   the base layers, pins, pin order, outline and ports unchanged from the
   base, and `equiv` and `rtl` against the new RTL. A clean checkout with an
@@ -129,19 +129,19 @@ Metal revisions and spare cells).
 | Figure | 1.0 GHz base (r17) | 1.0 GHz, 1.4 (r18) | Fast base (r17) |
 |---|---|---|---|
 | sign-off | OPEN on the power goal, recorded | OPEN on the power goal, recorded | PASS, recorded |
-| setup at SS, func | +27.6 ps | +18.3 ps | +33.0 ps |
-| hold at FF | +7.1 ps | +7.2 ps | +7.5 ps |
-| power, total / outside the macros (goal 16.5 at 1.0 GHz, 19.5 fast) | 52.41 / 16.78 mW | 52.52 / 16.89 mW | 57.13 / 19.28 mW |
+| setup at SS, func | +27.6 ps | +12.6 ps | +33.0 ps |
+| hold at FF | +7.1 ps | +7.1 ps | +7.5 ps |
+| power, total / outside the macros (goal 16.5 at 1.0 GHz, 19.5 fast) | 52.41 / 16.78 mW | 52.51 / 16.87 mW | 57.13 / 19.28 mW |
 | SLVT share (cap 25%) | 11.30% | 11.30% | 24.37% |
 | cells added, removed, moved, resized (`frozen`) | | 5, 0, 0, 0 | |
-| nets rerouted (`frozen`) | | 424 | |
-| spares used, of 608 | | 249 | |
+| nets rerouted (`frozen`) | | 393 | |
+| spares used, of 608 | | 222 | |
 | IR drop | 2.39% | 2.39% | 2.55% |
 
 The utilization at the floorplan is 54.44% of the design's own cells in the
 1.0 GHz grade and 55.10% with the spares; routed, with the spares and taps,
 it is 57.55%. The CLIP logic costs 0.11 mW on the workload outside the
-macros (16.78 to 16.89 mW); we did not split that figure by cell.
+macros (16.78 to 16.87 mW); we did not split that figure by cell.
 
 ## Closed and open
 
@@ -243,10 +243,10 @@ results are in `build/fast`.
   SLVT cells their LVT twins (run r17). It also leaves too little slack on
   the base nets that a patch reads for the spare pool to take release 1.4's
   patch (run r18).
-- The first build of the 1.0 GHz grade's seventh patch attempt gave a DEF
-  that its rebuild from the same commit did not; every build since, in the
-  working folder and from a clean checkout, gave the same DEF. The cause
-  was not found (run r18).
+- The patch's mapping onto the spares is deterministic only since attempt 9:
+  before, the default ABC script mapped the same patch differently under
+  machine load. Eight runs side by side and a clean checkout agree now, but
+  that is all the evidence (run r18).
 
 - Mutant 100 of release 1.0 (105 in the draw of 1.1: the SEL write guard's
   `register_done` stuck at 0 in lane 2) still survives in the sign-off,
