@@ -300,14 +300,14 @@ fill and taps, macros aside.
      - 0
      - no cell added
      - 11,595 die
-   * - r18 patch of 1.4, 1.0 GHz grade, attempt 7, working folder and clean checkout
-     - whole sign-off, SIGNOFF OPEN, power goal open
-     - +18.3 (sign-off)
+   * - r18 patch of 1.4, 1.0 GHz grade, attempt 9, working folder and clean checkout
+     - whole sign-off, SIGNOFF OPEN, power goal open; hand-off views and pin table
+     - +12.6 (sign-off)
      - 0
-     - +7.2 (sign-off)
+     - +7.1 (sign-off)
      - 0
      - 0
-     - 249 spares used, no cell added
+     - 222 spares used, no cell added
      - 11,595 die
    * - r18 patch of 1.4, fast grade, three attempts
      - patch routed
@@ -339,4 +339,4 @@ The records below give the paths and report lines behind each row.
 - ``r17_eco_base.rst``: the ECO base with spare cells in both grades, the flow's extraction against the sign-off's, which set the ECO's hold margin, and the base's sign-off.
 - ``r18_patch.rst``: the metal-only patch of the 1.0 GHz grade, its derivation, three routed attempts and its sign-off.
 
-Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3) and ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 7).
+Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3) and ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 9).

@@ -164,7 +164,13 @@ clock latency / skew / port skew at SS 196.4 / 22.3 / 8.8 ps      196.8 / 22.3 /
 The patch costs 0.10 mW outside the macros on the workload. A clean
 checkout with an empty build folder and an empty HOME (``make STEP=base
 eco``, then ``make patch``) gave the same base DEF (5a9a84f5...) and the same
-patched DEF (d97ad4c4...) as the working folder. Its picture is
+patched DEF (d97ad4c4...) as the working folder. ``make handoff
+HANDOFF_FROM=patch`` then wrote the hand-off views from the patched layout,
+and the pin table regenerated from them agreed with the committed one::
+
+   PASS pin table: 25 rows for 188 pins agree with the hand-off
+
+Its picture is
 ``r18_patched_routed.png``; the used spares are not marked in it.
 
 The fast grade

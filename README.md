@@ -118,8 +118,9 @@ Metal revisions and spare cells).
   the power goal alone: 28 checks passed, `frozen` among them, which judged
   the base layers, pins, pin order, outline and ports unchanged from the
   base, and `equiv` and `rtl` against the new RTL. A clean checkout with an
-  empty build folder rebuilt its base and patched DEFs byte for byte. No
-  `--release` run was made.
+  empty build folder rebuilt its base and patched DEFs byte for byte. Its
+  hand-off views are rebuilt from the patched layout, and their pins agree
+  with the pin table. No `--release` run was made.
 - **The fast grade's base is signed off; its patch is not.** The base
   passed every check after the timing ECO held SLVT to 24.37% (run r17).
   Three patches of the fast grade missed setup by 104.7 to 132.1 ps, because
