@@ -143,7 +143,8 @@ ci_fast: place layout_check early
 
 # Own checks of what the sign-off does not judge
 .PHONY: own_checks
-own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault
+own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
+  base_origin base_origin_fault
 
 # Whole sign-off from a clean checkout, the ECO stage included, with the
 # floorplan check, which decides the utilization target, then the hold

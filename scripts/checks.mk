@@ -56,3 +56,16 @@ own_check_faults_scripts: $(OWN_NETLIST) $(OWN_CELLS)/cells.f xcheck_fault area_
 	grep 'SCAN FLUSH FAIL: spare flops not tied off at spare_g00_flop_1/D$$' $(OWN_DIR)/faults/scan_spare_open.log
 	grep -E 'SCAN FLUSH FAIL: spare flops not tied off at \\?spare_[^ ]*/CLK, ' $(OWN_DIR)/faults/scan_spare_named.log
 	@echo "Own checks of the layout on bad inputs: all failed as they must"
+
+# The ECO base's sources against release 1.3's commit, and the same check
+# on a copy with one byte changed, which must fail
+.PHONY: base_origin base_origin_fault
+base_origin:
+	python3 scripts/base_origin.py
+base_origin_fault:
+	rm -rf $(BUILD)/base_origin_fault && mkdir -p $(BUILD)/base_origin_fault
+	cp -r base/. $(BUILD)/base_origin_fault/
+	sed -i '0,/module/s/module/module /' $(BUILD)/base_origin_fault/rtl/nlec_mailbox.sv
+	! python3 scripts/base_origin.py --base $(BUILD)/base_origin_fault > $(BUILD)/base_origin_fault/check.log
+	grep -x 'differs from f224554: rtl/nlec_mailbox.sv' $(BUILD)/base_origin_fault/check.log
+	grep '^BASE ORIGIN FAIL: 1 of 6 files' $(BUILD)/base_origin_fault/check.log
