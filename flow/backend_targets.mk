@@ -93,8 +93,19 @@ $(ECO_RESULTS)/$(TOP).gds: $(call content_stamp,eco,$(addprefix $(LAYOUT_RESULTS
 PATCH_RESULTS = $(LAYOUT_WORK)/results/asap7/$(TOP)/patch
 PATCH_DIR = $(LAYOUT_WORK)/patch
 ORFS_PATCH = $(ORFS) FLOW_VARIANT=patch
+# Slack in ps that a base net must have on the flow's extraction before the
+# patch may load it with a tap: a spare gate's pin and tens of um of wire
+# cost a weak driver up to some 50 ps (run r18, the fast grade's attempt F1,
+# whose taps slowed the base's path to the STEP registers). Registers'
+# outputs, ports and macros' outputs may always be tapped; nets driven by a
+# cell weaker than x1 never are. Of the nets that carry one function, the
+# patch taps the one with the most slack.
+PATCH_LOAD_SLACK = 60
 PATCH_DERIVE = python3 scripts/eco/derive.py --flow-home $(FLOW_HOME) --free-tie u_mailbox.u_revision \
-  --inserted-port scan_out
+  --inserted-port scan_out --slack $(PATCH_SLACK) --load-slack $(PATCH_LOAD_SLACK)
+# ABC's mapping of the patch onto the spare masters: area (fewest spares)
+# or delay (fewest levels, then area)
+PATCH_MAPPING ?= delay
 # Setup margin in ps of the spare buffers' repair, on the global route's
 # estimate ahead of the detailed route
 PATCH_SETUP_MARGIN = 15
@@ -103,17 +114,28 @@ FINAL_RESULTS = $(if $(filter base,$(STEP)),$(ECO_RESULTS),$(PATCH_RESULTS))
 
 .PHONY: patch
 patch: eco synth
+	$(BACKEND_STAGE) $(PATCH_SLACK)
 	$(BACKEND_STAGE) $(PATCH_DIR)/edits.tsv
 	$(BACKEND_STAGE) $(PATCH_RESULTS)/$(TOP).gds
 	@$(call publish,$(PATCH_RESULTS),$(PATCHED_VIEWS))
 
+# Setup slack of each base net on the flow's extraction, by which the
+# derivation picks where to cut into the base and which nets it may load
+PATCH_SLACK = $(LAYOUT_WORK)/patch_slack.tsv
+$(PATCH_SLACK): $(call content_stamp,patch_slack,$(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.sdc) \
+    flow/patch_slack.tcl $(BACKEND_SETTINGS))
+	$(ORFS_PATCH) PATCH_START=$(abspath $(ECO_RESULTS)) PATCH_SLACK=$(abspath $@) \
+	  RUN_SCRIPT=$(abspath flow/patch_slack.tcl) RUN_LOG_NAME_STEM=6_0_slack run
+
 $(PATCH_DIR)/edits.tsv: $(call content_stamp,patch_derive,$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/$(TOP).def \
-    $(SYNTH_DIR)/$(TOP).v scripts/eco/*.py)
+    $(SYNTH_DIR)/$(TOP).v $(PATCH_SLACK) scripts/eco/*.py $(call value_stamp,patch_load_slack,$(PATCH_LOAD_SLACK)) \
+    $(call value_stamp,patch_mapping,$(PATCH_MAPPING)))
 	rm -rf $(PATCH_DIR) && mkdir -p $(PATCH_DIR)
 	set -o pipefail; $(PATCH_DERIVE) --base $(ECO_RESULTS)/6_final.v --new $(SYNTH_DIR)/$(TOP).v --out $(PATCH_DIR) \
 	  | tee $(PATCH_DIR)/derive.log
 	set -o pipefail; python3 scripts/eco/assign.py --flow-home $(FLOW_HOME) --patch $(PATCH_DIR) \
-	  --base $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/$(TOP).def | tee $(PATCH_DIR)/assign.log
+	  --base $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/$(TOP).def --mapping $(PATCH_MAPPING) --slack $(PATCH_SLACK) \
+	  | tee $(PATCH_DIR)/assign.log
 
 $(PATCH_RESULTS)/$(TOP).gds: $(call content_stamp,patch,$(PATCH_DIR)/edits.tsv \
     $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.sdc) flow/patch.tcl flow/final.tcl $(BACKEND_SETTINGS))

@@ -94,6 +94,10 @@ def main():
     parser.add_argument("--flow-home", required=True)
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--clock-port", default="clk_core")
+    parser.add_argument("--slack", help="setup slack in ps of each base net, by which the patch's gates on late "
+                        "base nets and on cuts are placed nearer their anchors")
+    parser.add_argument("--mapping", choices=("area", "delay"), default="area",
+                        help="ABC's mapping: least area (map -a) or least depth, then area (map)")
     args = parser.parse_args()
     try:
         run(args)
@@ -142,12 +146,13 @@ def run(args):
     # A master that the pool runs short of is priced higher, and the mapping
     # runs again, up to ten times.
     scale = {}
+    mapper = "map,-a" if args.mapping == "area" else "map"
     for attempt in range(10):
         spare_liberty(args.flow_home, logic_masters, liberty, scale)
         # A plain mapping script, since the default one gave other cells
         # under another machine load
         script = (f"read_verilog {os.path.join(args.patch, 'patch.v')}; synth -flatten -top patch -noabc; "
-                  f"abc -liberty {liberty} -script +strash;dc2;map,-a;topo; opt_clean -purge; "
+                  f"abc -liberty {liberty} -script +strash;dc2;{mapper};topo; opt_clean -purge; "
                   f"write_verilog -noattr {mapped}")
         result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
                                 env=dict(os.environ, TMPDIR="/tmp"))
@@ -175,9 +180,23 @@ def run(args):
     inputs = description["inputs"]
     targets = description["targets"]
     fixed = {}
+    # A fixed net pulls its members by its weight: a base net with little
+    # slack pulls the gates that load it towards its driver, and a cut pulls
+    # the gate that drives it towards the base gate, so that neither reaches
+    # far on a path with little time to spare
+    weights = {}
+    slack = logic.read_slack(args.slack) if args.slack else {}
     for port, source in inputs.items():
         if source["kind"] == "base":
             fixed[port] = nets.place(source["name"])
+            margin = slack.get(source["name"])
+            if margin is not None and margin < 200:
+                weights[port] = 1 + (200 - max(margin, 0)) / 40
+    # a cut's own base net is on the late path that the cut joins
+    cut_nets = {cut["net"] for cut in description.get("cuts", [])}
+    for port, source in inputs.items():
+        if source["kind"] == "base" and source["name"] in cut_nets:
+            weights[port] = max(weights.get(port, 1), 4)
     registers = {logic.register_key(name): name for name in base.registers}
     added = {entry["register"] for entry in description["added"]}
     old_data = description["old_data"]
@@ -192,6 +211,11 @@ def run(args):
         for pin, net in pins.items():
             members.setdefault(net, []).append(name)
     for port, target in targets.items():
+        if target["role"] == "cut":
+            # a cut drives a base gate's input pin, at that gate
+            fixed[port] = components[target["pin"].rsplit("/", 1)[0]][1:]
+            weights[port] = 4
+            continue
         key = target["register"]
         if target["role"] == "data":
             members.setdefault(port, []).append(f"flop:{key}")
@@ -263,7 +287,7 @@ def run(args):
             last_gates[f"{role}:{key}"] = spare
             wanted[f"{role}:{key}"] = (x, y)
     while len(assignment) < len(movable):
-        relax(movable, members, fixed, position, assignment)
+        relax(movable, members, fixed, position, assignment, weights)
         # the member with most fixed company goes first
         best = max((member for member in movable if member not in assignment),
                    key=lambda member: (fixed_company(member, members, fixed, assignment), member))
@@ -310,7 +334,10 @@ def connections(patch, assignment, base, design, cells, components, description,
         else:
             net[port] = f"eco_{clean(source['name'])}"
     for port, target in targets.items():
-        net[port] = f"eco_{clean(target['register'])}_{target['role']}"
+        if target["role"] == "cut":
+            net[port] = f"eco_cut_{clean(target['pin'])}"
+        else:
+            net[port] = f"eco_{clean(target['register'])}_{target['role']}"
     aliases = {}
     for left, right in patch["assigns"]:
         aliases[left] = right
@@ -360,6 +387,13 @@ def connections(patch, assignment, base, design, cells, components, description,
             pin = "H" if description["ties"][member[4:]].startswith("TIEHI") else "L"
             edits.append(("connect", spare[0], pin, wire(port)))
     for port, target in sorted(targets.items()):
+        if target["role"] == "cut":
+            # the gate's input pins on the cut net leave it for the patch's output
+            cell, pin = target["pin"].rsplit("/", 1)
+            cut = next(cut for cut in description["cuts"] if cut["cell"] == cell and cut["pin"] == pin)
+            for pin in cut["pins"]:
+                edits.append(("connect", cell, pin, wire(port)))
+            continue
         key = target["register"]
         if target["role"] == "data":
             continue
@@ -405,9 +439,9 @@ def connections(patch, assignment, base, design, cells, components, description,
             flops.append((name, components[name][1], components[name][2], pins))
     used_links = set()
     for port, target in sorted(targets.items()):
-        key = target["register"]
         if target["role"] != "data":
             continue
+        key = target["register"]
         spare = assignment[f"flop:{key}"]
         neighbour = min((flop for flop in flops if flop[0] not in used_links and chain_link(flop, design, base)),
                         key=lambda flop: (abs(flop[1] - spare[1]) + abs(flop[2] - spare[2]), flop[0]))
@@ -473,12 +507,25 @@ def fixed_company(member, members, fixed, assignment):
     return count
 
 
-def relax(movable, members, fixed, position, assignment, rounds=40):
-    """Each unassigned member at the mean of what shares its nets."""
+def relax(movable, members, fixed, position, assignment, weights, rounds=40):
+    """Each unassigned member at the weighted mean of what shares its nets.
+
+    Each net pulls a member with its weight, one unless the net is a late
+    base net or a cut, shared among its other pins: the fixed place of its
+    driver or load, and the other members. A net of many members thus pulls
+    no harder than one of two.
+    """
     neighbours = {member: [] for member in movable}
     for net, group in members.items():
         for member in group:
-            neighbours[member].extend([("net", net)] + [("member", other) for other in group if other != member])
+            others = [other for other in group if other != member]
+            count = len(others) + (net in fixed)
+            if not count:
+                continue
+            share = weights.get(net, 1) / count
+            if net in fixed:
+                neighbours[member].append(("net", net, share))
+            neighbours[member].extend(("member", other, share) for other in others)
     anchors = [place for place in fixed.values()]
     centre = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors))
     for member in movable:
@@ -491,13 +538,12 @@ def relax(movable, members, fixed, position, assignment, rounds=40):
             if member in assignment:
                 continue
             points = []
-            for kind, value in neighbours[member]:
-                if kind == "net" and value in fixed:
-                    points.append(fixed[value])
-                elif kind == "member":
-                    points.append(position[value])
+            for kind, value, share in neighbours[member]:
+                points.append((fixed[value] if kind == "net" else position[value], share))
             if points:
-                position[member] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                total = sum(weight for _, weight in points)
+                position[member] = (sum(place[0] * weight for place, weight in points) / total,
+                                    sum(place[1] * weight for place, weight in points) / total)
 
 
 class Nets:

@@ -219,6 +219,31 @@ class Graph:
                 word |= 1 << bit
         return word
 
+    def simulate_cone(self, literals, forced=None, width=1024, seed=7):
+        """Words of the literals under random leaves, with some leaves held at a value.
+
+        Only the literals' cones are simulated, so that a trial in front of a
+        few registers costs no pass over the whole graph.
+        """
+        forced = forced or {}
+        mask = (1 << width) - 1
+        values = {0: 0}
+        for node in self.cone(literals):
+            fanin = self.fanins[node]
+            if fanin is None:
+                if node in forced:
+                    values[node] = mask if forced[node] else 0
+                else:
+                    generator = random.Random(seed * 1000003 + node)
+                    word = 0
+                    for bias in (0.5, 0.1, 0.9, 0.5):
+                        word = (word << (width // 4)) | self.biased(generator, width // 4, bias)
+                    values[node] = word
+            else:
+                a, b = fanin
+                values[node] = (values[a >> 1] ^ (mask if a & 1 else 0)) & (values[b >> 1] ^ (mask if b & 1 else 0))
+        return [values[literal >> 1] ^ (mask if literal & 1 else 0) for literal in literals]
+
     def value(self, literal):
         return self.values[literal >> 1] ^ (self.mask if literal & 1 else 0)
 
@@ -656,3 +681,24 @@ def liberty_files(flow_home, corner="SS"):
                 fail(f"no {group} {vt} {corner} Liberty in {folder}")
             paths.append(os.path.join(folder, found[0]))
     return paths
+
+
+def read_slack(path):
+    """Setup slack in ps of each base net, or None where no timed path passes it."""
+    slack = {}
+    try:
+        with open(path) as channel:
+            for number, line in enumerate(channel, 1):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 2:
+                    fail(f"{path}:{number}: cannot read '{line.strip()}'")
+                try:
+                    # the layout database escapes brackets in names
+                    slack[fields[0].replace("\\", "")] = None if fields[1] == "none" else float(fields[1])
+                except ValueError:
+                    fail(f"{path}:{number}: cannot read the slack '{fields[1]}'")
+    except OSError as error:
+        fail(f"cannot read the slack file: {error}")
+    if not slack:
+        fail(f"{path} holds no slack")
+    return slack
