@@ -90,8 +90,8 @@ plan against the requirements gave DR-7 to DR-11.
    * - DR-15
      - CLIP and the revision change the mailbox's read data register, whose multiplexer closed at 0.9 ns only by threshold swaps. A patch gate after its last gate adds delay that a metal-only change can't win back by resizing.
      - high
-     - The base's data keeps its own path and meets the patch in two NAND2 spares next to the register, the changed value and its condition coming from registers that settle early. Paths that still miss get loads split off behind spare buffers.
-     - setup at SS of the patched layouts with the read data endpoints in the closure map (run r18)
+     - The patch joins each changed register's cone at a cut: a base gate's input on a branch whose slack on the flow's extraction beats the data pin's by 40 ps, driven by a new function that the SAT solver proves gives every register behind it its new next state. The read data takes CLIP and the revision one to three gates before its data pin, and its late path gains no gate. A register with no cut meets the patch in two spares next to it; paths that still miss get loads split off behind spare buffers.
+     - setup at SS of both grades' patched layouts in their sign-off (run r18, attempt 14: fast grade +32.5 ps)
    * - DR-16
      - A clear-on-read CLIP loses its flags when a ring reset drops the result of a read that the core has captured.
      - high

@@ -453,10 +453,29 @@ Release 1.4 is a metal-only change of a base that holds release 1.3's
 function and 608 spare cells with 32 tie cells (71.4 um2) in 32 groups over
 the standard-cell area. Every functional flop lies within 20 um of a group.
 The mix of each group is given in the specification, Metal revisions and
-spare cells. The 1.0 GHz grade's patch used 222 spares (run r18), which leaves
-386 for a later metal fix, among them 28 scan flops, about 27 tie cells of each value and every
-XOR2, XNOR2, AOI22 and OAI22 cell. The spares are LVT; every used spare is
-named in the patch stage's ``used_spares.txt``, and the unused ones keep
-their inputs on their group's tie net. The fast grade is not patched, so
-its release 1.4 views do not exist; its base's views are release 1.3's
-function.
+spare cells. Each grade's patch used 208 spares (run r18, attempt 14), which
+leaves 400 in each for a later metal fix:
+
+============== ============== ==============
+Spare master   Left, 1.0 GHz  Left, fast
+============== ============== ==============
+INVx1, INVx2   32, 14         32, 12
+BUFx2          29             27
+NAND2, NAND3   20, 13         26, 9
+NOR2, NOR3     29, 10         30, 12
+AOI21, AOI22   14, 32         17, 32
+OAI21, OAI22   23, 32         19, 32
+XOR2, XNOR2    32, 32         32, 32
+TIEHI, TIELO   31, 29         31, 29
+SDFHx1 (scan)  28             28
+============== ============== ==============
+
+The spares are LVT; every spare that the patch's logic, flops and ties use
+is named in the patch stage's ``used_spares.txt`` (the spare buffers that
+the stage's timing repair adds are named in its log), and the unused ones
+keep their inputs on their group's tie net. NAND3, NOR3 and INVx2 are the
+masters with fewest left, 9 to 14 of 32 in each grade.
+
+Both grades' release 1.4 views are written from their patched layouts
+(``make handoff HANDOFF_FROM=patch``, with ``GRADE=fast`` for the fast
+grade); their outline and pins are those of release 1.3.

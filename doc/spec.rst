@@ -429,17 +429,42 @@ netlists are compared register by register from equal register states, so a
 register whose next state differs in any state, reachable or not, is
 patched. For a changed register the base's data keeps its own path, and the
 patch adds only a condition, the cube of register values that every
-difference needs, and the new value under it. The two meet the base's data
-in two NAND2, or an AOI21 and an inverter, from the one spare group nearest
-the register, so the base's late path gains two short gates and nothing
-else. A new register is a spare flop, which joins the
+difference needs, and the new value under it.
+
+The patch joins a changed register's cone where the base has slack. The
+stage first times the routed base on the flow's extraction and takes each
+net's and each gate input's setup slack. For each changed register, worst
+data pin first, it looks for a cut: an input of a base gate within ten gates
+of the data pin, nearest the pin first, whose slack is at least 60 ps and
+beats the data pin's by 40 ps. The cut takes the input (with any other input
+of that gate on the same net) off its net and drives it with a new function:
+the net itself, except under a cube of register values, where it takes a
+constant or the new value. A cut stands only where every register that the
+gate reaches, changed or not, then takes the new netlist's next state, which
+the SAT solver proves. The base's late path thus gains no gate, and the
+patch's gates sit on a branch whose slack pays for them. The read data
+register, whose multiplexer closed at 0.9 ns only by threshold swaps, takes
+CLIP and the revision this way, one to three gates before its data pin.
+
+A changed register with no cut meets the patch at its data pin, in two
+NAND2, or an AOI21 and an inverter, from the one spare group nearest the
+register, so the base's late path gains two short gates and nothing else.
+A new register is a spare flop, which joins the
 nearest ungated leaf of the clock tree, takes the scan enable of its
 neighbour and enters that neighbour's chain just ahead of it. The rest of
 the patch is cut down to base nets of equal function wherever the SAT
-solver proves one, and mapped onto the spare masters, pricing a master that
-runs short higher until the pool holds the patch. Each gate then takes the
-free spare nearest to where its nets pull it. A base net that feeds three
-patch inputs or more reaches them through a spare buffer placed among them.
+solver proves one. It loads only base nets with 60 ps of slack or more,
+register, port and macro outputs, and no net driven by a cell weaker than
+x1, which can't drive a spare tens of um away; of the nets that carry one
+function it loads the one with the most slack. It is mapped onto the spare
+masters for the fewest levels first and then for area (ABC's ``map`` after
+``dc2``), pricing a master that runs short higher until the pool holds the
+patch. Each gate then takes the free spare nearest to where its nets pull
+it. A net pulls as one whatever its fanout, a base net with under 200 ps of
+slack pulls harder the less slack it has, and a cut and its base net pull
+four times as hard, so that the gates on a late path sit by its base gates.
+A base net that feeds three patch inputs or more reaches them through a
+spare buffer placed among them.
 
 The stage connects the spares on the base's routed database and routes the
 changed nets. Where a path misses the setup margin on the global route's

@@ -318,6 +318,33 @@ fill and taps, macros aside.
      - 0
      - no cell added
      - 11,595 die
+   * - r18 patch of 1.4, fast grade, attempts 10 to 13 (cuts on branches with slack)
+     - patch routed
+     - -205.9 to -6.9 (flow)
+     - -1080 to -6.9
+     - +5.1 to +6.8 (flow)
+     - 0
+     - 0
+     - no cell added
+     - 11,595 die
+   * - r18 patch of 1.4, fast grade, attempt 14, working folder and clean checkout
+     - whole sign-off, SIGNOFF PASS, recorded; hand-off views and pin table
+     - +32.5 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 208 spares used, no cell added
+     - 11,595 die
+   * - r18 patch of 1.4, 1.0 GHz grade, attempt 14, working folder and clean checkout
+     - whole sign-off, SIGNOFF OPEN, power goal open, recorded; hand-off views and pin table
+     - +27.7 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 208 spares used, no cell added
+     - 11,595 die
 
 The records below give the paths and report lines behind each row.
 
@@ -337,6 +364,6 @@ The records below give the paths and report lines behind each row.
 - ``r15_fast_closure.rst``: the closure map of 1.2's layout at 0.9 ns by path class, the synthesis trials at 900 and 1000 ps, and the fast grade closed by the layout's repair.
 - ``r16_release.rst``: the release run of 1.3 from a clean checkout for both grades, with both grades' figures and the fast grade's five worst setup and hold paths.
 - ``r17_eco_base.rst``: the ECO base with spare cells in both grades, the flow's extraction against the sign-off's, which set the ECO's hold margin, and the base's sign-off.
-- ``r18_patch.rst``: the metal-only patch of the 1.0 GHz grade, its derivation, three routed attempts and its sign-off.
+- ``r18_patch.rst``: the metal-only patch of both grades, its derivation, the attempts at the data pins and on branches with slack, and the sign-off of attempts 9 and 14.
 
-Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3) and ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 9).
+Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3) ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 14) and ``r18_fast_patched_routed.png`` (the patched fast grade of 1.4, attempt 14).

@@ -1,9 +1,13 @@
-r18: the metal-only patch of the 1.0 GHz grade
-==============================================
+r18: the metal-only patch of both grades
+========================================
 
-``make patch`` took the 1.0 GHz grade's base (run r17) to release 1.4's RTL:
-CLIP at 0x0005 and the revision in INFO[7:4]. Nine attempts were routed;
-each kept every cell where it was.
+``make patch`` took each grade's base (run r17) to release 1.4's RTL: CLIP
+at 0x0005 and the revision in INFO[7:4]. Nine attempts of the 1.0 GHz grade
+and three of the fast grade joined the change at the changed registers' data
+pins; the fast grade missed setup with each. Attempts 10 to 14 join it on
+branches of the registers' cones that have slack, and attempt 14, the stage
+as it stands, signed off both grades (see Attempts 10 to 14). Each attempt
+kept every cell where it was.
 
 Derivation
 ----------
@@ -16,15 +20,15 @@ registers changed or are new::
    20 registers to patch
    patch of 265 and-nodes on 109 leaves
 
-=============================== ===============================================
-Registers                        Why they change
-=============================== ===============================================
-``u_mailbox.clip[3:0]``          new, on four spare flops
-``result_rdata[3:0]``            CLIP reads at 0x0005
-``result_rdata[7:4]``            the revision at 0x0004, from its own tie cells
-``config_q``, ``refused_q``      0x0005 is a configuration address now
-``step_t[2:0]``, ``step_w[2:0]`` a write to 0x0005 no longer writes STEP
-=============================== ===============================================
+================================= ===============================================
+Registers                          Why they change
+================================= ===============================================
+``u_mailbox.clip[3:0]``            new, on four spare flops
+``result_rdata[3:0]``              CLIP reads at 0x0005
+``result_rdata[7:4]``              the revision at 0x0004, from its own tie cells
+``config_q``, ``refused_q``        0x0005 is a configuration address now
+``step_t[2:0]``, ``step_w[2:0]``   a write to 0x0005 no longer writes STEP
+================================= ===============================================
 
 For a changed register the patch is a condition, the cube of register values
 shared by every state in which the two netlists differ (the address, the
@@ -36,23 +40,23 @@ onto the spare masters.
 Attempts
 --------
 
-============================================ ============= ========= ===========
-Attempt                                      Setup at SS   TNS       Max slew
-============================================ ============= ========= ===========
-1: mapped mux after the base's last gate     -54.8 ps      -176.5 ps 372.7 ps
-2: two NAND2, loads split behind any buffer  -295.7 ps     -3394 ps  n/a
+=============================================== ============ ========== =========
+Attempt                                         Setup at SS  TNS        Max slew
+=============================================== ============ ========== =========
+1: mapped mux after the base's last gate        -54.8 ps     -176.5 ps  372.7 ps
+2: two NAND2, loads split behind any buffer     -295.7 ps    -3394 ps   n/a
 3: nearest NAND2 pair or AOI21 and inverter,
-   only the patch's nets split               -11.0 ps      -35.6 ps  330.1 ps
-4: as 3, each constant on a spare tie cell   -40.1 ps      -137.4 ps 349.3 ps
-5: as 4, register outputs with their polarity -29.7 ps     -29.7 ps  396.0 ps
+   only the patch's nets split                  -11.0 ps     -35.6 ps   330.1 ps
+4: as 3, each constant on a spare tie cell      -40.1 ps     -137.4 ps  349.3 ps
+5: as 4, register outputs with their polarity   -29.7 ps     -29.7 ps   396.0 ps
 6: as 5, both last gates in one group,
    base nets with three patch loads or more
-   reached through a spare buffer             -2.3 ps      -2.3 ps   met
-7: as 6, the buffers' nets made in order     +2.8 ps       0 ps      met
+   reached through a spare buffer               -2.3 ps      -2.3 ps    met
+7: as 6, the buffers' nets made in order        +2.8 ps      0 ps       met
 8: as 7, late or far base nets tapped next
-   to their drivers                          +19.5 ps      0 ps      367.1 ps
-9: as 7, a plain area mapping               -0.4 ps       -0.4 ps   met
-============================================ ============= ========= ===========
+   to their drivers                             +19.5 ps     0 ps       367.1 ps
+9: as 7, a plain area mapping                   -0.4 ps      -0.4 ps    met
+=============================================== ============ ========== =========
 
 Times are on the flow's extraction at the end of the stage; the limit on
 slew is 320 ps. In attempt 1 the mapper put an inverter and an OAI21 from
@@ -126,8 +130,8 @@ gave the same cells in eight runs side by side. It uses 222 spares, and
 its patched netlist equals the new RTL's netlist at all 5,225 compare
 points by the stage's own compare. The sign-off below is of attempt 9.
 
-Sign-off
---------
+Sign-off of attempt 9
+---------------------
 
 The sign-off of attempt 9 (``signoff run signoff/lesath_nlec.toml --record``)::
 
@@ -230,3 +234,154 @@ is right in function and misses on timing alone. Hold at FF is +7.4 ps, and
 the power outside the macros 19.39 mW (goal 19.5). The misses stand in
 ``signoff/pending`` with these figures; the record is not written, since the
 layout is not final.
+
+Attempts 10 to 14: cuts on branches with slack
+----------------------------------------------
+
+What F1 to F3 show is that a patch joined at a register's data pin puts its
+gates, and its taps, on the one path of that register that has no time to
+spare. Attempts 10 to 14 join the change where the register's cone has
+slack. A stage of its own (``flow/patch_slack.tcl``) times the routed base
+on the flow's extraction and writes each net's and each gate input's setup
+slack. For each changed register the derivation then looks for a cut: an
+input of a base gate within ten gates of the data pin whose slack is at
+least 60 ps and beats the data pin's by 40 ps, driven from then on by the
+net itself except under a cube of register values, where it takes a
+constant or the new value. A cut stands only where the SAT solver proves
+that every register behind the gate then takes its new next state. The
+same slack bars the patch from loading a gate-driven base net with under
+60 ps of slack.
+
+============================================ ============ ========= ============ ========= =========
+Attempt                                      Fast, setup  Fast, TNS 1.0 GHz,     Max slew  Spares
+                                                                    setup                  (fast)
+============================================ ============ ========= ============ ========= =========
+10: cuts, slackest candidate first,
+    area mapping (fast grade only)           -205.9 ps    -1080 ps  not routed   n/a       200
+11: nearest candidate first, delay mapping   -30.2 ps     -41.5 ps  +19.4 ps     511.5 ps  197
+12: as 11, the slackest net of a function,
+    no driver under x1, placement weighted
+    by slack                                 -7.0 ps      -7.0 ps   +19.3 ps     met       214
+13: as 12, a gate's pins on one net cut
+    together                                 -6.9 ps      -6.9 ps   +19.2 ps     met       203
+14: as 13, each net pulls as one, a cut's
+    base net four times                      +27.2 ps     0 ps      +19.0 ps     met       203
+============================================ ============ ========= ============ ========= =========
+
+Times are on the flow's extraction at the end of the stage; max slew is the
+fast grade's, and the 1.0 GHz grade met the slew limit in attempts 11 to 14.
+The spares are those that the mapping and the last gates took, before the
+stage's spare buffers.
+
+Attempt 10 found cuts for six registers, but tried the candidates with the
+most slack first, which lie at the cone's leaves, where one input seldom
+decides a register alone; it found none of the read data's. Without the
+base nets under 60 ps, the area mapping built the read data's condition as
+a chain of 14 spares across nine groups from ``addr[2]``, which missed by
+205.9 ps. Attempt 11 tries the inputs nearest the data pin first and maps
+for the fewest levels: 14 of the 16 changed registers took a cut, every bit
+of the read data among them, one to three gates before its data pin. Two
+misses were left. ``result_rdata[5]``'s cut at ``_35468_/C`` had 206.6 ps
+of slack, and its two gates sat in two groups (g21 and g02) behind a weak
+OA332x1, whose net grew to 6.4 fF, with 12.7 fF between the two gates; the
+cut cost 236 ps. ``step_w[1]`` had no cut and went from +121.3 to -11.2 ps:
+about 50 ps where the patch tapped the inverter behind ``cmd_write``
+(``_34183_``, 1.1 to 9.0 fF), the first of the nets of its function by
+name, and the rest in the wire to its last gates and in the gates. A base
+net driven by an INVxp33 fed two spares 25 and 30 um away, at 511.5 ps of
+slew.
+
+Attempt 12 taps, of the nets that carry one function, the one with the most
+slack, loads no net whose driver is weaker than x1, and weights the
+placement: a base net with under 200 ps of slack pulls the gates that load
+it the harder the less slack it has, and a cut pulls the gate that drives
+it four times as hard. ``step_w[1]`` still missed by 7.0 ps: its AO32 takes
+the write data on two pins, A2 and A3, and a cut of one of them alone
+changes nothing. Attempt 13 cuts a gate's pins on one net together, which
+gave ``step_w[1]`` its cut, and left ``result_rdata[5]`` at -6.9 ps: its
+cut's first gate sat in group g17, next to the revision bit's tie cell and
+some 70 um from the OA332x1 (52 um across), and its second in g18. We read
+that as the pull of the members of the shared decode nets, each as strong
+as the cut's. Attempt 14 shares each net's pull among its pins, so that a net of many
+members pulls no harder than one of two, and gives a cut's base net the
+cut's weight. The fast grade then met setup by 27.2 ps on the flow's
+extraction, its worst ends being the base's own lane paths; the read data
+is at +28.7 ps. In both grades 15 of the 16 changed registers take the
+change on a cut; ``config_q``, whose data has over 300 ps of slack, meets it
+at its data pin.
+
+Attempt 14's patched netlists, with the spare flops and tie cells named as
+the registers and revision bits they hold, equal the new RTL's netlists at
+all 5,225 compare points by the stage's own compare, in both grades. Each
+grade's patch uses 208 spares: the mapped logic, ``config_q``'s last gates,
+four flops, four revision ties and three spare buffers in front of base
+nets with three patch loads or more, and in the fast grade two more buffers
+that the stage's timing repair put in front of loads. A clean
+checkout with an empty build folder and an empty HOME (``make GRADE=fast
+STEP=base eco``, then ``make GRADE=fast patch``) rebuilt the fast grade's
+base (fe3dcf65...) and attempt 14's patched DEF (860ef14e...) byte for
+byte.
+
+Sign-off of attempt 14
+----------------------
+
+Each grade's sign-off of attempt 14 (``signoff run signoff/lesath_nlec_fast.toml
+--record`` and ``signoff run signoff/lesath_nlec.toml --record``)::
+
+   SIGNOFF PASS lesath_nlec_fast: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+
+   SIGNOFF OPEN lesath_nlec (not signed off): 28 passed; open: goals;
+   not applicable: antenna, rebuilt, levels, faults, record
+
+A first sign-off of the fast grade without ``--record`` failed only on its
+four pending rows, which now had nothing under them, and on the record of
+release 1.3's wire length (217,975 um against 210,040 um, spare cells and
+patch wires); the rows were taken out and the run repeated with
+``--record``. The 1.0 GHz grade is open on the goal on the power outside the
+macros alone, which stays in ``signoff/pending``. In both, ``frozen`` judged
+the base layers, pins, pin order, outline and ports equal to the base's,
+``equiv`` compared the patched netlist with the new RTL's netlist and
+``rtl`` with the new RTL, and the whole bench passed at gate level
+(``gatesim``, 24 of 24). ``frozen`` counts 4 cells added in both grades,
+though the two DEFs and netlists hold the same instances in the same
+places; the figure equals the number of spare flops that became CLIP
+registers, but we did not find what the check counts.
+
+====================================== ======================= ======================= ======================= =======================
+Figure                                 1.0 GHz base (r17)      1.0 GHz, attempt 14     Fast base (r17)         Fast, attempt 14
+====================================== ======================= ======================= ======================= =======================
+setup at SS / TT / FF, func            +27.6 / +281.7 /        +27.7 / +245.9 /        +33.0 ps at SS          +32.5 / +159.2 /
+                                       +329.3 ps               +305.5 ps                                       +214.2 ps
+setup at SS, shift                     +729.4 ps               +725.6 ps                                       +634.6 ps
+hold at FF / TT / SS                   +7.1 / +12.9 / +21.6 ps +7.1 / +12.9 / +21.6 ps +7.5 ps at FF           +7.5 / +12.9 / +16.1 ps
+power, total / outside the macros      52.41 / 16.78 mW        52.50 / 16.86 mW        57.13 / 19.28 mW        57.22 / 19.37 mW
+wire length                            207,153 um              213,736 um              211,218 um              217,975 um
+IR drop                                2.39%                   2.39%                   2.55%                   2.55%
+clock latency / skew / port skew at SS 196.4 / 22.3 / 8.8 ps   196.7 / 22.3 / 8.8 ps                           195.8 / 14.6 / 5.8 ps
+nets rerouted (``frozen``)                                     363                                             366
+spares used, of 608                                            208                                             208
+====================================== ======================= ======================= ======================= =======================
+
+The fast grade's figures of its base are those recorded in r17; the blanks
+were not read for this table. The patch costs 0.08 mW outside the macros in
+the 1.0 GHz grade and 0.09 mW in the fast grade, on the workload. The
+project's scan flush (``make scan_flush``) passed on both patched netlists,
+with the four CLIP flops in their chains and 28 spare flops tied off, and
+the SLVT share is the base's (11.30% and 24.37%), since no cell changed.
+A clean checkout with an empty build folder and an empty HOME rebuilt both
+grades' bases (5a9a84f5..., fe3dcf65...) and attempt 14's patched DEFs
+(a5d6af36..., 860ef14e...) byte for byte, while the working folder's
+sign-off ran beside it. ``make handoff HANDOFF_FROM=patch`` wrote each
+grade's hand-off views from its patched layout; the pin tables regenerated
+from them agree with the committed ones, and the fast grade's LEF pins equal
+the 1.0 GHz grade's::
+
+   PASS pin table: 25 rows for 188 pins agree with the hand-off
+   PIN COMPARE PASS: 190 pins of lesath_nlec (152.28 x 76.14 um) equal in
+   build/handoff/lesath_nlec.lef and build/fast/handoff/lesath_nlec.lef
+
+The pictures are ``r18_patched_routed.png`` (1.0 GHz grade) and
+``r18_fast_patched_routed.png`` (fast grade), both of attempt 14; the used
+spares are not marked in them. No ``--release`` run was made of attempt 14
+at the time of this record.

@@ -12,15 +12,15 @@ lesath_nlec,core_area_um2,10946.1
 lesath_nlec,die_area_um2,11594.6
 lesath_nlec,excepted_endpoints,212
 lesath_nlec,exceptions,6
-lesath_nlec,hold_slack_ns,0.007149
+lesath_nlec,hold_slack_ns,0.007062
 lesath_nlec,max_delays_ns,1
 lesath_nlec,period_ns,1
-lesath_nlec,power_mw,52.508
-lesath_nlec,power_outside_macros_mw,16.8745
-lesath_nlec,setup_slack_ns,0.012614
+lesath_nlec,power_mw,52.4951
+lesath_nlec,power_outside_macros_mw,16.8616
+lesath_nlec,setup_slack_ns,0.027708
 lesath_nlec,synth_cells,29526
 lesath_nlec,timed_endpoints,19544
-lesath_nlec,wire_length_um,216243
+lesath_nlec,wire_length_um,213736
 lesath_nlec_base,bench_cycles,32940
 lesath_nlec_base,bench_latency_cycles,4
 lesath_nlec_base,bench_peak_gsym_s,4
@@ -51,20 +51,20 @@ lesath_nlec_fast,bench_table_lag_symbols,5
 lesath_nlec_fast,bench_weight_lag_symbols,4
 lesath_nlec_fast,bench_workload_end_ns,31058.1
 lesath_nlec_fast,bench_workload_start_ns,14858.1
-lesath_nlec_fast,cell_area_um2,4845.72
+lesath_nlec_fast,cell_area_um2,4931.95
 lesath_nlec_fast,core_area_um2,10946.1
 lesath_nlec_fast,die_area_um2,11594.6
 lesath_nlec_fast,excepted_endpoints,212
 lesath_nlec_fast,exceptions,6
-lesath_nlec_fast,hold_slack_ns,0.004521
+lesath_nlec_fast,hold_slack_ns,0.007483
 lesath_nlec_fast,max_delays_ns,0.9
 lesath_nlec_fast,period_ns,0.9
-lesath_nlec_fast,power_mw,56.9094
-lesath_nlec_fast,power_outside_macros_mw,19.0542
-lesath_nlec_fast,setup_slack_ns,0.030264
-lesath_nlec_fast,synth_cells,29582
-lesath_nlec_fast,timed_endpoints,19528
-lesath_nlec_fast,wire_length_um,210040
+lesath_nlec_fast,power_mw,57.2221
+lesath_nlec_fast,power_outside_macros_mw,19.3676
+lesath_nlec_fast,setup_slack_ns,0.032519
+lesath_nlec_fast,synth_cells,29526
+lesath_nlec_fast,timed_endpoints,19544
+lesath_nlec_fast,wire_length_um,217975
 lesath_nlec_fast_base,bench_cycles,34530
 lesath_nlec_fast_base,bench_latency_cycles,4
 lesath_nlec_fast_base,bench_peak_gsym_s,4.444

@@ -14,7 +14,9 @@ register by a metal-only patch on spare cells.
 
 ![Routed block of the fast grade, run r16](runs/r16_fast_routed.png)
 
-![Release 1.4's patched 1.0 GHz grade, run r18](runs/r18_patched_routed.png)
+![Release 1.4's patched 1.0 GHz grade, run r18, attempt 14](runs/r18_patched_routed.png)
+
+![Release 1.4's patched fast grade, run r18, attempt 14](runs/r18_fast_patched_routed.png)
 
 ## Releases
 
@@ -29,8 +31,8 @@ Only the branch is kept, so each release is named by its commit.
 | 1.3, fast grade | f224554 | r16 (`runs/r16_release.rst`) | yes | a second speed grade at a 0.9 ns core clock in the same outline and pins: 1.2's netlist closed by the layout's threshold repair (`runs/r15_fast_closure.rst`); `make signoff GRADE=fast`, `make closure_map` |
 | 1.4 base, 1.0 GHz grade | this branch | r17 (`runs/r17_eco_base.rst`), working folder | no: power outside the macros 16.78 mW (goal 16.5) | release 1.3's RTL with 608 spare cells and 32 tie cells in the base layers; the timing ECO on the flow's own extraction |
 | 1.4 base, fast grade | this branch | r17, working folder | yes (SIGNOFF PASS, recorded) | as the 1.0 GHz grade's base, with the ECO holding SLVT under 24.5% |
-| 1.4, 1.0 GHz grade | this branch | r18 (`runs/r18_patch.rst`), working folder and a clean checkout | no: power outside the macros 16.87 mW (goal 16.5) | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 222 spares (`make patch`) |
-| 1.4, fast grade | none | r18 | no: setup misses by 104.7 ps after the patch | |
+| 1.4, 1.0 GHz grade | this branch | r18 (`runs/r18_patch.rst`, attempt 14), working folder and a clean checkout | no: power outside the macros 16.86 mW (goal 16.5) | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 208 spares (`make patch`), joined to the base's cones on branches with slack |
+| 1.4, fast grade | this branch | r18 (attempt 14), working folder and a clean checkout | yes (SIGNOFF PASS, recorded) | the same change on the fast grade's base, on 208 spares (`make GRADE=fast patch`) |
 
 Releases 1.1 to 1.3 have the outline, the pins and the frozen
 `NUM_PRODUCTS` = 10 of 1.0, and the same behaviour at every port: the bench
@@ -114,37 +116,51 @@ RTL and connects it to the spares in metal only (see the specification,
 Metal revisions and spare cells).
 
 - **The 1.0 GHz grade of release 1.4 is done as far as release 1.3's was.**
-  Its patched layout (run r18, attempt 9) signed off with SIGNOFF OPEN on
+  Its patched layout (run r18, attempt 14) signed off with SIGNOFF OPEN on
   the power goal alone: 28 checks passed, `frozen` among them, which judged
   the base layers, pins, pin order, outline and ports unchanged from the
-  base, and `equiv` and `rtl` against the new RTL. A clean checkout with an
-  empty build folder rebuilt its base and patched DEFs byte for byte. Its
-  hand-off views are rebuilt from the patched layout, and their pins agree
-  with the pin table. No `--release` run was made.
-- **The fast grade's base is signed off; its patch is not.** The base
-  passed every check after the timing ECO held SLVT to 24.37% (run r17).
-  Three patches of the fast grade missed setup by 104.7 to 132.1 ps, because
-  the patch's taps load the base's late nets and the pool has too few
-  buffers to isolate them all (run r18).
+  base, and `equiv` and `rtl` against the new RTL.
+- **The fast grade of release 1.4 is signed off.** Its patched layout
+  (attempt 14) gave SIGNOFF PASS with its figures recorded. The patch joins
+  15 of the 16 changed registers' cones on branches whose slack pays for
+  its gates, so the base's late paths, the read data's among them, gain no
+  gate; the earlier patches, joined at the data pins, missed setup in the
+  fast grade by 76.6 ps and more (run r18).
+- A clean checkout with an empty build folder rebuilt both grades' base and
+  patched DEFs byte for byte. The hand-off views of both grades are rebuilt
+  from the patched layouts, and their pins agree with the pin table. No
+  `--release` run was made of attempt 14.
 
-| Figure | 1.0 GHz base (r17) | 1.0 GHz, 1.4 (r18) | Fast base (r17) |
-|---|---|---|---|
-| sign-off | OPEN on the power goal, recorded | OPEN on the power goal, recorded | PASS, recorded |
-| setup at SS, func | +27.6 ps | +12.6 ps | +33.0 ps |
-| hold at FF | +7.1 ps | +7.1 ps | +7.5 ps |
-| power, total / outside the macros (goal 16.5 at 1.0 GHz, 19.5 fast) | 52.41 / 16.78 mW | 52.51 / 16.87 mW | 57.13 / 19.28 mW |
-| SLVT share (cap 25%) | 11.30% | 11.30% | 24.37% |
-| cells added, removed, moved, resized (`frozen`) | | 5, 0, 0, 0 | |
-| nets rerouted (`frozen`) | | 393 | |
-| spares used, of 608 | | 222 | |
-| IR drop | 2.39% | 2.39% | 2.55% |
+| Figure | 1.0 GHz base (r17) | 1.0 GHz, 1.4 (r18) | Fast base (r17) | Fast, 1.4 (r18) |
+|---|---|---|---|---|
+| sign-off | OPEN on the power goal, recorded | OPEN on the power goal, recorded | PASS, recorded | PASS, recorded |
+| setup at SS, func | +27.6 ps | +27.7 ps | +33.0 ps | +32.5 ps |
+| hold at FF | +7.1 ps | +7.1 ps | +7.5 ps | +7.5 ps |
+| power, total / outside the macros (goal 16.5 at 1.0 GHz, 19.5 fast) | 52.41 / 16.78 mW | 52.50 / 16.86 mW | 57.13 / 19.28 mW | 57.22 / 19.37 mW |
+| SLVT share (cap 25%) | 11.30% | 11.30% | 24.37% | 24.37% |
+| cells added, removed, moved, resized (`frozen`) | | 4, 0, 0, 0 | | 4, 0, 0, 0 |
+| nets rerouted (`frozen`) | | 363 | | 366 |
+| spares used, of 608 | | 208 | | 208 |
+| IR drop | 2.39% | 2.39% | 2.55% | 2.55% |
 
 The utilization at the floorplan is 54.44% of the design's own cells in the
 1.0 GHz grade and 55.10% with the spares; routed, with the spares and taps,
-it is 57.55%. The CLIP logic costs 0.11 mW on the workload outside the
-macros (16.78 to 16.87 mW); we did not split that figure by cell.
+it is 57.55% (58.01% in the fast grade, whose floorplan holds 54.41% of the
+design's own cells). The CLIP logic costs 0.08 mW on the workload outside
+the macros in the 1.0 GHz grade (16.78 to 16.86 mW) and 0.09 mW in the fast
+grade (19.28 to 19.37 mW); we did not split those figures by cell.
 
 ## Closed and open
+
+Closed in release 1.4:
+
+- CLIP and the revision in both grades by a metal-only patch on spare cells
+  (run r18). The patch is cut into each changed register's cone where the
+  base's timing on the flow's extraction leaves slack for its gates, so the
+  read data register, whose multiplexer the fast grade closed only by
+  threshold swaps, takes CLIP one to three gates before its data pin. The
+  fast grade, which missed by 76.6 ps with a patch at the data pins, signs
+  off with +32.5 ps.
 
 Closed in release 1.3:
 
@@ -182,7 +198,8 @@ Closed in release 1.2:
 
 Open:
 
-- `signoff/pending`: the power outside the macros, 16.68 mW against 16.5 mW.
+- `signoff/pending`: the power outside the macros, 16.86 mW in release 1.4's
+  1.0 GHz grade (16.78 mW in its base, 16.68 mW in release 1.3) against 16.5 mW.
   The area measures left it at 16.60 mW, and the macros' clock buffers and
   larger gates added 0.07 mW of clock power, which the release takes for the
   hold margin at the macros. Flops from RVT in synthesis (16.62 mW, and the
@@ -202,7 +219,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants on the RTL; synthesis, floorplan and placement; the floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed block; the own checks on bad inputs; then the fast grade's bench at 0.9 ns, its placement, floorplan check and early sign-off |
 | `STEP=base` | with any target below: release 1.4's base, release 1.3's RTL and testbench (`base/`) laid out with the spare cells and signed off as `lesath_nlec_base` or `lesath_nlec_fast_base`; the default, `STEP=patch`, is release 1.4, the base's layout patched to the RTL in `rtl/` |
-| `make patch` | the metal-only patch: the new RTL's synthesis, the changed registers, the patch mapped onto the base's free spares, connected and routed on the base's routed database (`scripts/eco`, `flow/patch.tcl`) |
+| `make patch` | the metal-only patch: the new RTL's synthesis, the changed registers, the patch mapped onto the base's free spares, joined to the base's cones on branches with slack, connected and routed on the base's routed database (`scripts/eco`, `flow/patch_slack.tcl`, `flow/patch.tcl`) |
 | `make extraction_delta` | setup and hold at the worst ends on the flow's extraction against the sign-off's parasitics of the same layout, which sets the ECO's hold margin |
 | `GRADE=fast` | with any target below: the fast grade at a 0.9 ns core clock, in `build/fast`, signed off as `lesath_nlec_fast` (the default, `GRADE=base`, is the 1.0 GHz grade in `build`) |
 | `make model`, `make sim` | the reference model through the linter; every bench run in the simulator |
@@ -241,13 +258,19 @@ results are in `build/fast`.
   refused_q disagree with the address).
 - The fast grade closes by threshold: its base holds 24.37% SLVT cells
   against the cap of 25%, after the timing ECO gave 600 of the slackest
-  SLVT cells their LVT twins (run r17). It also leaves too little slack on
-  the base nets that a patch reads for the spare pool to take release 1.4's
-  patch (run r18).
+  SLVT cells their LVT twins (run r17). A patch joined at its registers'
+  data pins missed setup by 76.6 ps and more; release 1.4's patch closes
+  only because it joins the cones on branches with slack (run r18).
+- The patch stage's rules were set on this one change: the cut's 40 ps over
+  the data pin, the 60 ps that a base net needs before the patch loads it,
+  and the placement weights (a base net under 200 ps, a cut four times) come
+  from the misses of attempts 10 to 13 (run r18), not from a model of a
+  spare's wire. A later change may need them set again.
 - The patch's mapping onto the spares is deterministic only since attempt 9:
   before, the default ABC script mapped the same patch differently under
-  machine load. Eight runs side by side and a clean checkout agree now, but
-  that is all the evidence (run r18).
+  machine load. For attempt 14's script, a clean checkout built beside a
+  sign-off run gave both grades' patched DEFs byte for byte, but that is
+  all the evidence (run r18).
 
 - Mutant 100 of release 1.0 (105 in the draw of 1.1: the SEL write guard's
   `register_done` stuck at 0 in lane 2) still survives in the sign-off,
