@@ -36,21 +36,22 @@ scan_flush: $(OWN_NETLIST) $(OWN_CELLS)/cells.f
 # A swapped pair of scan connections breaks the traced chains, and a clock
 # gate cut from scan_en leaves its flops unclocked in the shift. A spare
 # flop with an open input, and a chain flop under a spare's name, are not
-# tied off.
+# tied off. Each faulty netlist is flushed with the patch's used spares
+# named, as the patched netlist is, so that only the fault fails it.
 own_check_faults_scripts: $(OWN_NETLIST) $(OWN_CELLS)/cells.f xcheck_fault area_report_fault
 	@echo "Own checks of the layout on bad inputs: each must fail"
 	mkdir -p $(OWN_DIR)/faults
 	for fault in swap gate spare_open spare_named; do \
 	  tclsh scripts/scan_fault.tcl $$fault $(OWN_NETLIST) $(OWN_DIR)/faults/scan_$$fault.v || exit 1; \
 	done
-	! SIMULATION="$(SCAN_FLUSH_SIMULATION)" tclsh scripts/scan_flush.tcl $(OWN_DIR)/faults/scan_swap.v \
+	! SIMULATION="$(SCAN_FLUSH_SIMULATION)" USED_SPARES=$(USED_SPARES) tclsh scripts/scan_flush.tcl $(OWN_DIR)/faults/scan_swap.v \
 	  $(OWN_DIR)/faults/scan_swap > $(OWN_DIR)/faults/scan_swap.log
 	grep -A3 'SCAN FLUSH FAIL: chains broken' $(OWN_DIR)/faults/scan_swap.log
-	! SIMULATION="$(SCAN_FLUSH_SIMULATION)" tclsh scripts/scan_flush.tcl $(OWN_DIR)/faults/scan_gate.v \
+	! SIMULATION="$(SCAN_FLUSH_SIMULATION)" USED_SPARES=$(USED_SPARES) tclsh scripts/scan_flush.tcl $(OWN_DIR)/faults/scan_gate.v \
 	  $(OWN_DIR)/faults/scan_gate > $(OWN_DIR)/faults/scan_gate.log
 	grep -E '^ERROR|SCAN FLUSH FAIL: simulation' $(OWN_DIR)/faults/scan_gate.log
 	for fault in spare_open spare_named; do \
-	  ! SIMULATION="$(SCAN_FLUSH_SIMULATION)" tclsh scripts/scan_flush.tcl $(OWN_DIR)/faults/scan_$$fault.v \
+	  ! SIMULATION="$(SCAN_FLUSH_SIMULATION)" USED_SPARES=$(USED_SPARES) tclsh scripts/scan_flush.tcl $(OWN_DIR)/faults/scan_$$fault.v \
 	    $(OWN_DIR)/faults/scan_$$fault > $(OWN_DIR)/faults/scan_$$fault.log || exit 1; \
 	done
 	grep 'SCAN FLUSH FAIL: spare flops not tied off at spare_g00_flop_1/D$$' $(OWN_DIR)/faults/scan_spare_open.log
