@@ -345,6 +345,15 @@ fill and taps, macros aside.
      - 0
      - 208 spares used, no cell added
      - 11,595 die
+   * - r19 release run of 1.4, both grades, clean clone
+     - ``make signoff`` and ``signoff run --release``: fast grade SIGNOFF PASS; 1.0 GHz grade FAIL on the power goal alone
+     - +32.5 fast, +27.7 1.0 GHz (sign-off)
+     - 0
+     - +7.5 fast, +7.1 1.0 GHz (sign-off)
+     - 0
+     - 0
+     - 208 spares used in each, no cell added
+     - 11,595 die
 
 The records below give the paths and report lines behind each row.
 
@@ -365,5 +374,6 @@ The records below give the paths and report lines behind each row.
 - ``r16_release.rst``: the release run of 1.3 from a clean checkout for both grades, with both grades' figures and the fast grade's five worst setup and hold paths.
 - ``r17_eco_base.rst``: the ECO base with spare cells in both grades, the flow's extraction against the sign-off's, which set the ECO's hold margin, and the base's sign-off.
 - ``r18_patch.rst``: the metal-only patch of both grades, its derivation, the attempts at the data pins and on branches with slack, and the sign-off of attempts 9 and 14.
+- ``r19_release.rst``: the release run of 1.4 from a clean clone for both grades, with each check's summary.
 
 Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3) ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 14) and ``r18_fast_patched_routed.png`` (the patched fast grade of 1.4, attempt 14).

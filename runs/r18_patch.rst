@@ -383,5 +383,4 @@ the 1.0 GHz grade's::
 
 The pictures are ``r18_patched_routed.png`` (1.0 GHz grade) and
 ``r18_fast_patched_routed.png`` (fast grade), both of attempt 14; the used
-spares are not marked in them. No ``--release`` run was made of attempt 14
-at the time of this record.
+spares are not marked in them. The release run of attempt 14 is r19.

@@ -31,8 +31,8 @@ Only the branch is kept, so each release is named by its commit.
 | 1.3, fast grade | f224554 | r16 (`runs/r16_release.rst`) | yes | a second speed grade at a 0.9 ns core clock in the same outline and pins: 1.2's netlist closed by the layout's threshold repair (`runs/r15_fast_closure.rst`); `make signoff GRADE=fast`, `make closure_map` |
 | 1.4 base, 1.0 GHz grade | this branch | r17 (`runs/r17_eco_base.rst`), working folder | no: power outside the macros 16.78 mW (goal 16.5) | release 1.3's RTL with 608 spare cells and 32 tie cells in the base layers; the timing ECO on the flow's own extraction |
 | 1.4 base, fast grade | this branch | r17, working folder | yes (SIGNOFF PASS, recorded) | as the 1.0 GHz grade's base, with the ECO holding SLVT under 24.5% |
-| 1.4, 1.0 GHz grade | this branch | r18 (`runs/r18_patch.rst`, attempt 14), working folder and a clean checkout | no: power outside the macros 16.86 mW (goal 16.5) | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 208 spares (`make patch`), joined to the base's cones on branches with slack |
-| 1.4, fast grade | this branch | r18 (attempt 14), working folder and a clean checkout | yes (SIGNOFF PASS, recorded) | the same change on the fast grade's base, on 208 spares (`make GRADE=fast patch`) |
+| 1.4, 1.0 GHz grade | this branch | r19 (`runs/r19_release.rst`), of r18's attempt 14 (`runs/r18_patch.rst`) | no: power outside the macros 16.86 mW (goal 16.5) | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 208 spares (`make patch`), joined to the base's cones on branches with slack |
+| 1.4, fast grade | this branch | r19, of r18's attempt 14 | yes (SIGNOFF PASS with `--release`, recorded) | the same change on the fast grade's base, on 208 spares (`make GRADE=fast patch`) |
 
 Releases 1.1 to 1.3 have the outline, the pins and the frozen
 `NUM_PRODUCTS` = 10 of 1.0, and the same behaviour at every port: the bench
@@ -128,8 +128,9 @@ Metal revisions and spare cells).
   fast grade by 76.6 ps and more (run r18).
 - A clean checkout with an empty build folder rebuilt both grades' base and
   patched DEFs byte for byte. The hand-off views of both grades are rebuilt
-  from the patched layouts, and their pins agree with the pin table. No
-  `--release` run was made of attempt 14.
+  from the patched layouts, and their pins agree with the pin table. The
+  release run r19, from a clean clone, gave SIGNOFF PASS for the fast grade
+  with `--release` and failed the 1.0 GHz grade on its power goal alone.
 
 | Figure | 1.0 GHz base (r17) | 1.0 GHz, 1.4 (r18) | Fast base (r17) | Fast, 1.4 (r18) |
 |---|---|---|---|---|
