@@ -96,4 +96,4 @@ plan against the requirements gave DR-7 to DR-11.
      - A clear-on-read CLIP loses its flags when a ring reset drops the result of a read that the core has captured.
      - high
      - CLIP is write-one-to-clear, so a read has no side effect, and a full-scale residual at the edge of a clearing write keeps its flag.
-     - bench runs ``ring_reset`` (ring reset in a CLIP read and in a clearing write) and ``mailbox`` (clearing write at the edge of full-scale residuals)
+     - bench runs ``ring_reset`` (ring reset in a CLIP read and in a clearing write). The priority is proved on the mailbox alone from any state by ``make clip_priority``, whose cover reaches a full-scale residual at the edge of a clearing write five cycles after a reset. In ``make sim`` the check ``nlec_mailbox_clip_check`` is bound into the mailbox, holds each flag to its next state and counts such edges, 6 in each ``mailbox`` run (5 at 0.9 ns) and none in the other runs. ``make clip_priority_fault`` shows the proof and the ``mailbox`` run with the check failing on a mailbox in which the clear wins. The bench runs alone do not cover the priority. In the sign-off's simulator no clearing write landed at the edge that the bench can bound, and a mailbox in which the clear wins passes all twelve runs. Under ``make sim``, whose random draw differs, the ``mailbox +seed=2`` run lands one write at its bound and fails on that mailbox even without the check. The sign-off's bench may not reach inside the design, so it can't hold the check.

@@ -223,7 +223,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 | `make patch` | the metal-only patch: the new RTL's synthesis, the changed registers, the patch mapped onto the base's free spares, joined to the base's cones on branches with slack, connected and routed on the base's routed database (`scripts/eco`, `flow/patch_slack.tcl`, `flow/patch.tcl`) |
 | `make extraction_delta` | setup and hold at the worst ends on the flow's extraction against the sign-off's parasitics of the same layout, which sets the ECO's hold margin |
 | `GRADE=fast` | with any target below: the fast grade at a 0.9 ns core clock, in `build/fast`, signed off as `lesath_nlec_fast` (the default, `GRADE=base`, is the 1.0 GHz grade in `build`) |
-| `make model`, `make sim` | the reference model through the linter; every bench run in the simulator |
+| `make model`, `make sim` | the reference model through the linter; every bench run in the simulator, with the CLIP check bound into the mailbox |
 | `make synth`, `make floorplan`, `make place` | one stage each, redone when its inputs' content changes |
 | `make cts route final gds` | clock tree to GDS; `make eco` adds the scripted ECO stage |
 | `make handoff` | the hand-off views, their check and the comparison of the committed pin table with one regenerated from them; `make pin_table` rewrites the grade's table of the integration notes; the fast grade also compares its LEF's pins with the 1.0 GHz grade's, which must be built first |
@@ -233,6 +233,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 | `make area_report` | the standard-cell area by class and by unit at the floorplan and after routing, with the utilization as the floorplan check counts it; `AREA_FLOORPLAN` and `AREA_ROUTED` name the DEFs of an older layout, and `make database_def DATABASE=... DATABASE_DEF=...` writes the DEF of a layout kept only as a database |
 | `make closure_map` | the worst setup and hold path to every endpoint near zero at SS and FF in both modes on sign-off's parasitics, by path class and unit, with cell and net delay; `CLOSURE_DATABASE` and `CLOSURE_SPEF_DIR` name another layout; `make closure_map_fault` shows it failing on bad reports |
 | `make proofs` | equivalence proofs of the mutants that no bench can catch; `make proofs_fault` shows the harness failing on a mutant that the bench catches |
+| `make clip_priority` | the proof that a full-scale residual keeps its CLIP flag against a clearing write at the same edge; `make clip_priority_fault` shows it and the bound check of `make sim` failing on a mailbox in which the clear wins |
 
 `build/` holds every result and is never committed. The fast grade's
 results are in `build/fast`.
@@ -249,9 +250,12 @@ results are in `build/fast`.
 
 - The bench can't tell a CLIP write that lands one edge later from one in
   which the clear beats a full-scale residual at the same edge, because the
-  interface fixes the write's edge only up to the acknowledge. A model with
-  the clear winning passes the whole bench, so a mutant of that priority
-  would survive; none was drawn.
+  interface fixes the write's edge only up to the acknowledge. A mailbox
+  with the clear winning passes all twelve runs in the sign-off, so a
+  mutant of that priority would survive there; none was drawn.
+  `make clip_priority` proves the priority on the mailbox alone, and
+  `make sim` binds a check of it into the mailbox, which the sign-off's
+  bench can't hold because it may not reach inside the design.
 - The patch is derived from the two netlists with every register state free,
   so it also matches the new RTL in states that no run reaches. That is what
   the sign-off's equivalence check compares, and it costs gates (step
