@@ -404,3 +404,43 @@ extraction_delta_fault:
 	grep 'EXTRACTION DELTA FAIL: .*no endpoint count' $(DELTA_DIR)/faults/cut.log
 	grep "EXTRACTION DELTA FAIL: .*cannot read '.*?'" $(DELTA_DIR)/faults/row.log
 	@echo "Extraction delta on bad inputs: all three failed as they must"
+
+# Picture of the patched layout with its spares marked: those of the patch's
+# list, any that the stage's timing repair took, and the free ones
+SPARE_PICTURE = $(PATCHED_VIEWS)/$(TOP)_spares.png
+SPARE_GRADE = $(if $(filter fast,$(GRADE)),Fast grade (0.9 ns),1.0 GHz grade)
+SPARE_DRAW = QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE=$$(command -v openroad) \
+  SPARE_DEF=$(abspath $(PATCHED_VIEWS)/$(TOP).def) SPARE_GRADE="$(SPARE_GRADE)" \
+  RUN_SCRIPT=$(abspath scripts/spare_picture.tcl)
+
+.PHONY: spare_picture spare_picture_fault
+spare_picture:
+	test -n "$(USED_SPARES)" && test -f "$(USED_SPARES)" || \
+	  { echo "spare_picture: no list of used spares at '$(USED_SPARES)'"; exit 1; }
+	test -f $(PATCHED_VIEWS)/$(TOP).def || { echo "spare_picture: no patched layout $(PATCHED_VIEWS)/$(TOP).def"; exit 1; }
+	rm -f $(SPARE_PICTURE)
+	$(SPARE_DRAW) LOG_DIR=$(abspath $(dir $(SPARE_PICTURE))) RUN_LOG_NAME_STEM=$(basename $(notdir $(SPARE_PICTURE))) \
+	  USED_SPARES=$(abspath $(USED_SPARES)) SPARE_PICTURE=$(abspath $(SPARE_PICTURE)) run
+	test -f $(SPARE_PICTURE) || { echo "spare_picture: no picture written, see $(basename $(SPARE_PICTURE)).log"; exit 1; }
+
+# The picture on bad inputs: no list, a list that names a spare the layout
+# lacks, and one that names a free spare
+SPARE_FAULTS ?= $(CHECK_OUT)/spare_picture
+SPARE_FAULT_RUN = ! $(MAKE) --no-print-directory spare_picture
+
+spare_picture_fault: $(USED_SPARES)
+	@echo "Spare picture on bad inputs: each must fail"
+	rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)
+	$(SPARE_FAULT_RUN) USED_SPARES=$(SPARE_FAULTS)/missing.txt SPARE_PICTURE=$(SPARE_FAULTS)/missing.png \
+	  > $(SPARE_FAULTS)/missing.log 2>&1
+	{ cat $<; echo spare_g99_nand2_1; } > $(SPARE_FAULTS)/unknown.txt
+	$(SPARE_FAULT_RUN) USED_SPARES=$(SPARE_FAULTS)/unknown.txt SPARE_PICTURE=$(SPARE_FAULTS)/unknown.png \
+	  > $(SPARE_FAULTS)/unknown.log 2>&1
+	free=$$(sed -n 's/^ *- \(spare_g[0-9]*_[a-z0-9]*_[0-9]*\) .*/\1/p' $(PATCHED_VIEWS)/$(TOP).def | grep -vxF -f $< | head -1); \
+	  { cat $<; echo $$free; } > $(SPARE_FAULTS)/free.txt
+	$(SPARE_FAULT_RUN) USED_SPARES=$(SPARE_FAULTS)/free.txt SPARE_PICTURE=$(SPARE_FAULTS)/free.png \
+	  > $(SPARE_FAULTS)/free.log 2>&1
+	grep "spare_picture: no list of used spares at '$(SPARE_FAULTS)/missing.txt'" $(SPARE_FAULTS)/missing.log
+	grep 'FLW-0972\] Used spare spare_g99_nand2_1 is not in ' $(SPARE_FAULTS)/unknown.log
+	grep 'FLW-0973\] Used spare spare_g[0-9]*_.* is connected only to its group' $(SPARE_FAULTS)/free.log
+	@echo "Spare picture on bad inputs: all three failed as they must"

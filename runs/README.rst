@@ -354,6 +354,15 @@ fill and taps, macros aside.
      - 0
      - 208 spares used in each, no cell added
      - 11,595 die
+   * - r20 the frozen check's count of added cells, both grades
+     - ``signoff run --only frozen``: PASS in both; the 4 cells counted as added are spare ties that the patch connected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no cell added
+     - 
 
 The records below give the paths and report lines behind each row.
 
@@ -375,5 +384,6 @@ The records below give the paths and report lines behind each row.
 - ``r17_eco_base.rst``: the ECO base with spare cells in both grades, the flow's extraction against the sign-off's, which set the ECO's hold margin, and the base's sign-off.
 - ``r18_patch.rst``: the metal-only patch of both grades, its derivation, the attempts at the data pins and on branches with slack, and the sign-off of attempts 9 and 14.
 - ``r19_release.rst``: the release run of 1.4 from a clean clone for both grades, with each check's summary.
+- ``r20_frozen_count.rst``: the four spare tie cells that ``frozen`` counts as added in both grades, and why no cell of the base changed.
 
-Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3) ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 14) and ``r18_fast_patched_routed.png`` (the patched fast grade of 1.4, attempt 14).
+Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3), ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 14), ``r18_fast_patched_routed.png`` (the patched fast grade of 1.4, attempt 14), and ``r18_patched_spares.png`` and ``r18_fast_patched_spares.png`` (the same two layouts with their spares marked by use, from ``make spare_picture``).
