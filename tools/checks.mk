@@ -38,3 +38,30 @@ xcheck_fault:
 	! $(XCHECK_RTL) $(XCHECK_DIR)/fault/rtl/*.sv +resets=core \
 	  > $(XCHECK_DIR)/fault/core.log 2>&1
 	grep -E '^ERROR.*ffe_res_valid|XCHECK FAIL' $(XCHECK_DIR)/fault/core.log
+
+# Equivalence on a bad input: the released 2:1 base's placed netlist, which
+# holds release 1.3's function, against rtl/, as the square derivative's
+# proof runs. eqcheck finds no relation between the registers and ends
+# without a proof; with its full budget of 1800 s that took 18 minutes on 8
+# threads, so this run has 120 s, and any verdict but EQUIVALENT is the
+# failure it must show.
+BASE_PLACED_DB = build/layout/3_place.odb
+EQCHECK_FAULT_DIR = $(BUILD)/eqcheck_fault
+
+.PHONY: equivalence_base_fault
+equivalence_base_fault: $(BASE_SYNTH_DIR)/$(TOP).v
+	test -f $(BASE_PLACED_DB) || { echo "equivalence_base_fault: no placed database $(BASE_PLACED_DB)"; exit 1; }
+	rm -rf $(EQCHECK_FAULT_DIR) && mkdir -p $(EQCHECK_FAULT_DIR)/in/lib
+	PLACED_DB=$(BASE_PLACED_DB) NETLIST=$(EQCHECK_FAULT_DIR)/placed.v $(LAYOUT) -no_init -exit tools/eqcheck/placed_netlist.tcl
+	tclsh tools/eqcheck/remove_port.tcl $(EQCHECK_FAULT_DIR)/placed.v $(EQCHECK_FAULT_DIR)/in/net.v scan_out
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIBS)) --remove-port scan_out \
+	  --findings $(EQCHECK_FAULT_DIR)/in/ref.found -o $(EQCHECK_FAULT_DIR)/in/ref.v $(BASE_RTL_FILES)
+	for lib in $(SS_LIBS) $(SRAM_LIBS); do \
+	  zcat -f $$lib > $(EQCHECK_FAULT_DIR)/in/lib/$$(basename $$lib .gz); done
+	cp -r $(BASE_SYNTH_DIR)/stages $(EQCHECK_FAULT_DIR)/in/stages
+	sed 's/^budget_wall_s: .*/budget_wall_s: 120/' tools/eqcheck/$(TOP).yaml > $(EQCHECK_FAULT_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_FAULT_DIR)) && ! $(EQUIV) --config job.yaml > eqcheck.log 2>&1
+	! grep 'Verdict: EQUIVALENT' $(EQCHECK_FAULT_DIR)/eqcheck.log
+	grep -m 1 'diagnosis: points that differ' $(EQCHECK_FAULT_DIR)/eqcheck.log
+	grep 'Verdict: ' $(EQCHECK_FAULT_DIR)/eqcheck.log
+	@echo "Equivalence with rtl/ on the 1.3 base's placed netlist: failed as it must"
