@@ -25,6 +25,27 @@ else
 $(error GRADE is base or fast, not '$(GRADE)')
 endif
 
+# Outline: OUTLINE=wide (the default) is the released 2:1 block of either
+# grade; OUTLINE=square is the square derivative lesath_nlec_square, release
+# 1.4's RTL synthesized and laid out anew at the 1.0 GHz grade's clock in a
+# square outline, with its own build folder, sign-off configuration and
+# flow files under flow/square/. It has no step: no base, no patch.
+OUTLINE ?= wide
+ifeq ($(OUTLINE),square)
+ifneq ($(GRADE),base)
+$(error OUTLINE=square is built at the 1.0 GHz grade's clock only, not with GRADE=$(GRADE))
+endif
+ifeq ($(origin STEP),command line)
+$(error OUTLINE=square has no step: it lays out rtl/ and is never patched)
+endif
+BUILD := build/square
+SIGNOFF_NAME := $(TOP)_square
+DESIGN_JSON := design_square.json
+STEP := none
+else ifneq ($(OUTLINE),wide)
+$(error OUTLINE is wide or square, not '$(OUTLINE)')
+endif
+
 # Step: release 1.4 is a metal-only patch of a base layout that holds
 # release 1.3's function and a pool of spare cells. STEP=base signs off that
 # base (release 1.3's RTL and testbench under base/); the default,
@@ -34,12 +55,15 @@ STEP ?= patch
 ifeq ($(STEP),base)
 SIGNOFF_NAME := $(SIGNOFF_NAME)_base
 DESIGN_JSON := base/$(DESIGN_JSON)
+else ifeq ($(STEP),none)
 else ifneq ($(STEP),patch)
 $(error STEP is base or patch, not '$(STEP)')
 endif
 design_files = $(shell python3 -c 'import json, os; print(" ".join(sorted(json.load(open("$(1)"))["files"], key=os.path.basename)))')
 NEW_RTL_FILES := $(call design_files,design.json)
-BASE_RTL_FILES := $(call design_files,base/design.json)
+# The square's layout netlist (build/square/synth_base) and its equivalence
+# proof come from rtl/, not from release 1.3's base.
+BASE_RTL_FILES := $(if $(filter square,$(OUTLINE)),$(NEW_RTL_FILES),$(call design_files,base/design.json))
 RTL_FILES := $(if $(filter base,$(STEP)),$(BASE_RTL_FILES),$(NEW_RTL_FILES))
 
 # Path of a stamp whose content is the hash of FILES; it is rewritten, and so
@@ -63,6 +87,9 @@ value_stamp = $(shell mkdir -p $(BUILD)/stamps; \
 all: gds
 
 include tools/tools.mk
+ifeq ($(OUTLINE),square)
+include flow/square/square.mk
+endif
 include flow/layout.mk
 include flow/backend_targets.mk
 include flow/handoff.mk
@@ -70,6 +97,10 @@ include scripts/checks.mk
 include scripts/proofs.mk
 include tools/checks.mk
 include tools/sim.mk
+ifeq ($(OUTLINE),square)
+include flow/square/targets.mk
+endif
+LAYOUT_CHECK ?= layout_check
 
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 CHECK_OUT := $(BUILD)/checks
@@ -106,20 +137,20 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 	! python3 scripts/vt_share.py tests/cases/vt_over_cap.def
 	mkdir -p $(CHECK_OUT)
 	python3 scripts/misplace_pin.py $< $(CHECK_OUT)/misplaced_pin.def 'ffe_res[5]'
-	! $(MAKE) --no-print-directory layout_check CHECKED_PLACEMENT=$(CHECK_OUT)/misplaced_pin.def \
+	! $(MAKE) --no-print-directory $(LAYOUT_CHECK) CHECKED_PLACEMENT=$(CHECK_OUT)/misplaced_pin.def \
 	  > $(CHECK_OUT)/misplaced_pin.log
 	grep 'FAIL.*ffe_res\[5\]' $(CHECK_OUT)/misplaced_pin.log
 	printf '$(FLOORPLAN_KEY_PREFIX)floorplan_unknown  a row that names no item of the check\n' \
 	  > $(CHECK_OUT)/stray_pending
-	! $(MAKE) --no-print-directory layout_check FLOORPLAN_PENDING=$(CHECK_OUT)/stray_pending \
+	! $(MAKE) --no-print-directory $(LAYOUT_CHECK) FLOORPLAN_PENDING=$(CHECK_OUT)/stray_pending \
 	  > $(CHECK_OUT)/stray_pending.log
 	grep 'FAIL signoff/pending lists $(FLOORPLAN_KEY_PREFIX)floorplan_unknown' $(CHECK_OUT)/stray_pending.log
 	python3 scripts/spare_fault.py open $< $(CHECK_OUT)/spare_open.def spare_g00_nand2_1 A
-	! $(MAKE) --no-print-directory layout_check CHECKED_PLACEMENT=$(CHECK_OUT)/spare_open.def \
+	! $(MAKE) --no-print-directory $(LAYOUT_CHECK) CHECKED_PLACEMENT=$(CHECK_OUT)/spare_open.def \
 	  > $(CHECK_OUT)/spare_open.log
 	grep 'FAIL .* spare cells .*, not spare_g00_nand2_1/A open' $(CHECK_OUT)/spare_open.log
 	python3 scripts/spare_fault.py named $< $(CHECK_OUT)/spare_named.def
-	! $(MAKE) --no-print-directory layout_check CHECKED_PLACEMENT=$(CHECK_OUT)/spare_named.def \
+	! $(MAKE) --no-print-directory $(LAYOUT_CHECK) CHECKED_PLACEMENT=$(CHECK_OUT)/spare_named.def \
 	  > $(CHECK_OUT)/spare_named.log
 	grep 'FAIL .* spare cells .*, not spare_[^ ]*/CLK on ' $(CHECK_OUT)/spare_named.log
 	python3 scripts/spare_fault.py open $< $(CHECK_OUT)/spare_flop_open.def spare_g00_flop_1 D
@@ -132,19 +163,29 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 	@echo "Own checks on bad inputs: all seven failed as they must"
 
 # Continuous integration: the 1.0 GHz grade, then the fast grade's bench at
-# its clock, its placement, floorplan check and early sign-off
-.PHONY: ci ci_fast
+# its clock, its placement, floorplan check and early sign-off, then the
+# square derivative through placement, its floorplan check, its equivalence
+# with rtl/ and the early sign-off
+.PHONY: ci ci_fast ci_square
 ci: bench place layout_check equivalence early own_check_faults
 	$(MAKE) --no-print-directory GRADE=fast ci_fast
-	@echo "CI: all steps passed, both grades"
+	$(MAKE) --no-print-directory OUTLINE=square ci_square
+	@echo "CI: all steps passed, both grades and the square derivative"
 
 ci_fast: place layout_check early
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_OUT)/bench
 
+ci_square: place square_layout_check square_outline_fault equivalence equivalence_base_fault early
+
 # Own checks of what the sign-off does not judge
 .PHONY: own_checks
+ifeq ($(OUTLINE),square)
 own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
-  base_origin base_origin_fault
+  clip_priority clip_priority_fault square_outline_fault
+else
+own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
+  clip_priority clip_priority_fault base_origin base_origin_fault
+endif
 
 # Whole sign-off from a clean checkout, the ECO stage included, with the
 # floorplan check, which decides the utilization target, then the hold
@@ -153,8 +194,8 @@ own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_
 # and unit, and the setup and hold paths by path class (closure map)
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory handoff handoff_check_fault HANDOFF_FROM=$(if $(filter base,$(STEP)),eco,patch)
-	$(MAKE) --no-print-directory layout_check
+	$(MAKE) --no-print-directory handoff handoff_check_fault HANDOFF_FROM=$(if $(filter patch,$(STEP)),patch,eco)
+	$(MAKE) --no-print-directory $(LAYOUT_CHECK)
 	$(MAKE) --no-print-directory own_checks
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory hold_report hold_account gate_timing power_report area_report

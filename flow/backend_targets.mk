@@ -1,9 +1,11 @@
 # Clock tree to GDS, continuing from the placement of layout.mk
 
-# The base's views are in final/, the patched layout's in patched/.
+# The base's views are in final/, the patched layout's in patched/. A layout
+# with no patch (the square derivative, STEP none) signs off its ECO's views
+# in final/.
 BASE_VIEWS = $(LAYOUT_WORK)/final
 PATCHED_VIEWS = $(LAYOUT_WORK)/patched
-SIGNOFF_VIEWS = $(if $(filter base,$(STEP)),$(BASE_VIEWS),$(PATCHED_VIEWS))
+SIGNOFF_VIEWS = $(if $(filter patch,$(STEP)),$(PATCHED_VIEWS),$(BASE_VIEWS))
 SIGNOFF_RUN ?= build/signoff/$(SIGNOFF_NAME)
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(TOP)
 
@@ -19,7 +21,7 @@ publish = mkdir -p $(2); \
     cmp -s $$file $(2)/$$(basename $$file) || cp $$file $(2)/; \
   done
 
-BACKEND_SETTINGS = flow/config.mk flow/backend.mk $(TOOL_SETTINGS)
+BACKEND_SETTINGS = flow/config.mk flow/backend.mk $(TOOL_SETTINGS) $(OUTLINE_SETTINGS)
 BACKEND_STAGE = @$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # Each stage runs in a make of its own, so that its content stamp is taken
@@ -43,10 +45,12 @@ eco: final
 	$(BACKEND_STAGE) $(ECO_RESULTS)/$(TOP).gds
 	@$(call publish,$(ECO_RESULTS),$(BASE_VIEWS))
 
-# Clock tree and repair
+# Clock tree and repair; an outline may add a step after them (CTS_AFTER)
+CTS_AFTER ?= @:
 $(LAYOUT_WORK)/4_cts.odb: $(call content_stamp,cts,$(addprefix $(LAYOUT_RESULTS)/,3_place.odb 3_place.sdc) \
     $(LAYOUT_SDC) flow/cts.tcl $(BACKEND_SETTINGS))
 	$(ORFS) do-cts
+	$(CTS_AFTER)
 	cp $(LAYOUT_RESULTS)/4_cts.odb $@
 
 # Global and detailed routing, filler cells
@@ -110,7 +114,7 @@ PATCH_MAPPING ?= delay
 # estimate ahead of the detailed route
 PATCH_SETUP_MARGIN = 15
 USED_SPARES = $(if $(filter patch,$(STEP)),$(PATCH_DIR)/used_spares.txt)
-FINAL_RESULTS = $(if $(filter base,$(STEP)),$(ECO_RESULTS),$(PATCH_RESULTS))
+FINAL_RESULTS = $(if $(filter patch,$(STEP)),$(PATCH_RESULTS),$(ECO_RESULTS))
 
 .PHONY: patch
 patch: eco synth

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan, pin, macro, scan and spare cell checks on the floorplan and placed DEFs."""
 import argparse
+import json
 import math
 import re
 import sys
@@ -14,6 +15,12 @@ UTILIZATION_TOLERANCE_PCT = 0.5
 PLACED_GROWTH_PCT = 6.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.002
+ASPECT_SETTING = "0.5"
+# Outline figures that another outline replaces (--outline): its aspect,
+# its fixed row count and the edges on which each macro master may face
+OUTLINE = {"name": "2:1", "aspect": ASPECT, "aspect_setting": ASPECT_SETTING, "rows": None,
+           "side_tolerance_um": None,
+           "pin_edges": {"fakeregfile_64x64": ["east"], "fakeregfile_128x64": ["east"]}}
 
 # Macros
 HALO_UM = 2.16
@@ -216,11 +223,23 @@ def check_outline(check, floorplan, placed, masters):
     print("outline and utilization")
     dbu = placed["dbu"]
     x0, y0, x1, y1 = placed["die"]
-    check.expect(abs((x1 - x0) / (y1 - y0) - ASPECT) < ASPECT_TOLERANCE,
-                 f"die {(x1 - x0) / dbu:.3f} x {(y1 - y0) / dbu:.3f} um is 2:1")
+    shape = OUTLINE["name"]
+    aspect = OUTLINE["aspect"]
+    check.expect(abs((x1 - x0) / (y1 - y0) - aspect) < ASPECT_TOLERANCE,
+                 f"die {(x1 - x0) / dbu:.3f} x {(y1 - y0) / dbu:.3f} um is {shape}")
     core, planned = utilization(floorplan, masters, spares=False)
-    check.expect(abs((core[2] - core[0]) / (core[3] - core[1]) - ASPECT) < ASPECT_TOLERANCE,
-                 f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um is 2:1")
+    check.expect(abs((core[2] - core[0]) / (core[3] - core[1]) - aspect) < ASPECT_TOLERANCE,
+                 f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um is {shape}")
+    if OUTLINE["side_tolerance_um"] is not None:
+        tolerance = OUTLINE["side_tolerance_um"]
+        for label, box in (("die", (x0, y0, x1, y1)), ("core", core)):
+            difference = ((box[2] - box[0]) - (box[3] - box[1])) / dbu
+            check.expect(abs(difference) <= tolerance + 1e-9,
+                         f"{label} width and height differ by {difference:.3f} um (at most {tolerance} um)")
+    if OUTLINE["rows"] is not None:
+        row_height = round(ROW_HEIGHT_UM * dbu)
+        rows = round((core[3] - core[1]) / row_height)
+        check.expect(rows == OUTLINE["rows"], f"core of {rows} rows (the outline fixes {OUTLINE['rows']})")
     # The targets hold for the design's own cells. Placement adds the spares,
     # whose share is given beside each figure.
     _, reached = utilization(placed, masters, spares=False)
@@ -265,16 +284,19 @@ def check_macros(check, placed, masters, core):
         box = boxes[name]
         label = f"{component['master']} at ({box[0] / dbu:.2f}, {box[1] / dbu:.2f})"
         edge = pin_edge(component, master)
-        check.expect(edge == "east", f"{label} has its pins on the {edge} edge")
+        allowed = OUTLINE["pin_edges"][component["master"]]
+        check.expect(edge in allowed, f"{label} has its pins on the {edge} edge ({' or '.join(allowed)} allowed)")
         xs = []
         for inst in loads[name]:
             place = placed["components"][inst]["place"]
             if place:
                 xs.append(place[0])
         middle = (box[0] + box[2]) / 2
-        facing = xs and sum(xs) / len(xs) > middle
-        check.expect(facing, f"{label}: the logic on its pins lies to the east "
-                     f"(mean x {sum(xs) / max(len(xs), 1) / dbu:.1f} um)")
+        toward = edge if edge in ("east", "west") else "east"
+        mean = sum(xs) / len(xs) if xs else middle
+        facing = xs and (mean > middle if toward == "east" else mean < middle)
+        check.expect(facing, f"{label}: the logic on its pins lies to the {toward} "
+                     f"(mean x {mean / dbu:.1f} um)")
         if component["master"] == "fakeregfile_64x64":
             mid = (core[1] + core[3]) / 2
             check.expect(box[0] - core[0] < 1 * dbu and abs((box[1] + box[3]) / 2 - mid) < 2 * dbu,
@@ -288,7 +310,10 @@ def check_macros(check, placed, masters, core):
         row_height = round(ROW_HEIGHT_UM * dbu)
         blocked = [r for r in placed["rows"] if overlap(grown, (r[0], r[1], r[2], r[1] + row_height))]
         check.expect(not blocked, f"{label} keeps rows {HALO_UM} um away ({len(blocked)} inside)")
-        room = (box[2] + halo, box[1], box[2] + halo + round(PIN_ROWS_UM * dbu), box[3])
+        if toward == "east":
+            room = (box[2] + halo, box[1], box[2] + halo + round(PIN_ROWS_UM * dbu), box[3])
+        else:
+            room = (box[0] - halo - round(PIN_ROWS_UM * dbu), box[1], box[0] - halo, box[3])
         free = all(not overlap(room, other) for other_name, other in boxes.items() if other_name != name)
         covered = sum(min(r[2], room[2]) - max(r[0], room[0]) for r in placed["rows"]
                       if room[1] <= r[1] < room[3] and r[0] < room[2] and room[0] < r[2])
@@ -364,18 +389,20 @@ def check_pins(check, placed, boxes, macros):
         check.expect(abs(x - (x0 + x1) / 2) < (x1 - x0) / 6, f"{clock} mid-south")
 
 
-def check_settings(check, config):
+def check_settings(check, configs):
     print("flow settings")
     settings = {}
-    with open(config) as handle:
-        for line in handle:
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match[1]] = match[2]
+    for config in configs:
+        with open(config) as handle:
+            for line in handle:
+                match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+                if match:
+                    settings[match[1]] = match[2]
     check.expect(settings.get("MAX_ROUTING_LAYER") == "M7",
                  f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} (signals up to M7)")
-    check.expect(settings.get("CORE_UTILIZATION") == "54" and settings.get("CORE_ASPECT_RATIO") == "0.5",
-                 "first outline at 54% and 2:1")
+    check.expect(settings.get("CORE_UTILIZATION") == "54"
+                 and settings.get("CORE_ASPECT_RATIO") == OUTLINE["aspect_setting"],
+                 f"first outline at 54% and {OUTLINE['name']}")
 
 
 def check_chains(check, placed, masters):
@@ -572,13 +599,22 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--config", action="append", required=True,
+                        help="the flow's config.mk, and any that it includes ahead of it")
     parser.add_argument("--pending", required=True, help="the sign-off's pending list")
     parser.add_argument("--key-prefix", default="",
                         help="prefix of the speed grade's pending rows, such as fast_ (none for the 1.0 GHz grade)")
+    parser.add_argument("--outline", help="JSON figures of another outline than the 2:1 block's")
     args = parser.parse_args()
 
     try:
+        if args.outline:
+            with open(args.outline) as handle:
+                figures = json.load(handle)
+            unknown = set(figures) - set(OUTLINE)
+            if unknown:
+                raise ValueError(f"{args.outline}: unknown figures {', '.join(sorted(unknown))}")
+            OUTLINE.update(figures)
         check = Check(read_pending(args.pending, args.key_prefix), args.key_prefix)
         masters = read_lef(args.lef)
         floorplan = read_def(args.floorplan)
@@ -589,7 +625,7 @@ def main():
         check_pins(check, placed, boxes, macros)
         check_chains(check, placed, masters)
         check_spares(check, placed, masters)
-    except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
+    except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError, json.JSONDecodeError) as error:
         print(f"FLOORPLAN CHECK FAIL: could not run ({type(error).__name__}: {error})")
         return 1
     for key in sorted(set(check.pending) - check.used):
