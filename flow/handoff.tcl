@@ -2,13 +2,39 @@
 
 set corner $::env(HANDOFF_CORNER)
 set out_dir $::env(HANDOFF_DIR)
+set cell $::env(HANDOFF_CELL)
+
+# Cell name in a written view
+# The writers name the cell after the block, which keeps the RTL's top
+# module name. Each pattern must match exactly one line of the view, with @
+# standing for the block's name, and the view is rewritten only when the
+# hand-off's cell name differs from it.
+proc rename_cell {path patterns} {
+    set top [[ord::get_db_block] getName]
+    set channel [open $path rb]
+    set text [read $channel]
+    close $channel
+    foreach pattern $patterns {
+        set expression [string map [list @ $top] $pattern]
+        set count [regsub -all -line -- $expression $text "\\1$::cell\\2" text]
+        if {$count != 1} {
+            utl::error FLW 954 "$path has $count lines matching $expression, not one."
+        }
+    }
+    if {$::cell ne $top} {
+        set channel [open $path wb]
+        puts -nonewline $channel $text
+        close $channel
+        utl::info FLW 955 "Cell $top renamed $::cell in $path."
+    }
+}
 
 if {$corner eq ""} {
 
     # Abstract
     read_db $::env(HANDOFF_DATABASE)
-    set top [[ord::get_db_block] getName]
-    write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
+    write_abstract_lef -bloat_occupied_layers $out_dir/$cell.lef
+    rename_cell $out_dir/$cell.lef {{^(MACRO )@()$} {^([ \t]*FOREIGN )@( )} {^(END )@()$}}
 
     # Netlist without fill, tap and decap cells
     set physical_only {}
@@ -20,7 +46,8 @@ if {$corner eq ""} {
     }
     set physical_only [lsort -unique $physical_only]
     puts "Left out of the netlist: $physical_only"
-    write_verilog -remove_cells $physical_only $out_dir/$top.v
+    write_verilog -remove_cells $physical_only $out_dir/$cell.v
+    rename_cell $out_dir/$cell.v {{^(module )@( )}}
 
 } else {
 
@@ -43,6 +70,8 @@ if {$corner eq ""} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(HANDOFF_SPEF)
     read_spef $::env(HANDOFF_SPEF)
+    # Renamed only once read, so that the reader sees the block's own name.
+    rename_cell $::env(HANDOFF_SPEF) {{^(\*DESIGN ")@(")$}}
 
     # Constraints of the mode, with the tree built
     # The constraints then propagate the clocks and give the virtual clocks
@@ -71,5 +100,5 @@ if {$corner eq ""} {
     write_sdc [file join $::env(HANDOFF_WORK) $library.sdc]
 
     # Timing model
-    write_timing_model -library_name $library $out_dir/$library.lib
+    write_timing_model -library_name $library -cell_name $cell $out_dir/$library.lib
 }

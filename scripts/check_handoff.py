@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Agreement of the hand-off views with the top module's ports, and the arcs of each
-timing model against the ports' clocks."""
+"""Agreement of the hand-off views with the top module's ports, their cell name and
+die, and the arcs of each timing model against the ports' clocks."""
 import argparse
 import re
 import sys
@@ -54,13 +54,17 @@ def rtl_ports(path, top):
     return ports
 
 
-def lef_pins(path, top):
+def lef_macro(path, cell):
     text = Path(path).read_text()
-    macro = re.search(rf"^MACRO\s+{re.escape(top)}\s*$(.*?)^END\s+{re.escape(top)}\s*$", text, re.S | re.M)
+    macro = re.search(rf"^MACRO\s+{re.escape(cell)}\s*$(.*?)^END\s+{re.escape(cell)}\s*$", text, re.S | re.M)
     if not macro:
-        raise ValueError(f"{path}: no MACRO {top}")
+        raise ValueError(f"{path}: no MACRO {cell}")
+    return macro[1]
+
+
+def lef_pins(path, cell):
     signals, supplies = {}, {}
-    for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro[1], re.S | re.M):
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", lef_macro(path, cell), re.S | re.M):
         direction = re.search(r"DIRECTION\s+(\w+)", pin[2])
         use = re.search(r"USE\s+(\w+)", pin[2])
         use = use[1].upper() if use else "SIGNAL"
@@ -72,9 +76,60 @@ def lef_pins(path, top):
     return signals, supplies
 
 
+def lef_size(path, cell):
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", lef_macro(path, cell), re.M)
+    if not size:
+        raise ValueError(f"{path}: MACRO {cell} has no SIZE")
+    return tuple(round(float(value) * 1000) for value in size.groups())
+
+
+# Die of a DEF in nm, from the header alone
+def def_die(path):
+    units = None
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                if units is None:
+                    raise ValueError(f"{path}: DIEAREA ahead of UNITS")
+                points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+                if len(points) < 2:
+                    raise ValueError(f"{path}: cannot read {line.strip()!r}")
+                xs, ys = [x for x, _ in points], [y for _, y in points]
+                return round((max(xs) - min(xs)) * 1000 / units), round((max(ys) - min(ys)) * 1000 / units)
+            elif line.startswith(("COMPONENTS", "END DESIGN")):
+                break
+    raise ValueError(f"{path}: no DIEAREA")
+
+
+def spef_design(path):
+    with open(path) as lines:
+        for number, line in enumerate(lines):
+            if line.startswith("*DESIGN "):
+                return line.split(None, 1)[1].strip().strip('"')
+            if number > 50:
+                break
+    raise ValueError(f"{path}: no *DESIGN in the header")
+
+
+def gds_top_cells(path):
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        raise ValueError(f"{path}: cannot read the GDS without the klayout module ({error})")
+    layout = db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise ValueError(f"{path}: {error}")
+    return sorted(cell.name for cell in layout.top_cells())
+
+
 def liberty_view(path):
     text = Path(path).read_text()
     library = re.search(r"^\s*library\s*\(\s*\"?([\w.]+)\"?\s*\)", text, re.M)
+    cells = re.findall(r"^\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)", text, re.M)
     voltage = re.search(r"^\s*nom_voltage\s*:\s*([-\d.]+)", text, re.M)
     temperature = re.search(r"^\s*nom_temperature\s*:\s*([-\d.]+)", text, re.M)
     types = {}
@@ -120,6 +175,7 @@ def liberty_view(path):
             stack[-1].setdefault("first", float(token[5].split(",")[0]))
     return {
         "library": library[1] if library else None,
+        "cells": cells,
         "voltage": float(voltage[1]) if voltage else None,
         "temperature": float(temperature[1]) if temperature else None,
         "pins": pins,
@@ -128,11 +184,11 @@ def liberty_view(path):
     }
 
 
-def verilog_ports(path, top):
+def verilog_ports(path, cell):
     text = Path(path).read_text()
-    module = re.search(rf"^module\s+{re.escape(top)}\b(.*?)^endmodule", text, re.S | re.M)
+    module = re.search(rf"^module\s+{re.escape(cell)}\b(.*?)^endmodule", text, re.S | re.M)
     if not module:
-        raise ValueError(f"{path}: no module {top}")
+        raise ValueError(f"{path}: no module {cell}")
     ports = {}
     for match in re.finditer(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module[1], re.M):
         msb = int(match[2]) if match[2] else None
@@ -198,7 +254,9 @@ def compare(label, reference, found):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True, help="RTL file of the top module")
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True, help="RTL module whose ports the views must have")
+    parser.add_argument("--cell", required=True, help="cell name that every view and view file carries")
+    parser.add_argument("--def", dest="def_path", required=True, help="final DEF, whose die the LEF must equal")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--lef", help="LEF to check in place of the one in --views")
     parser.add_argument("--replace", action="append", default=[],
@@ -211,7 +269,7 @@ def main():
     def view(name):
         return replaced.get(name, views / name)
 
-    lef = Path(args.lef) if args.lef else view(f"{args.top}.lef")
+    lef = Path(args.lef) if args.lef else view(f"{args.cell}.lef")
     results = []
 
     def check(name, action):
@@ -238,7 +296,7 @@ def main():
     clock_to_output = {}
 
     def check_lef():
-        signals, supplies = lef_pins(lef, args.top)
+        signals, supplies = lef_pins(lef, args.cell)
         lef_signals.update(signals)
         problems = compare(f"LEF {lef.name}", ports, signals)
         if "POWER" not in supplies.values() or "GROUND" not in supplies.values():
@@ -247,10 +305,18 @@ def main():
 
     check("lef", check_lef)
 
+    def check_die():
+        size, die = lef_size(lef, args.cell), def_die(args.def_path)
+        if size != die:
+            return [f"LEF {lef.name} is {size[0]} x {size[1]} nm, the die of {args.def_path} {die[0]} x {die[1]} nm"]
+        return []
+
+    check("die", check_die)
+
     for mode, prefix in MODES.items():
         speeds = {}
         for corner, (voltage, temperature) in CORNERS.items():
-            expected = f"{args.top}_{prefix}{corner}"
+            expected = f"{args.cell}_{prefix}{corner}"
             path = view(f"{expected}.lib")
 
             def check_liberty(path=path, corner=corner, voltage=voltage, temperature=temperature,
@@ -259,6 +325,8 @@ def main():
                 problems = compare(f"Liberty {path.name}", ports, model["pins"])
                 if model["library"] != expected:
                     problems.append(f"Liberty {path.name}: library {model['library']}, expected {expected}")
+                if model["cells"] != [args.cell]:
+                    problems.append(f"Liberty {path.name}: cells {model['cells']}, expected {args.cell} alone")
                 if model["voltage"] is None or abs(model["voltage"] - voltage) > 1e-3:
                     problems.append(f"Liberty {path.name}: nom_voltage {model['voltage']}, {corner} is {voltage}")
                 if model["temperature"] is None or abs(model["temperature"] - temperature) > 1e-3:
@@ -286,8 +354,8 @@ def main():
         clock_to_output[mode] = speeds
 
     def check_verilog():
-        path = view(f"{args.top}.v")
-        found, physical = verilog_ports(path, args.top)
+        path = view(f"{args.cell}.v")
+        found, physical = verilog_ports(path, args.cell)
         reference = lef_signals if lef_signals else ports
         problems = compare(f"Verilog {path.name} against the LEF", reference, found)
         if physical:
@@ -295,6 +363,20 @@ def main():
         return problems
 
     check("verilog", check_verilog)
+
+    for corner in ("SS", "FF"):
+        def check_spef(path=view(f"{args.cell}_{corner}.spef")):
+            design = spef_design(path)
+            return [] if design == args.cell else [f"SPEF {path.name}: *DESIGN {design}, expected {args.cell}"]
+
+        check(f"spef {corner}", check_spef)
+
+    def check_gds():
+        path = view(f"{args.cell}.gds")
+        top_cells = gds_top_cells(path)
+        return [] if top_cells == [args.cell] else [f"GDS {path.name}: top cells {top_cells}, expected {args.cell} alone"]
+
+    check("gds", check_gds)
 
     failed = False
     for name, problems in results:

@@ -40,6 +40,7 @@ def pins_of(row):
 
 def main():
     committed_path, regenerated_path = sys.argv[1], sys.argv[2]
+    make_command = sys.argv[3] if len(sys.argv) > 3 else "make pin_table"
     try:
         committed = read_table(committed_path)
         regenerated = read_table(regenerated_path)
@@ -89,7 +90,7 @@ def main():
     if problems:
         print(f"FAIL pin table: {committed_path} disagrees with the hand-off"
               + (f" at {', '.join(differing)}" if differing else "")
-              + "; regenerate it with make pin_table")
+              + f"; regenerate it with {make_command}")
         return 1
     print(f"PASS pin table: {len(row_list)} rows for {len(pins)} pins agree with the hand-off")
     return 0
