@@ -87,3 +87,26 @@ lesath_nlec_fast_base,setup_slack_ns,0.033008
 lesath_nlec_fast_base,synth_cells,29582
 lesath_nlec_fast_base,timed_endpoints,19528
 lesath_nlec_fast_base,wire_length_um,211218
+lesath_nlec_square,bench_cycles,32940
+lesath_nlec_square,bench_latency_cycles,4
+lesath_nlec_square,bench_peak_gsym_s,4
+lesath_nlec_square,bench_sustained_gsym_s,3.2
+lesath_nlec_square,bench_table_lag_symbols,5
+lesath_nlec_square,bench_weight_lag_symbols,4
+lesath_nlec_square,bench_workload_end_ns,32919
+lesath_nlec_square,bench_workload_start_ns,14919
+lesath_nlec_square,cell_area_um2,4817.13
+lesath_nlec_square,core_area_um2,10974.7
+lesath_nlec_square,die_area_um2,11431.9
+lesath_nlec_square,die_side_difference_um,0
+lesath_nlec_square,excepted_endpoints,212
+lesath_nlec_square,exceptions,6
+lesath_nlec_square,hold_slack_ns,0.0075
+lesath_nlec_square,max_delays_ns,1
+lesath_nlec_square,period_ns,1
+lesath_nlec_square,power_mw,52.0053
+lesath_nlec_square,power_outside_macros_mw,16.3706
+lesath_nlec_square,setup_slack_ns,0.037693
+lesath_nlec_square,synth_cells,29526
+lesath_nlec_square,timed_endpoints,19544
+lesath_nlec_square,wire_length_um,203509
