@@ -6,7 +6,8 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. The table keeps every fault that
 could be shown with a failing case, the fix that went into the specification,
 and the bench run or flow run that shows it fixed. A second reading of the
-plan against the requirements gave DR-7 to DR-11.
+plan against the requirements gave DR-7 to DR-11, and a reading of the
+square derivative's plan gave DR-17 to DR-21.
 
 .. list-table::
    :header-rows: 1
@@ -96,4 +97,29 @@ plan against the requirements gave DR-7 to DR-11.
      - A clear-on-read CLIP loses its flags when a ring reset drops the result of a read that the core has captured.
      - high
      - CLIP is write-one-to-clear, so a read has no side effect, and a full-scale residual at the edge of a clearing write keeps its flag.
-     - bench runs ``ring_reset`` (ring reset in a CLIP read and in a clearing write). The priority is proved on the mailbox alone from any state by ``make clip_priority``, whose cover reaches a full-scale residual at the edge of a clearing write five cycles after a reset. In ``make sim`` the check ``nlec_mailbox_clip_check`` is bound into the mailbox, holds each flag to its next state and counts such edges, 6 in each ``mailbox`` run (5 at 0.9 ns) and none in the other runs. ``make clip_priority_fault`` shows the proof and the ``mailbox`` run with the check failing on a mailbox in which the clear wins. The bench runs alone do not cover the priority. In the sign-off's simulator no clearing write landed at the edge that the bench can bound, and a mailbox in which the clear wins passes all twelve runs. Under ``make sim``, whose random draw differs, the ``mailbox +seed=2`` run lands one write at its bound and fails on that mailbox even without the check. The sign-off's bench may not reach inside the design, so it can't hold the check.
+     - bench runs ``ring_reset`` (ring reset in a CLIP read and in a clearing write). The priority is proved on the mailbox alone from any state by ``make clip_priority``, whose cover reaches a full-scale residual at the edge of a clearing write five cycles after a reset. In ``make sim`` the check ``nlec_mailbox_clip_check`` is bound into the mailbox, holds each flag to its next state and counts such edges, 6 in each ``mailbox`` run (5 at 0.9 ns) and none in the other runs. ``make clip_priority_fault`` shows the proof and the ``mailbox`` run with the check failing on a mailbox in which the clear wins. The bench runs alone do not cover the priority. In the sign-off's simulator no clearing write landed at the edge that the bench can bound, and a mailbox in which the clear wins passes all twelve runs. Under ``make sim``, whose random draw differs, the ``mailbox +seed=2`` run lands one write at its bound and fails on that mailbox even without the check. The sign-off's bench may not reach inside the design, so it can't hold the check. The square derivative's configuration runs the bench with the check as an extra bench in its two ``mailbox`` runs, so its coverage and mutants see it (run r22, 6 such edges a run).
+   * - DR-17
+     - The square's outline figures could not all be met together: with the 2:1 block's 2.16 um east and west margins a square die of a core at 54% is over the die area goal at every row count.
+     - high
+     - Die and core both square with margins of 1.08 um on every side, the row count fixed from release 1.4's netlist: 388 rows, a core of 104.76 um and a die of 106.92 um (11,432 um2), 54.13% at the floorplan.
+     - floorplan log and ``make OUTLINE=square square_layout_check`` (runs r21 and r22); no router marker at the east and west pins in the routed square (run r22)
+   * - DR-18
+     - No check could tell a square from the 2:1 outline, so a derivative built from a copied configuration would have been signed off at 152.28 x 76.14 um.
+     - high
+     - The square's limits bound width, height and their difference. Its floorplan check reads its figures from ``flow/square/outline.json`` (1:1 die and core within one site, 388 rows, tables that may face west).
+     - ``make OUTLINE=square square_outline_fault``: the square's check fails on the released 2:1 floorplan on the die, the core and the row count, and passes on its own (runs r21 and r23)
+   * - DR-19
+     - Editing the released floorplan, spare grid and check scripts for the square would change the content stamps of both grades' base and patch, and the released layouts would no longer be what a checkout builds.
+     - high
+     - The square's outline, macro places, pins, grid, spares and check figures are files of their own under ``flow/square``, chosen by ``OUTLINE=square`` with its own build folder. The released flow files are not edited; make's overrides in ``flow/square/square.mk`` point the stages at the square's files.
+     - release run from a clean checkout: both grades' base and patched DEFs of release 1.4 rebuilt to the bytes of run r19, with r19's verdicts (run r23)
+   * - DR-20
+     - A derivative added as another grade would have laid out release 1.3's base and patched it on spares, and every check would still have passed.
+     - high
+     - The square synthesizes ``rtl/`` and lays that out, with no step, patch or ``[frozen]`` table. Its placed netlist is proved against ``rtl/``.
+     - ``make OUTLINE=square equivalence`` proves the square's placed netlist equal to ``rtl/``; ``make OUTLINE=square equivalence_base_fault`` gives the same proof the 2:1 base's placed netlist and ends without a proof; the floorplan check finds every spare of the square unused and tied off (runs r22 and r23)
+   * - DR-21
+     - Both outlines' views were named after the top module, so a merged library would hold two ``lesath_nlec`` abstracts of different sizes, and the square's hand-off would compare against the 2:1 pin table.
+     - medium
+     - The square's views carry the cell name ``lesath_nlec_square`` and the LEF has the die's size. Its pin table in the integration notes is its own.
+     - ``make OUTLINE=square handoff handoff_check_fault`` (runs r22 and r23)

@@ -439,7 +439,76 @@ Open items
   while any row differs from what the grade's hand-off LEF and constraints
   give.
 - Both grades' views share their file and library names, so a chip that
-  needs both grades must rename one set.
+  needs both grades must rename one set. The square derivative's views have
+  a name of their own.
+
+Square derivative
+=================
+
+``lesath_nlec_square`` is release 1.4's function for a chip that gives each
+port a square slot: the same RTL, ports, behaviour, clocks, modes and port
+budgets as the 1.0 GHz grade, laid out anew in a square outline (see the
+specification, Square derivative). ``make signoff OUTLINE=square`` builds
+its views into ``build/square/handoff``.
+
+Every view carries the cell name ``lesath_nlec_square``: the GDS top cell,
+the LEF macro, the netlist's top module, the SPEF design and the Liberty
+cells and libraries (``lesath_nlec_square_SS`` and so on), so a chip library
+can hold it beside the 2:1 block's ``lesath_nlec``. The netlist's inner
+instances keep their names. ``make handoff OUTLINE=square`` checks every
+view for that name and the LEF's size against the die, and its fault run
+sees the check fail on a LEF and a netlist named ``lesath_nlec``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2:1 block, 1.0 GHz grade
+     - Square derivative
+   * - Die, LEF size
+     - 152.28 x 76.14 um
+     - 106.92 x 106.92 um (11,432 um2)
+   * - Core, rows, margins
+     - 147.96 x 73.98 um, 274 rows, 2.16 um east and west and 1.08 um north and south
+     - 104.76 x 104.76 um, 388 rows, 1.08 um on every side
+   * - Table macros (lower left, orientation)
+     - T0 (30.56, 41.42) MY, T1 (102.65, 41.42) MY, T2 (115.29, 1.10) MY, T3 (43.20, 1.10) MY
+     - T0 (34.83, 72.24) R0, T1 (63.50, 72.24) MY, T2 (63.50, 1.10) MY, T3 (34.83, 1.10) R0
+   * - Delay-line macro
+     - (2.16, 24.05) MY
+     - (1.13, 39.46) MY
+   * - Supply pins
+     - VDD and VSS on M9 (vertical) and M8 (horizontal)
+     - the same layers, M8 and M9 straps at 16.2 um both ways
+   * - Spares
+     - 608 spares and 32 ties in 32 groups; 208 used by release 1.4's patch
+     - the same pool on an 8 by 4 grid, all unused and tied off
+   * - Worst setup at SS, hold at FF
+     - +27.7 ps, +7.1 ps (release 1.4)
+     - +37.7 ps, +7.5 ps
+   * - Mean ``clk_core`` arrival at the port registers, SS
+     - 195.2 ps (release 1.2)
+     - 207.3 ps
+   * - Power on the workload, of it outside the macros
+     - 52.5 mW, 16.86 mW (release 1.4)
+     - 52.0 mW, 16.37 mW
+   * - Static IR drop
+     - 2.39%
+     - 2.43%
+
+The pins keep the 2:1 block's edges, layers, order and budgets, spread over
+the square's edges, so the rows of the square's pin table below differ from
+the 2:1 block's in their positions alone. The square's figures come from its
+recorded sign-off (run r22, attempt 3), those of the 2:1 block from the
+release runs named in the README.
+
+.. include:: pin_table_square.rst
+
+For the SRAM power statement the square counts like the 1.0 GHz grade, at
+the same clock and with the same accesses per symbol: each table macro
+draws 4.45 mW of Liberty power on the workload and the delay buffer
+2.83 mW, 35.6 mW in all with the requirements' 15.0 mW for IR analysis
+added, estimates as above.
 
 Release 1.4: revision, CLIP and spare cells
 ===========================================

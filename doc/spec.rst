@@ -481,3 +481,92 @@ which synthesis keeps (``nlec_revision``). In release 1.4's layout each bit
 is a spare tie cell of its own. A later metal revision changes a bit by
 moving its net from that tie cell to a free spare tie cell of the other
 value in the nearest group.
+
+Square derivative
+=================
+
+A chip that tiles its four ports two by two gives each Lesath-NLEC a
+square slot. ``lesath_nlec_square`` is release 1.4's function in that slot,
+as a new base-layer layout: the RTL in ``rtl/`` synthesized at the 1.0 GHz
+grade's clock and laid out from the start, so CLIP and the revision are
+ordinary synthesized logic. The top module stays ``lesath_nlec``, with
+``NUM_PRODUCTS`` = 10 and the 1.0 GHz grade's constraint files, clocks,
+modes, port budgets and power goals. ``make OUTLINE=square`` builds it in
+``build/square`` from the files in ``flow/square``, which read the 2:1
+block's flow files and leave them as they are, so both 2:1 grades keep
+building their released layouts.
+
+Outline
+-------
+
+Die and core are square. At 54% the core needs
+(4,259.7 + 322.4 + 1,357.7) / 0.54 = 10,999 um2 for the cells, their scan
+growth and the macros, which is 388.4 rows of 0.27 um. We fixed 388 rows,
+54.13% at the floorplan (389 would give 53.84%), so the core is 104.76 um a
+side. The die margin is four rows (1.08 um) on every side, which gives a
+die of 106.92 um and 11,432 um2. The 2:1 block's wider east and west
+margins only kept its die 2:1, and the routed square has no router marker
+at its east and west pins.
+
+Floorplan
+---------
+
+The lanes take the quadrants: 0 north-west, 1 north-east, 3 south-west and
+2 south-east. The pins keep the 2:1 block's edges, layers and order
+(``fir_`` west and ``ffe_`` east on M4 in lane order with lane 0 at the top,
+``ring_`` mid-north and clocks, resets and scan mid-south on M5), so each
+lane's ``fir_rx`` and ``ffe_res`` pins lie in its own half. The delay line
+stands at the west edge at mid-height with its pins east, and the
+``fir_tx`` pins beside it.
+
+The tables stand flush with the north edge (T0, T1) and the south edge
+(T3, T2), 20 um apart about the vertical centre line, with their pins
+facing their own lane: the west tables are placed R0 and face west, the
+east tables MY and face east. The band of 37.5 um between the north and
+south tables carries the west and east buses, so a north and a south table
+may share a column. We compared this with the tables on the quadrants'
+centre lines, all facing east, at placement (run r21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at placement
+     - Tables on the quadrants' centre lines
+     - Tables beside the centre line (kept)
+   * - Worst and total negative setup slack at SS
+     - -37.0 ps, -261.0 ps
+     - -36.2 ps, -101.4 ps
+   * - Failing endpoints
+     - 19
+     - 9
+   * - Global route overflow, wire length
+     - 0, 267,894 um
+     - 0, 266,797 um
+
+The worst paths of both are the X1 weight multiplies, which the tree's
+repair closes. The centre tables leave each lane's quadrant in one piece
+outside its table, and both risks of the square stay small: the mailbox
+reaches the south lanes' tables and weights with over 55 ps in hand, and
+the delay line's window reaches every quadrant with over 75 ps.
+
+Power grid, spares and scan
+---------------------------
+
+The grid is the 2:1 block's, with the M8 and M9 straps that carry the supply
+pins at 16.2 um both ways (the 2:1 block ran its M9 straps at 21.6 um along
+its longer side). The spare pool is release 1.4's, 32 groups of 19 spares
+and a tie cell, on an 8 by 4 grid that puts every point of the core within
+19.7 um of a group. Every spare is unused and tied off. The nine scan chains
+take west-to-east slabs of their clock's flops as in the 2:1 block.
+
+Power recovery
+--------------
+
+The 1.0 GHz grade's layout draws 16.7 mW outside the macros on the
+workload, over the goal of 16.5 mW. Nearly all of it is switching and
+internal power (leakage is 0.04 mW), and an LVT cell draws about a third
+more internal power than its RVT twin (an SDFHx1 1.55 against 1.13 uW). So
+after the tree's repair the square gives its setup slack back: a session of
+its own (``flow/square/power.tcl``) runs the repair's power recovery down to
+20 ps of setup margin, which moves cells with slack to higher thresholds and
+smaller sizes. In the tree's own session the same command changed nothing.

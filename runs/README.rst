@@ -363,6 +363,24 @@ fill and taps, macros aside.
      - 
      - no cell added
      - 
+   * - r21 square derivative, two floorplans placed
+     - placement and trial global route: tables beside the centre line kept over tables on the quadrants' centre lines
+     - -36.2 (-37.0 for the other)
+     - -101.4 (-261.0)
+     - 
+     - 0 (trial global route, both)
+     - 
+     - 32,270 with spares
+     - 106.92 x 106.92 die
+   * - r22 square derivative, closure
+     - sign-off of attempt 3, power recovery after the tree: SIGNOFF PASS, recorded
+     - +37.7 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 32,660 placed
+     - 11,432 die
 
 The records below give the paths and report lines behind each row.
 
@@ -385,5 +403,7 @@ The records below give the paths and report lines behind each row.
 - ``r18_patch.rst``: the metal-only patch of both grades, its derivation, the attempts at the data pins and on branches with slack, and the sign-off of attempts 9 and 14.
 - ``r19_release.rst``: the release run of 1.4 from a clean clone for both grades, with each check's summary.
 - ``r20_frozen_count.rst``: the four spare tie cells that ``frozen`` counts as added in both grades, and why no cell of the base changed.
+- ``r21_square_floorplans.rst``: the square derivative's outline, and its two floorplans compared at placement.
+- ``r22_square_closure.rst``: the square derivative's three attempts, its power recovery and its sign-off.
 
-Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3), ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 14), ``r18_fast_patched_routed.png`` (the patched fast grade of 1.4, attempt 14), and ``r18_patched_spares.png`` and ``r18_fast_patched_spares.png`` (the same two layouts with their spares marked by use, from ``make spare_picture``).
+Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3), ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 14), ``r18_fast_patched_routed.png`` (the patched fast grade of 1.4, attempt 14), and ``r18_patched_spares.png`` and ``r18_fast_patched_spares.png`` (the same two layouts with their spares marked by use, from ``make spare_picture``), ``r21_quarter_congestion.png`` and ``r21_centre_congestion.png`` (the square's two floorplans at placement) and ``r22_square_routed.png`` (the routed square derivative, attempt 3).

@@ -8,7 +8,9 @@ symbol pairs), subtracts it and adapts by sign-error LMS. It is one flat
 ASAP7 block with five SRAM macros, closed at SS (0.63 V, 100 C) in two speed
 grades: at 1.0 GHz, and at a 0.9 ns core clock (1.11 GHz) in the fast grade.
 Both grades have the same RTL, netlist, outline and pins. Release 1.4 adds a
-register by a metal-only patch on spare cells.
+register by a metal-only patch on spare cells. Release 1.5 adds
+`lesath_nlec_square`, release 1.4's function laid out anew at 1.0 GHz in a
+square outline for a chip that tiles its ports two by two.
 
 ![Routed block of the 1.0 GHz grade, run r14](runs/r14_routed.png)
 
@@ -17,6 +19,8 @@ register by a metal-only patch on spare cells.
 ![Release 1.4's patched 1.0 GHz grade, run r18, attempt 14](runs/r18_patched_routed.png)
 
 ![Release 1.4's patched fast grade, run r18, attempt 14](runs/r18_fast_patched_routed.png)
+
+![Release 1.5's square derivative, run r22, attempt 3](runs/r22_square_routed.png)
 
 ## Releases
 
@@ -29,10 +33,17 @@ Only the branch is kept, so each release is named by its commit.
 | 1.2 | 7b639e7 | r14 (`runs/r14_release.rst`) | no: power outside the macros 16.68 mW (goal 16.5) | area: synthesis at the highest effort without a power weight and with SLVT priced a tenth above its twins (`runs/r12_area.rst`); the macros' clock gates fed ahead of their registers (`runs/r13_macro_clocks.rst`); `make area_report`; the release run runs the floorplan check |
 | 1.3, 1.0 GHz grade | f224554 | r16 (`runs/r16_release.rst`) | no: power outside the macros 16.68 mW (goal 16.5) | the layout of 1.2, rebuilt from the same checkout as the fast grade |
 | 1.3, fast grade | f224554 | r16 (`runs/r16_release.rst`) | yes | a second speed grade at a 0.9 ns core clock in the same outline and pins: 1.2's netlist closed by the layout's threshold repair (`runs/r15_fast_closure.rst`); `make signoff GRADE=fast`, `make closure_map` |
-| 1.4 base, 1.0 GHz grade | this branch | r17 (`runs/r17_eco_base.rst`), working folder | no: power outside the macros 16.78 mW (goal 16.5) | release 1.3's RTL with 608 spare cells and 32 tie cells in the base layers; the timing ECO on the flow's own extraction |
-| 1.4 base, fast grade | this branch | r17, working folder | yes (SIGNOFF PASS, recorded) | as the 1.0 GHz grade's base, with the ECO holding SLVT under 24.5% |
-| 1.4, 1.0 GHz grade | this branch | r19 (`runs/r19_release.rst`), of r18's attempt 14 (`runs/r18_patch.rst`) | no: power outside the macros 16.86 mW (goal 16.5) | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 208 spares (`make patch`), joined to the base's cones on branches with slack |
-| 1.4, fast grade | this branch | r19, of r18's attempt 14 | yes (SIGNOFF PASS with `--release`, recorded) | the same change on the fast grade's base, on 208 spares (`make GRADE=fast patch`) |
+| 1.4 base, 1.0 GHz grade | bf529cb | r17 (`runs/r17_eco_base.rst`), rebuilt in r19 | no: power outside the macros 16.78 mW (goal 16.5) | release 1.3's RTL with 608 spare cells and 32 tie cells in the base layers; the timing ECO on the flow's own extraction |
+| 1.4 base, fast grade | bf529cb | r17, rebuilt in r19 | yes (SIGNOFF PASS, recorded) | as the 1.0 GHz grade's base, with the ECO holding SLVT under 24.5% |
+| 1.4, 1.0 GHz grade | e37bfbb | r19 (`runs/r19_release.rst`), of r18's attempt 14 (`runs/r18_patch.rst`) | no: power outside the macros 16.86 mW (goal 16.5) | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 208 spares (`make patch`), joined to the base's cones on branches with slack |
+| 1.4, fast grade | e37bfbb | r19, of r18's attempt 14 | yes (SIGNOFF PASS with `--release`, recorded) | the same change on the fast grade's base, on 208 spares (`make GRADE=fast patch`) |
+| 1.5, square derivative | d57c9ed | none yet; sign-off of r22's attempt 3 (`runs/r22_square_closure.rst`) | SIGNOFF PASS, recorded; the release run from a clean checkout has not finished | `lesath_nlec_square`: release 1.4's RTL synthesized and laid out anew at 1.0 GHz in a square outline of 106.92 um (`make OUTLINE=square`), power recovery after the tree |
+| 1.5, 2:1 grades | d57c9ed | none yet | as release 1.4 until the release run: the fast grade yes, the 1.0 GHz grade no | release 1.4's layouts, unchanged |
+
+Release 1.4's bases are named by bf529cb, the commit from which the release
+run r19 built them in a clean checkout (DEFs 5a9a84f5... and fe3dcf65...),
+and release 1.4 by e37bfbb, the commit that r19 signed off; 1f1c74d adds
+only r19's record.
 
 Releases 1.1 to 1.3 have the outline, the pins and the frozen
 `NUM_PRODUCTS` = 10 of 1.0, and the same behaviour at every port: the bench
@@ -49,35 +60,35 @@ outside the macros.
 
 ## Targets and results
 
-| Target | Requirement or goal | 1.0 (r09) | 1.1 (r11) | 1.2 (r14) | Fast grade, 1.3 (r16) |
-|---|---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup slack >= 0 | +35.2 ps | +34.4 ps | +37.8 ps | 0.9 ns: +30.3 ps |
-| Setup at TT and FF, func | >= 0 | +291.9 ps, +338.5 ps | +262.1 ps, +319.7 ps | +268.4 ps, +319.7 ps | +205.1 ps, +244.2 ps |
-| Hold at FF, TT and SS | >= 0 | +4.4, +8.8, +13.4 ps | +3.4, +10.3, +12.7 ps | +5.0, +10.6, +15.0 ps | +4.5, +9.4, +15.4 ps |
-| Scan shift (both clocks 100 MHz), setup at SS, TT, FF and hold at FF | >= 0 | +783.6, +858.0, +897.0 ps, +4.4 ps | +742.9, +832.9, +881.2 ps, +3.4 ps | +723.1, +821.0, +873.0 ps, +5.0 ps | +637.7, +729.0, +777.1 ps, +4.5 ps |
-| Power on the workload, TT (estimate) | 1.1: at most 55.0 mW | 61.5 mW | 52.3 mW | 52.3 mW | 56.9 mW (goal 61.0) |
-| Power outside the macros, TT | 1.1: at most 16.5 mW | 18.86 mW | **16.64 mW, open** | **16.68 mW, open** | 19.05 mW (goal 19.5) |
-| Of it registers, logic, clock tree, leakage | none | 7.55, 8.55, 2.76, 0.68 mW | 5.74, 8.60, 2.30, 0.68 mW | 5.78, 8.49, 2.41, 0.69 mW | 6.61, 9.74, 2.70, 0.73 mW |
-| Macro power, Liberty plus the requirements' 15.0 mW (estimate) | none | 42.6 mW | 35.6 mW | 35.6 mW | 37.9 mW |
-| Skew at the port registers, SS | sign-off's limit: 50 ps (clk_core) | 10.8 ps | 10.4 ps | 11.0 ps | 11.9 ps (limit 45 ps) |
-| Clock insertion at the port registers, SS | none stated | 176.6 ps | 196.0 ps | 195.2 ps | 198.9 ps |
-| Clock skew, clock slew at TT | sign-off's limit: 60 ps slew | 25.5 ps, 32.7 ps | 25.5 ps, 27.7 ps | 19.6 ps, 26.4 ps | 19.4 ps, 26.6 ps |
-| Residual latency | at most 4 cycles | 4 | 4 | 4 | 4 |
-| Table update visible | from symbol n+5 | n+5 | n+5 | n+5 | n+5 |
-| Weight update visible | by symbol n+8 | n+4 | n+4 | n+4 | n+4 |
-| Peak and sustained throughput | 4.0 and 3.2 Gsymbol/s | 4.000, 3.200 | 4.000, 3.200 | 4.000, 3.200 | 4.444, 3.556 (goal 4.44 and 3.55) |
-| SLVT share | at most 25% of cells | 8.81% | 7.43% | 10.06% | 23.18% |
-| Static IR drop | at most 3% a rail | 2.73% | 2.40% | 2.39% | 2.55% |
-| Outline | 2:1; die at most 11,595 um2 | 152.28 x 76.14 um | same | same | same |
-| Utilization with scan flops at the floorplan | 54% +/- 0.5 | 53.99% | **56.20%, open** | 54.44% | 54.41% |
-| Signal layers | up to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| DRC | no class beyond a stock block's | 0 router markers | 0 router markers | 0 router markers | 0 router markers |
-| Scan | full scan, 9 chains, flushed | 4,343 flops | 4,419 flops | 4,419 flops | 4,419 flops |
-| Cells | about 50,000 planned; at most 64,000 | 30,569 synthesized, 32,505 placed | 32,003 synthesized, 34,337 placed | 29,582 synthesized, 32,162 placed | 29,582 synthesized, 32,420 placed |
-| Cell area at the floorplan, routed | none | 4,552.2 um2, 4,746.0 um2 | 4,794.4 um2, 5,000.0 um2 | 4,601.8 um2, 4,819.2 um2 | 4,598.4 um2, 4,845.7 um2 |
-| Routed utilization, with taps | none | 56.32% | 58.64% | 56.98% | 57.23% |
-| Hold buffers (tree, global route, ECO) | none | 247 (172, 10, 65) | 331 (296, 13, 22) | 156 (143, 0, 13) | 146 (132, 6, 8) |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% |
+| Target | Requirement or goal | 1.0 (r09) | 1.1 (r11) | 1.2 (r14) | Fast grade, 1.3 (r16) | Square, 1.5 (r22) |
+|---|---|---|---|---|---|---|
+| Core clock at SS | 1.0 GHz, setup slack >= 0 | +35.2 ps | +34.4 ps | +37.8 ps | 0.9 ns: +30.3 ps | +37.7 ps |
+| Setup at TT and FF, func | >= 0 | +291.9 ps, +338.5 ps | +262.1 ps, +319.7 ps | +268.4 ps, +319.7 ps | +205.1 ps, +244.2 ps | +250.3 ps, +310.8 ps |
+| Hold at FF, TT and SS | >= 0 | +4.4, +8.8, +13.4 ps | +3.4, +10.3, +12.7 ps | +5.0, +10.6, +15.0 ps | +4.5, +9.4, +15.4 ps | +7.5, +12.2, +21.2 ps |
+| Scan shift (both clocks 100 MHz), setup at SS, TT, FF and hold at FF | >= 0 | +783.6, +858.0, +897.0 ps, +4.4 ps | +742.9, +832.9, +881.2 ps, +3.4 ps | +723.1, +821.0, +873.0 ps, +5.0 ps | +637.7, +729.0, +777.1 ps, +4.5 ps | +733.8, +827.8, +876.9 ps, +7.5 ps |
+| Power on the workload, TT (estimate) | 1.1: at most 55.0 mW | 61.5 mW | 52.3 mW | 52.3 mW | 56.9 mW (goal 61.0) | 52.0 mW |
+| Power outside the macros, TT | 1.1: at most 16.5 mW | 18.86 mW | **16.64 mW, open** | **16.68 mW, open** | 19.05 mW (goal 19.5) | 16.37 mW |
+| Of it registers, logic, clock tree, leakage | none | 7.55, 8.55, 2.76, 0.68 mW | 5.74, 8.60, 2.30, 0.68 mW | 5.78, 8.49, 2.41, 0.69 mW | 6.61, 9.74, 2.70, 0.73 mW | 5.89, 8.01, 2.47, 0.69 mW |
+| Macro power, Liberty plus the requirements' 15.0 mW (estimate) | none | 42.6 mW | 35.6 mW | 35.6 mW | 37.9 mW | 35.6 mW |
+| Skew at the port registers, SS | sign-off's limit: 50 ps (clk_core) | 10.8 ps | 10.4 ps | 11.0 ps | 11.9 ps (limit 45 ps) | 10.0 ps |
+| Clock insertion at the port registers, SS | none stated | 176.6 ps | 196.0 ps | 195.2 ps | 198.9 ps | 207.3 ps |
+| Clock skew, clock slew at TT | sign-off's limit: 60 ps slew | 25.5 ps, 32.7 ps | 25.5 ps, 27.7 ps | 19.6 ps, 26.4 ps | 19.4 ps, 26.6 ps | 17.1 ps, 25.9 ps |
+| Residual latency | at most 4 cycles | 4 | 4 | 4 | 4 | 4 |
+| Table update visible | from symbol n+5 | n+5 | n+5 | n+5 | n+5 | n+5 |
+| Weight update visible | by symbol n+8 | n+4 | n+4 | n+4 | n+4 | n+4 |
+| Peak and sustained throughput | 4.0 and 3.2 Gsymbol/s | 4.000, 3.200 | 4.000, 3.200 | 4.000, 3.200 | 4.444, 3.556 (goal 4.44 and 3.55) | 4.000, 3.200 |
+| SLVT share | at most 25% of cells | 8.81% | 7.43% | 10.06% | 23.18% | 12.03% |
+| Static IR drop | at most 3% a rail | 2.73% | 2.40% | 2.39% | 2.55% | 2.43% |
+| Outline | 2:1; die at most 11,595 um2 | 152.28 x 76.14 um | same | same | same | square, at most 108.0 um a side and 11,664 um2: 106.92 x 106.92 um |
+| Utilization with scan flops at the floorplan | 54% +/- 0.5 | 53.99% | **56.20%, open** | 54.44% | 54.41% | 54.13% |
+| Signal layers | up to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| DRC | no class beyond a stock block's | 0 router markers | 0 router markers | 0 router markers | 0 router markers | 0 router markers |
+| Scan | full scan, 9 chains, flushed | 4,343 flops | 4,419 flops | 4,419 flops | 4,419 flops | 4,423 flops |
+| Cells | about 50,000 planned; at most 64,000 | 30,569 synthesized, 32,505 placed | 32,003 synthesized, 34,337 placed | 29,582 synthesized, 32,162 placed | 29,582 synthesized, 32,420 placed | 29,526 synthesized, 32,660 placed |
+| Cell area at the floorplan, routed | none | 4,552.2 um2, 4,746.0 um2 | 4,794.4 um2, 5,000.0 um2 | 4,601.8 um2, 4,819.2 um2 | 4,598.4 um2, 4,845.7 um2 | 4,582.6 um2, 4,817.1 um2 |
+| Routed utilization, with taps | none | 56.32% | 58.64% | 56.98% | 57.23% | 56.87% |
+| Hold buffers (tree, global route, ECO) | none | 247 (172, 10, 65) | 331 (296, 13, 22) | 156 (143, 0, 13) | 146 (132, 6, 8) | 172 (139, 2, 31) |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% |
 
 Bench figures come from the bench's own runs, the SLVT share from
 `scripts/vt_share.py`, the hold buffers from `make hold_report` and the
@@ -88,23 +99,53 @@ r16, which reproduced the pre-release sign-off of r15
 a 0.9 ns clock, power at most 61.0 mW and 19.5 mW outside the macros (1.2's
 energy per symbol and 5% for faster cells), and 4.44 and 3.55 Gsymbol/s.
 Release 1.3's 1.0 GHz grade is the layout of 1.2, to the same DEF, so its
-figures are those of the 1.2 column. Figures that pass through the macros rest on
+figures are those of the 1.2 column. The square's column is its recorded
+sign-off (run r22, attempt 3), against the 1.0 GHz grade's goals and its own
+outline goals. Figures that pass through the macros rest on
 their typical-only abstract views and are estimates.
 
 Cell area by class, from `make area_report` on the floorplan DEF and the
 sign-off DEF of each release run (um2):
 
-| Class | 1.0 floorplan, routed | 1.1 floorplan, routed | 1.2 floorplan, routed | Fast grade floorplan, routed |
-|---|---|---|---|---|
-| Registers | 1,583.7, 1,587.5 | 1,611.8, 1,613.7 | 1,612.5, 1,615.0 | 1,611.9, 1,618.2 |
-| Clock gates | 18.9, 18.9 | 32.8, 33.1 | 32.8, 37.2 | 32.8, 37.2 |
-| Inverters (behind register QN) | 310.9 (133.4), 349.1 (141.7) | 289.4 (97.6), 341.5 (102.2) | 266.8 (91.8), 326.5 (93.2) | 266.1 (91.3), 337.7 (95.2) |
-| Buffers | 0.7, 53.5 | 6.2, 52.6 | 5.6, 57.1 | 5.3, 60.0 |
-| Logic | 2,638.0, 2,648.8 | 2,854.1, 2,854.9 | 2,684.0, 2,691.0 | 2,682.3, 2,700.6 |
-| Hold buffers | 0.0, 19.6 | 0.1, 29.2 | 0.1, 14.0 | 0.1, 12.1 |
-| Clock-tree buffers | 0.0, 46.9 | 0.0, 52.0 | 0.0, 55.1 | 0.0, 55.8 |
-| Scan-enable tree | 0.0, 21.7 | 0.0, 23.1 | 0.0, 23.4 | 0.0, 24.2 |
-| Standard cells | 4,552.2, 4,746.0 | 4,794.4, 5,000.0 | 4,601.8, 4,819.2 | 4,598.4, 4,845.7 |
+| Class | 1.0 floorplan, routed | 1.1 floorplan, routed | 1.2 floorplan, routed | Fast grade floorplan, routed | Square floorplan, routed |
+|---|---|---|---|---|---|
+| Registers | 1,583.7, 1,587.5 | 1,611.8, 1,613.7 | 1,612.5, 1,615.0 | 1,611.9, 1,618.2 | 1,612.3, 1,634.5 |
+| Clock gates | 18.9, 18.9 | 32.8, 33.1 | 32.8, 37.2 | 32.8, 37.2 | 32.8, 37.2 |
+| Inverters (behind register QN) | 310.9 (133.4), 349.1 (141.7) | 289.4 (97.6), 341.5 (102.2) | 266.8 (91.8), 326.5 (93.2) | 266.1 (91.3), 337.7 (95.2) | 265.1 (89.9), 331.5 (97.4) |
+| Buffers | 0.7, 53.5 | 6.2, 52.6 | 5.6, 57.1 | 5.3, 60.0 | 2.7, 55.2 |
+| Logic | 2,638.0, 2,648.8 | 2,854.1, 2,854.9 | 2,684.0, 2,691.0 | 2,682.3, 2,700.6 | 2,669.7, 2,660.6 |
+| Hold buffers | 0.0, 19.6 | 0.1, 29.2 | 0.1, 14.0 | 0.1, 12.1 | 0.0, 15.2 |
+| Clock-tree buffers | 0.0, 46.9 | 0.0, 52.0 | 0.0, 55.1 | 0.0, 55.8 | 0.0, 59.4 |
+| Scan-enable tree | 0.0, 21.7 | 0.0, 23.1 | 0.0, 23.4 | 0.0, 24.2 | 0.0, 23.5 |
+| Standard cells | 4,552.2, 4,746.0 | 4,794.4, 5,000.0 | 4,601.8, 4,819.2 | 4,598.4, 4,845.7 | 4,582.6, 4,817.1 |
+
+## Release 1.5: the square derivative
+
+`lesath_nlec_square` is release 1.4's function for a chip that gives each
+port a square slot. It is a new base-layer layout, not a patch: `make
+OUTLINE=square` synthesizes `rtl/` and lays it out in `build/square` from
+the files in `flow/square`, at the 1.0 GHz grade's clock, constraints,
+budgets and power goals (see the specification, Square derivative). The
+released 2:1 flow files are not edited, so both grades of release 1.4 still
+build their released layouts.
+
+- **Outline.** A square core of 388 rows (104.76 um) at 54.13% with the
+  spares beside it at 54.78%, 1.08 um margins on every side, and a die of
+  106.92 x 106.92 um (11,432 um2, against at most 108.0 um a side and
+  11,664 um2).
+- **Floorplan.** Lanes in quadrants, tables flush with the north and south
+  edges 20 um apart about the centre line and facing their lanes, the delay
+  line at the west edge. It was kept over tables on the quadrants' centre
+  lines for its total negative slack at placement (-101.4 against
+  -261.0 ps, run r21).
+- **Power.** A power recovery after the clock tree gives the setup slack
+  back as higher thresholds and smaller cells, which took the power outside
+  the macros from 16.71 to 16.37 mW (goal 16.5 mW, run r22).
+- **Sign-off.** SIGNOFF PASS, recorded, with +37.7 ps of setup at SS and
+  +7.5 ps of hold at FF (run r22, attempt 3). Its placed netlist is proved
+  equal to `rtl/`, and the same proof on the 2:1 base's netlist fails. The
+  hand-off views carry the cell name `lesath_nlec_square`, with the pin
+  table of its own in the integration notes.
 
 ## Release 1.4: a metal-only change on spare cells
 
@@ -152,6 +193,24 @@ the macros in the 1.0 GHz grade (16.78 to 16.86 mW) and 0.09 mW in the fast
 grade (19.28 to 19.37 mW); we did not split those figures by cell.
 
 ## Closed and open
+
+Closed in release 1.5:
+
+- The square derivative `lesath_nlec_square`, signed off at 1.0 GHz with
+  its power goals met (16.37 mW outside the macros), the first layout of
+  this function to meet the goal of 16.5 mW. Its floorplan check fails on
+  the 2:1 floorplan, its equivalence proof on the 2:1 base's netlist, and
+  its hand-off check on views named `lesath_nlec`.
+- `frozen`'s count of 4 cells added in release 1.4 is the four spare tie
+  cells that the patch wired. Their names, masters and places are the
+  base's, so no cell of the base changed (run r20).
+- The patched layouts' pictures with the used spares marked
+  (`make spare_picture`, `runs/r18_patched_spares.png`,
+  `runs/r18_fast_patched_spares.png`).
+- CLIP's priority of a full-scale residual over a clearing write at the same
+  edge, proved on the mailbox (`make clip_priority`) and checked in every
+  `make sim` run and in the square's extra bench, each failing on a mailbox
+  in which the clear wins.
 
 Closed in release 1.4:
 
@@ -215,13 +274,16 @@ Open:
 The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, and the tools listed in
 [tools/README.rst](tools/README.rst), which also says which tool runs each step.
+The hand-off check and the square's GDS renaming need a Python with the
+klayout module, named by `$PYTHON_EXE` (`python3` if unset).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL; synthesis, floorplan and placement; the floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed block; the own checks on bad inputs; then the fast grade's bench at 0.9 ns, its placement, floorplan check and early sign-off |
+| `make ci` | the test command: bench, coverage and mutants on the RTL; synthesis, floorplan and placement; the floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed block; the own checks on bad inputs; then the fast grade's bench at 0.9 ns, its placement, floorplan check and early sign-off; then the square derivative's synthesis, placement, floorplan check and its fault on the 2:1 floorplan, equivalence with `rtl/` and its fault on the 2:1 base's netlist, and early sign-off |
 | `STEP=base` | with any target below: release 1.4's base, release 1.3's RTL and testbench (`base/`) laid out with the spare cells and signed off as `lesath_nlec_base` or `lesath_nlec_fast_base`; the default, `STEP=patch`, is release 1.4, the base's layout patched to the RTL in `rtl/` |
 | `make patch` | the metal-only patch: the new RTL's synthesis, the changed registers, the patch mapped onto the base's free spares, joined to the base's cones on branches with slack, connected and routed on the base's routed database (`scripts/eco`, `flow/patch_slack.tcl`, `flow/patch.tcl`) |
 | `make extraction_delta` | setup and hold at the worst ends on the flow's extraction against the sign-off's parasitics of the same layout, which sets the ECO's hold margin |
+| `OUTLINE=square` | with any target below: the square derivative in `build/square`, release 1.4's RTL laid out anew at 1.0 GHz and signed off as `lesath_nlec_square`; no step and no patch; its floorplan check is `make square_layout_check` (`square_outline_fault` runs it on the 2:1 floorplan), `make placement_figures` gives a placement's slack, trial route and pictures, and `make equivalence_base_fault` runs its proof on the 2:1 base's netlist |
 | `GRADE=fast` | with any target below: the fast grade at a 0.9 ns core clock, in `build/fast`, signed off as `lesath_nlec_fast` (the default, `GRADE=base`, is the 1.0 GHz grade in `build`) |
 | `make model`, `make sim` | the reference model through the linter; every bench run in the simulator, with the CLIP check bound into the mailbox |
 | `make synth`, `make floorplan`, `make place` | one stage each, redone when its inputs' content changes |
@@ -234,6 +296,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 | `make closure_map` | the worst setup and hold path to every endpoint near zero at SS and FF in both modes on sign-off's parasitics, by path class and unit, with cell and net delay; `CLOSURE_DATABASE` and `CLOSURE_SPEF_DIR` name another layout; `make closure_map_fault` shows it failing on bad reports |
 | `make proofs` | equivalence proofs of the mutants that no bench can catch; `make proofs_fault` shows the harness failing on a mutant that the bench catches |
 | `make clip_priority` | the proof that a full-scale residual keeps its CLIP flag against a clearing write at the same edge; `make clip_priority_fault` shows it and the bound check of `make sim` failing on a mailbox in which the clear wins |
+| `make spare_picture` | the patched layout with its used spares marked (`make spare_picture_fault` shows it failing on three bad lists) |
 
 `build/` holds every result and is never committed. The fast grade's
 results are in `build/fast`.
@@ -255,7 +318,9 @@ results are in `build/fast`.
   mutant of that priority would survive there; none was drawn.
   `make clip_priority` proves the priority on the mailbox alone, and
   `make sim` binds a check of it into the mailbox, which the sign-off's
-  bench can't hold because it may not reach inside the design.
+  bench can't hold because it may not reach inside the design. The square's
+  configuration runs it as an extra bench, which counts in coverage and
+  mutants but not at a release.
 - The patch is derived from the two netlists with every register state free,
   so it also matches the new RTL in states that no run reaches. That is what
   the sign-off's equivalence check compares, and it costs gates (step
