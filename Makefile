@@ -191,12 +191,13 @@ endif
 # floorplan check, which decides the utilization target, then the hold
 # buffers by stage, the hold slack at their ends on its parasitics, the
 # timing of the clock gates, the power by unit, the cell area by class
-# and unit, and the setup and hold paths by path class (closure map)
+# and unit, and the setup and hold paths by path class (closure map).
+# SIGNOFF_FLAGS=--release applies the release bars in the same run.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory handoff handoff_check_fault HANDOFF_FROM=$(if $(filter patch,$(STEP)),patch,eco)
 	$(MAKE) --no-print-directory $(LAYOUT_CHECK)
 	$(MAKE) --no-print-directory own_checks
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)
 	$(MAKE) --no-print-directory hold_report hold_account gate_timing power_report area_report
 	$(MAKE) --no-print-directory closure_map closure_map_fault
