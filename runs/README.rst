@@ -381,6 +381,15 @@ fill and taps, macros aside.
      - 0
      - 32,660 placed
      - 11,432 die
+   * - r23 release run of 1.5, square and both 2:1 grades, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``: square SIGNOFF PASS; fast grade SIGNOFF PASS; 1.0 GHz grade FAIL on the power goal alone
+     - +37.7 square, +32.5 fast, +27.7 1.0 GHz (sign-off)
+     - 0
+     - +7.5 square, +7.5 fast, +7.1 1.0 GHz (sign-off)
+     - 0
+     - 0
+     - DEFs equal r19's and r22's
+     - 11,432 and 11,595 die
 
 The records below give the paths and report lines behind each row.
 
@@ -405,5 +414,6 @@ The records below give the paths and report lines behind each row.
 - ``r20_frozen_count.rst``: the four spare tie cells that ``frozen`` counts as added in both grades, and why no cell of the base changed.
 - ``r21_square_floorplans.rst``: the square derivative's outline, and its two floorplans compared at placement.
 - ``r22_square_closure.rst``: the square derivative's three attempts, its power recovery and its sign-off.
+- ``r23_release.rst``: the release run of 1.5 from a clean clone, the square derivative and both 2:1 grades, with each design's summary.
 
 Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3), ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 14), ``r18_fast_patched_routed.png`` (the patched fast grade of 1.4, attempt 14), and ``r18_patched_spares.png`` and ``r18_fast_patched_spares.png`` (the same two layouts with their spares marked by use, from ``make spare_picture``), ``r21_quarter_congestion.png`` and ``r21_centre_congestion.png`` (the square's two floorplans at placement) and ``r22_square_routed.png`` (the routed square derivative, attempt 3).

@@ -37,8 +37,8 @@ Only the branch is kept, so each release is named by its commit.
 | 1.4 base, fast grade | bf529cb | r17, rebuilt in r19 | yes (SIGNOFF PASS, recorded) | as the 1.0 GHz grade's base, with the ECO holding SLVT under 24.5% |
 | 1.4, 1.0 GHz grade | e37bfbb | r19 (`runs/r19_release.rst`), of r18's attempt 14 (`runs/r18_patch.rst`) | no: power outside the macros 16.86 mW (goal 16.5) | CLIP at 0x0005 and the revision in INFO, made by a metal-only patch on 208 spares (`make patch`), joined to the base's cones on branches with slack |
 | 1.4, fast grade | e37bfbb | r19, of r18's attempt 14 | yes (SIGNOFF PASS with `--release`, recorded) | the same change on the fast grade's base, on 208 spares (`make GRADE=fast patch`) |
-| 1.5, square derivative | d57c9ed | none yet; sign-off of r22's attempt 3 (`runs/r22_square_closure.rst`) | SIGNOFF PASS, recorded; the release run from a clean checkout has not finished | `lesath_nlec_square`: release 1.4's RTL synthesized and laid out anew at 1.0 GHz in a square outline of 106.92 um (`make OUTLINE=square`), power recovery after the tree |
-| 1.5, 2:1 grades | d57c9ed | none yet | as release 1.4 until the release run: the fast grade yes, the 1.0 GHz grade no | release 1.4's layouts, unchanged |
+| 1.5, square derivative | f663898 | r23 (`runs/r23_release.rst`), of r22's attempt 3 (`runs/r22_square_closure.rst`) | yes (SIGNOFF PASS with `--release`, recorded) | `lesath_nlec_square`: release 1.4's RTL synthesized and laid out anew at 1.0 GHz in a square outline of 106.92 um (`make OUTLINE=square`), power recovery after the tree |
+| 1.5, 2:1 grades | f663898 | r23 | as release 1.4: the fast grade yes (SIGNOFF PASS with `--release`), the 1.0 GHz grade no (power outside the macros 16.86 mW, goal 16.5) | release 1.4's layouts, rebuilt in r23 to r19's DEFs |
 
 Release 1.4's bases are named by bf529cb, the commit from which the release
 run r19 built them in a clean checkout (DEFs 5a9a84f5... and fe3dcf65...),
@@ -142,7 +142,10 @@ build their released layouts.
   back as higher thresholds and smaller cells, which took the power outside
   the macros from 16.71 to 16.37 mW (goal 16.5 mW, run r22).
 - **Sign-off.** SIGNOFF PASS, recorded, with +37.7 ps of setup at SS and
-  +7.5 ps of hold at FF (run r22, attempt 3). Its placed netlist is proved
+  +7.5 ps of hold at FF (run r22, attempt 3), and SIGNOFF PASS with
+  `--release` in the release run r23 from a clean checkout, which also
+  rebuilt both 2:1 grades to release 1.4's DEFs with r19's verdicts. **The
+  square derivative of release 1.5 is signed off.** Its placed netlist is proved
   equal to `rtl/`, and the same proof on the 2:1 base's netlist fails. The
   hand-off views carry the cell name `lesath_nlec_square`, with the pin
   table of its own in the integration notes.
