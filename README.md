@@ -271,6 +271,10 @@ Open:
   BUFx4 could go at a gain) did not lower it. What is left is mostly the
   lanes' Volterra multiply, update and product logic (6.6 mW) and their
   registers (3.8 mW), which work on every symbol.
+  The square derivative's power recovery after the tree (run r22) took the
+  same function from 16.71 to 16.37 mW in its own layout. It would need a
+  new base layout of the 2:1 grade, whose released layers release 1.5
+  leaves as they are, so it was not tried there.
 
 ## Building
 
