@@ -116,9 +116,9 @@ Other reports of attempt 3
 
 The equivalence of the placed netlist with ``rtl/`` passed in 34 s. Given
 the 2:1 base's placed netlist instead, the same proof found no relation
-between the registers (3,790 points differ, the four CLIP flags of
-``rtl/`` have no partner) and ended INCONCLUSIVE after its full budget of
-1,800 s; ``make equivalence_base_fault`` repeats it with 120 s.
+between the registers (3,790 points differ, and four registers of
+``rtl/``, as many as CLIP has flags, have no partner) and ended without a proof after its full budget
+of 1,800 s; ``make equivalence_base_fault`` repeats it with 120 s.
 
 Not done
 --------
