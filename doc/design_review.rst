@@ -107,7 +107,7 @@ square derivative's plan gave DR-17 to DR-21.
      - No check could tell a square from the 2:1 outline, so a derivative built from a copied configuration would have been signed off at 152.28 x 76.14 um.
      - high
      - The square's limits bound width, height and their difference. Its floorplan check reads its figures from ``flow/square/outline.json`` (1:1 die and core within one site, 388 rows, tables that may face west).
-     - ``make OUTLINE=square square_outline_fault``: the square's check fails on the released 2:1 floorplan on the die, the core and the row count, and passes on its own (runs r21 and r23)
+     - ``make OUTLINE=square square_outline_fault``: the square's check fails on the released 2:1 floorplan on the die, the core and the row count, and passes on its own (runs r22 and r23)
    * - DR-19
      - Editing the released floorplan, spare grid and check scripts for the square would change the content stamps of both grades' base and patch, and the released layouts would no longer be what a checkout builds.
      - high
