@@ -162,14 +162,20 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 	grep 'FLW-0943\] Spare flops are not tied off at spare_[^ ]*/CLK, ' $(CHECK_OUT)/stitch_spare_named.log
 	@echo "Own checks on bad inputs: all seven failed as they must"
 
-# Continuous integration: the 1.0 GHz grade, then the fast grade's bench at
-# its clock, its placement, floorplan check and early sign-off, then the
-# square derivative through placement, its floorplan check, its equivalence
-# with rtl/ and the early sign-off
+# Continuous integration: the 1.0 GHz grade, then side by side the fast
+# grade's bench at its clock, its placement, floorplan check and early
+# sign-off, and the square derivative through placement, its floorplan
+# check, its equivalence with rtl/ and the early sign-off. One after the
+# other they took 25.6 minutes on an idle machine.
 .PHONY: ci ci_fast ci_square
 ci: bench place layout_check equivalence early own_check_faults
-	$(MAKE) --no-print-directory GRADE=fast ci_fast
-	$(MAKE) --no-print-directory OUTLINE=square ci_square
+	mkdir -p $(CHECK_OUT)
+	$(MAKE) --no-print-directory GRADE=fast ci_fast > $(CHECK_OUT)/ci_fast.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory OUTLINE=square ci_square > $(CHECK_OUT)/ci_square.log 2>&1; square=$$?; \
+	wait $$fast; fast=$$?; \
+	cat $(CHECK_OUT)/ci_fast.log $(CHECK_OUT)/ci_square.log; \
+	echo "CI: fast grade exit $$fast, square derivative exit $$square"; \
+	[ $$fast -eq 0 ] && [ $$square -eq 0 ]
 	@echo "CI: all steps passed, both grades and the square derivative"
 
 ci_fast: place layout_check early
@@ -181,7 +187,7 @@ ci_square: place square_layout_check square_outline_fault equivalence equivalenc
 .PHONY: own_checks
 ifeq ($(OUTLINE),square)
 own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
-  clip_priority clip_priority_fault square_outline_fault
+  clip_priority clip_priority_fault square_outline_fault equivalence_base_fault
 else
 own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
   clip_priority clip_priority_fault base_origin base_origin_fault
