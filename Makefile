@@ -166,7 +166,8 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 # grade's bench at its clock, its placement, floorplan check and early
 # sign-off, and the square derivative through placement, its floorplan
 # check, its equivalence with rtl/ and the early sign-off. One after the
-# other they took 25.6 minutes on an idle machine.
+# other, with the square's equivalence fault, they took 25.6 minutes on an
+# idle machine, and side by side 22.1.
 .PHONY: ci ci_fast ci_square
 ci: bench place layout_check equivalence early own_check_faults
 	mkdir -p $(CHECK_OUT)
@@ -181,7 +182,9 @@ ci: bench place layout_check equivalence early own_check_faults
 ci_fast: place layout_check early
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_OUT)/bench
 
-ci_square: place square_layout_check square_outline_fault equivalence equivalence_base_fault early
+# The equivalence fault on the 2:1 base's netlist (2 minutes) is left to the
+# square's own checks in make signoff.
+ci_square: place square_layout_check square_outline_fault equivalence early
 
 # Own checks of what the sign-off does not judge
 .PHONY: own_checks

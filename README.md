@@ -286,7 +286,7 @@ klayout module, named by `$PYTHON_EXE` (`python3` if unset).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL; synthesis, floorplan and placement; the floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed block; the own checks on bad inputs; then the fast grade's bench at 0.9 ns, its placement, floorplan check and early sign-off; then the square derivative's synthesis, placement, floorplan check and its fault on the 2:1 floorplan, equivalence with `rtl/` and its fault on the 2:1 base's netlist, and early sign-off |
+| `make ci` | the test command: bench, coverage and mutants on the RTL; synthesis, floorplan and placement; the floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed block; the own checks on bad inputs; then, side by side, the fast grade's bench at 0.9 ns, its placement, floorplan check and early sign-off, and the square derivative's synthesis, placement, floorplan check and its fault on the 2:1 floorplan, equivalence with `rtl/` and early sign-off; the square's equivalence fault on the 2:1 base's netlist is left to `make signoff OUTLINE=square` (own checks), to keep CI near 20 minutes |
 | `STEP=base` | with any target below: release 1.4's base, release 1.3's RTL and testbench (`base/`) laid out with the spare cells and signed off as `lesath_nlec_base` or `lesath_nlec_fast_base`; the default, `STEP=patch`, is release 1.4, the base's layout patched to the RTL in `rtl/` |
 | `make patch` | the metal-only patch: the new RTL's synthesis, the changed registers, the patch mapped onto the base's free spares, joined to the base's cones on branches with slack, connected and routed on the base's routed database (`scripts/eco`, `flow/patch_slack.tcl`, `flow/patch.tcl`) |
 | `make extraction_delta` | setup and hold at the worst ends on the flow's extraction against the sign-off's parasitics of the same layout, which sets the ECO's hold margin |
