@@ -167,7 +167,7 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 # sign-off, and the square derivative through placement, its floorplan
 # check, its equivalence with rtl/ and the early sign-off. One after the
 # other, with the square's equivalence fault, they took 25.6 minutes on an
-# idle machine, and side by side 22.1.
+# idle machine, side by side 22.1, and side by side without the fault 18.7.
 .PHONY: ci ci_fast ci_square
 ci: bench place layout_check equivalence early own_check_faults
 	mkdir -p $(CHECK_OUT)

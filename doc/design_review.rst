@@ -117,7 +117,7 @@ square derivative's plan gave DR-17 to DR-21.
      - A derivative added as another grade would have laid out release 1.3's base and patched it on spares, and every check would still have passed.
      - high
      - The square synthesizes ``rtl/`` and lays that out, with no step, patch or ``[frozen]`` table. Its placed netlist is proved against ``rtl/``.
-     - ``make OUTLINE=square equivalence`` proves the square's placed netlist equal to ``rtl/``; ``make OUTLINE=square equivalence_base_fault`` gives the same proof the 2:1 base's placed netlist and ends without a proof; the floorplan check finds every spare of the square unused and tied off (runs r22 and r23)
+     - ``make OUTLINE=square equivalence`` proves the square's placed netlist equal to ``rtl/``; ``make OUTLINE=square equivalence_base_fault`` gives the same proof the 2:1 base's placed netlist and ends without a proof; the floorplan check finds every spare of the square unused and tied off (run r22, the release run r23 and its CI runs)
    * - DR-21
      - Both outlines' views were named after the top module, so a merged library would hold two ``lesath_nlec`` abstracts of different sizes, and the square's hand-off would compare against the 2:1 pin table.
      - medium

@@ -82,11 +82,17 @@ Continuous integration
 ======================
 
 ``.ci/run`` passed on commit d57c9ed in a clean clone with an empty HOME
-in 22 minutes 45 seconds. It ran beside this run's layout builds and a
-sign-off, so the machine was loaded; its idle time was not measured. The
-square derivative's part is its synthesis, placement, floorplan check and
-fault, equivalence (34 s alone) and fault (about 2 minutes) and early
-sign-off.
+in 22 minutes 45 seconds, beside this run's layout builds and a sign-off.
+On an idle machine the same steps took 25 minutes 37 seconds (commit
+220e221), the fast grade's and the square's steps one after the other. With
+those two side by side it took 22 minutes 9 seconds (commit 6439657), in
+which the square's steps were the longer: synthesis 2 minutes, placement
+1.5, equivalence 0.5, the equivalence fault on the 2:1 base's netlist 2.5
+and the early sign-off 3. The fault then moved to the square's own checks
+in ``make signoff``, which this release run had run before that change, so
+the fault was seen in these CI runs and in run r22, not in r23's own checks.
+With that change CI passed in 18 minutes 44 seconds on an idle machine
+(commit 5f52928).
 
 Not done
 ========
