@@ -448,3 +448,60 @@ spare_picture_fault: $(USED_SPARES)
 	grep 'FLW-0972\] Used spare spare_g99_nand2_1 is not in ' $(SPARE_FAULTS)/unknown.log
 	grep 'FLW-0973\] Used spare spare_g[0-9]*_.* is connected only to its group' $(SPARE_FAULTS)/free.log
 	@echo "Spare picture on bad inputs: all three failed as they must"
+
+# Setup slack on placement estimates of the tree's database (after any power
+# recovery), as the recovery times it, against sign-off's parasitics of the
+# finished layout, in both modes at SS: the difference at the worst ends by
+# the estimate sets the power recovery's margin (Revision B in the
+# specification). ESTIMATE_DATABASE, DELTA_DATABASE and DELTA_SIGNOFF_RUN
+# may name another build's databases and sign-off run, which must have
+# judged the DEF beside DELTA_DATABASE.
+ESTIMATE_DIR ?= $(LAYOUT_WORK)/estimate
+ESTIMATE_DATABASE ?= $(LAYOUT_RESULTS)/4_cts.odb
+ECO_SETUP_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/backend.mk)
+
+.PHONY: estimate_delta
+estimate_delta:
+	for database in $(ESTIMATE_DATABASE) $(DELTA_DATABASE); do \
+	  test -f $$database || { echo "ESTIMATE DELTA FAIL: no database $$database"; exit 1; }; \
+	done
+	test -f $(DELTA_SIGNOFF_RUN)/report.json || \
+	  { echo "ESTIMATE DELTA FAIL: no sign-off report in $(DELTA_SIGNOFF_RUN)"; exit 1; }
+	built=$$(sha256sum < $(DELTA_DEF) | cut -d' ' -f1); \
+	grep -q '/\(final\|patched\)/$(TOP)\.def": "'$$built'"' $(DELTA_SIGNOFF_RUN)/report.json || \
+	  { echo "ESTIMATE DELTA FAIL: $(DELTA_SIGNOFF_RUN) did not judge $(DELTA_DEF)"; exit 1; }
+	mkdir -p $(ESTIMATE_DIR)
+	rm -f $(ESTIMATE_DIR)/*.tsv
+	$(call flatten_sdc,constraints/func.sdc,$(ESTIMATE_DIR)/func.sdc)
+	$(call flatten_sdc,constraints/shift.sdc,$(ESTIMATE_DIR)/shift.sdc)
+	for mode in func shift; do \
+	  for source in placement signoff; do \
+	    database=$$([ $$source = placement ] && echo $(abspath $(ESTIMATE_DATABASE)) || echo $(abspath $(DELTA_DATABASE))); \
+	    parasitics=$$([ $$source = placement ] && echo placement || echo $(abspath $(DELTA_SIGNOFF_RUN))/parasitics/SS.spef); \
+	    stem=$${mode}_setup_$$source; \
+	    $(ORFS) DELTA_DATABASE=$$database RUN_SCRIPT=$(abspath scripts/extraction_delta.tcl) \
+	      LOG_DIR=$(abspath $(ESTIMATE_DIR)) RUN_LOG_NAME_STEM=$$stem DELTA_SDC=$(abspath $(ESTIMATE_DIR))/$$mode.sdc \
+	      DELTA_CORNER=slow DELTA_PARASITICS=$$parasitics DELTA_REPORT=$(abspath $(ESTIMATE_DIR))/$$stem.tsv \
+	      run > /dev/null || { grep -h 'FAIL\|Error' $(ESTIMATE_DIR)/$$stem.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/estimate_summary.py --eco-margin $(ECO_SETUP_MARGIN) $(ESTIMATE_DIR)
+
+# The summary must fail on a report cut short and on one with an unread row
+.PHONY: estimate_delta_fault
+estimate_delta_fault:
+	@echo "Estimate delta on bad inputs: each must fail"
+	rm -rf $(ESTIMATE_DIR)/faults
+	for fault in cut row; do \
+	  mkdir -p $(ESTIMATE_DIR)/faults/$$fault && cp $(ESTIMATE_DIR)/*.tsv $(ESTIMATE_DIR)/faults/$$fault/ || exit 1; \
+	done
+	sed -i '/^# endpoints: /d' $(ESTIMATE_DIR)/faults/cut/func_setup_signoff.tsv
+	awk '!done && /\t-?[0-9.]+$$/ {sub(/\t-?[0-9.]+$$/, "\t?"); done = 1} {print}' \
+	  $(ESTIMATE_DIR)/func_setup_placement.tsv > $(ESTIMATE_DIR)/faults/row/func_setup_placement.tsv
+	for fault in cut row; do \
+	  ! python3 scripts/estimate_summary.py --eco-margin $(ECO_SETUP_MARGIN) $(ESTIMATE_DIR)/faults/$$fault \
+	    > $(ESTIMATE_DIR)/faults/$$fault.log || exit 1; \
+	done
+	grep 'ESTIMATE DELTA FAIL: .*no endpoint count' $(ESTIMATE_DIR)/faults/cut.log
+	grep "ESTIMATE DELTA FAIL: .*cannot read '.*?'" $(ESTIMATE_DIR)/faults/row.log
+	@echo "Estimate delta on bad inputs: both failed as they must"

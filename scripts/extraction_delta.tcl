@@ -12,7 +12,7 @@ foreach {name what} {DELTA_DATABASE database DELTA_SDC constraints} {
   }
 }
 set parasitics $::env(DELTA_PARASITICS)
-if {$parasitics ne "flow" && ![file isfile $parasitics]} {
+if {$parasitics ni {flow placement} && ![file isfile $parasitics]} {
   fail "no parasitics $parasitics"
 }
 set corner $::env(DELTA_CORNER)
@@ -28,26 +28,39 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics
 # The flow's own are extracted, written and read back as the ECO stage does
-# it, since the layout tool times no extracted wire until read_spef.
+# it, since the layout tool times no extracted wire until read_spef. The
+# placement estimate is the one that the repairs before routing time, on a
+# database from before routing.
 set source signoff
-if {$parasitics eq "flow"} {
+if {$parasitics eq "placement"} {
+  set source placement
+} elseif {$parasitics eq "flow"} {
   set source flow
   set parasitics [file rootname $::env(DELTA_REPORT)].spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $parasitics
 }
-read_spef $parasitics
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation \
-    -> unannotated partial]} {
-  fail "cannot read the parasitic annotation of $parasitics: $annotation"
+if {$source eq "placement"} {
+  set parasitics "placement estimate"
+  set unannotated 0
+  set partial 0
+} else {
+  read_spef $parasitics
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation \
+      -> unannotated partial]} {
+    fail "cannot read the parasitic annotation of $parasitics: $annotation"
+  }
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(DELTA_SDC)
 set_propagated_clock [get_clocks {clk_core clk_ring}]
 set_cmd_units -time ps -capacitance fF
+if {$source eq "placement"} {
+  estimate_parasitics -placement
+}
 
 # Endpoints, worst first
 set side [dict get {slow max fast min} $corner]

@@ -8,7 +8,7 @@ import sys
 
 CHECKS = [("func", "setup", "slow"), ("func", "hold", "fast"), ("shift", "setup", "slow"), ("shift", "hold", "fast")]
 SOURCES = ("flow", "signoff")
-HEADER = re.compile(r"^# extraction delta: (setup|hold), corner (slow|fast), parasitics (flow|signoff), times in ps$")
+HEADER = re.compile(r"^# extraction delta: (setup|hold), corner (slow|fast), parasitics (flow|placement|signoff), times in ps$")
 ANNOTATION = re.compile(r"^# unannotated drivers: ([0-9]+), partially: ([0-9]+)$")
 WORST = re.compile(r"^# worst slack: (-?[0-9]+\.[0-9]+)$")
 ROW = re.compile(r"^(\S+)\t(-?[0-9]+\.[0-9]+)$")
