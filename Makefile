@@ -201,12 +201,25 @@ endif
 # buffers by stage, the hold slack at their ends on its parasitics, the
 # timing of the clock gates, the power by unit, the cell area by class
 # and unit, and the setup and hold paths by path class (closure map).
-# SIGNOFF_FLAGS=--release applies the release bars in the same run.
+# SIGNOFF_FLAGS=--release applies the release bars in the same run. The
+# reports run after a failing sign-off too, where an open design needs them
+# most, each even if one before it failed, and the target then exits with
+# the sign-off's failure, or else with the first report's.
+SIGNOFF_REPORTS = hold_report hold_account gate_timing power_report area_report closure_map closure_map_fault
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory handoff handoff_check_fault HANDOFF_FROM=$(if $(filter patch,$(STEP)),patch,eco)
 	$(MAKE) --no-print-directory $(LAYOUT_CHECK)
 	$(MAKE) --no-print-directory own_checks
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN)
-	$(MAKE) --no-print-directory hold_report hold_account gate_timing power_report area_report
-	$(MAKE) --no-print-directory closure_map closure_map_fault
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN); verdict=$$?; \
+	failed=""; \
+	for report in $(SIGNOFF_REPORTS); do \
+	  $(MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
+	done; \
+	[ -z "$$failed" ] || echo "make signoff: reports that failed:$$failed"; \
+	if [ $$verdict -ne 0 ]; then \
+	  echo "make signoff: the sign-off of $(SIGNOFF_NAME) failed (exit $$verdict); its reports ran after it"; \
+	  exit $$verdict; \
+	fi; \
+	[ -z "$$failed" ]
