@@ -46,6 +46,28 @@ else ifneq ($(OUTLINE),wide)
 $(error OUTLINE is wide or square, not '$(OUTLINE)')
 endif
 
+# Revision: REVISION=a (the default) is release 1.4's layout of either grade;
+# REVISION=b is revision B of the 1.0 GHz grade, lesath_nlec_b: release 1.4's
+# RTL synthesized and laid out anew in the frozen 2:1 outline and pins, with
+# a fresh spare pool and a power recovery after the clock tree, in its own
+# build folder with its own sign-off configuration and flow files under
+# flow/revb/. It has no step: no base, no patch.
+REVISION ?= a
+ifeq ($(REVISION),b)
+ifneq ($(GRADE)$(OUTLINE),basewide)
+$(error REVISION=b is the 1.0 GHz grade's 2:1 layout only, not GRADE=$(GRADE) OUTLINE=$(OUTLINE))
+endif
+ifeq ($(origin STEP),command line)
+$(error REVISION=b has no step: it lays out rtl/ and is never patched)
+endif
+BUILD := build/revb
+SIGNOFF_NAME := $(TOP)_b
+DESIGN_JSON := design_b.json
+STEP := none
+else ifneq ($(REVISION),a)
+$(error REVISION is a or b, not '$(REVISION)')
+endif
+
 # Step: release 1.4 is a metal-only patch of a base layout that holds
 # release 1.3's function and a pool of spare cells. STEP=base signs off that
 # base (release 1.3's RTL and testbench under base/); the default,
@@ -61,9 +83,10 @@ $(error STEP is base or patch, not '$(STEP)')
 endif
 design_files = $(shell python3 -c 'import json, os; print(" ".join(sorted(json.load(open("$(1)"))["files"], key=os.path.basename)))')
 NEW_RTL_FILES := $(call design_files,design.json)
-# The square's layout netlist (build/square/synth_base) and its equivalence
-# proof come from rtl/, not from release 1.3's base.
-BASE_RTL_FILES := $(if $(filter square,$(OUTLINE)),$(NEW_RTL_FILES),$(call design_files,base/design.json))
+# A layout with no step (the square derivative, revision B) takes its layout
+# netlist (synth_base in its build folder) and its equivalence proof from
+# rtl/, not from release 1.3's base.
+BASE_RTL_FILES := $(if $(filter none,$(STEP)),$(NEW_RTL_FILES),$(call design_files,base/design.json))
 RTL_FILES := $(if $(filter base,$(STEP)),$(BASE_RTL_FILES),$(NEW_RTL_FILES))
 
 # Path of a stamp whose content is the hash of FILES; it is rewritten, and so
@@ -90,6 +113,9 @@ include tools/tools.mk
 ifeq ($(OUTLINE),square)
 include flow/square/square.mk
 endif
+ifeq ($(REVISION),b)
+include flow/revb/revb.mk
+endif
 include flow/layout.mk
 include flow/backend_targets.mk
 include flow/handoff.mk
@@ -99,6 +125,9 @@ include tools/checks.mk
 include tools/sim.mk
 ifeq ($(OUTLINE),square)
 include flow/square/targets.mk
+endif
+ifeq ($(REVISION),b)
+include flow/revb/targets.mk
 endif
 LAYOUT_CHECK ?= layout_check
 
@@ -172,12 +201,13 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 ci: bench place layout_check equivalence early own_check_faults
 	mkdir -p $(CHECK_OUT)
 	$(MAKE) --no-print-directory GRADE=fast ci_fast > $(CHECK_OUT)/ci_fast.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory REVISION=b ci_revb > $(CHECK_OUT)/ci_revb.log 2>&1 & revb=$$!; \
 	$(MAKE) --no-print-directory OUTLINE=square ci_square > $(CHECK_OUT)/ci_square.log 2>&1; square=$$?; \
-	wait $$fast; fast=$$?; \
-	cat $(CHECK_OUT)/ci_fast.log $(CHECK_OUT)/ci_square.log; \
-	echo "CI: fast grade exit $$fast, square derivative exit $$square"; \
-	[ $$fast -eq 0 ] && [ $$square -eq 0 ]
-	@echo "CI: all steps passed, both grades and the square derivative"
+	wait $$fast; fast=$$?; wait $$revb; revb=$$?; \
+	cat $(CHECK_OUT)/ci_fast.log $(CHECK_OUT)/ci_revb.log $(CHECK_OUT)/ci_square.log; \
+	echo "CI: fast grade exit $$fast, revision B exit $$revb, square derivative exit $$square"; \
+	[ $$fast -eq 0 ] && [ $$revb -eq 0 ] && [ $$square -eq 0 ]
+	@echo "CI: all steps passed, both grades, revision B and the square derivative"
 
 ci_fast: place layout_check early
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_OUT)/bench
@@ -186,11 +216,20 @@ ci_fast: place layout_check early
 # square's own checks in make signoff.
 ci_square: place square_layout_check square_outline_fault equivalence early
 
+# Revision B through synthesis and placement, its floorplan check, its
+# outline against release 1.4's 1.0 GHz placement (built above) and that
+# comparison's fault, its equivalence with rtl/ and the early sign-off
+ci_revb: place layout_check outline_compare outline_compare_fault equivalence early
+
 # Own checks of what the sign-off does not judge
 .PHONY: own_checks
 ifeq ($(OUTLINE),square)
 own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
   clip_priority clip_priority_fault square_outline_fault equivalence_base_fault
+else ifeq ($(REVISION),b)
+own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
+  clip_priority clip_priority_fault equivalence_base_fault final_outline_compare outline_compare_fault \
+  handoff_checksums_check handoff_checksums_fault
 else
 own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
   clip_priority clip_priority_fault base_origin base_origin_fault

@@ -1,6 +1,7 @@
 # Hand-off views for the chip's top, from the final database
 
-HANDOFF_DIR = $(BUILD)/handoff
+# Revision B's views sit in a folder named for the revision (flow/revb/revb.mk).
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 
 # Cell name of the views and their files. A derivative outline carries a
@@ -10,9 +11,9 @@ HANDOFF_CELL ?= $(TOP)
 
 # The views come from the main flow's database, from the ECO's with
 # make handoff HANDOFF_FROM=eco, or from the patch's with HANDOFF_FROM=patch.
-# The square has no patch, and its final views are the ECO's, which it
-# takes by default (also in make OUTLINE=square pin_table).
-HANDOFF_FROM ?= $(if $(filter square,$(OUTLINE)),eco,gds)
+# A layout with no step (the square, revision B) has no patch, and its final
+# views are the ECO's, which it takes by default (also in make pin_table).
+HANDOFF_FROM ?= $(if $(filter none,$(STEP)),eco,gds)
 HANDOFF_RESULTS = $(if $(filter eco,$(HANDOFF_FROM)),$(ECO_RESULTS),$(if $(filter patch,$(HANDOFF_FROM)),$(PATCH_RESULTS),$(LAYOUT_RESULTS)))
 HANDOFF_DATABASE = $(HANDOFF_RESULTS)/6_final.odb
 
@@ -36,11 +37,13 @@ pin_table_compare = rm -f $(2) && tclsh scripts/pin_table.tcl $(1) $(HANDOFF_DIR
   $(if $(PIN_TABLE_COMMAND),'$(PIN_TABLE_COMMAND)') \
   && python3 scripts/compare_pin_table.py $(PIN_TABLE) $(2) $(if $(PIN_TABLE_COMMAND),'$(PIN_TABLE_COMMAND)')
 
-# The fast grade's abstract must equal the 1.0 GHz grade's in size and in
-# every pin's layer and shapes, so either drops into the same place in the
-# chip. The 1.0 GHz grade's hand-off is built first (make handoff).
+# The fast grade's and revision B's abstracts must equal release 1.4's
+# 1.0 GHz abstract in size and in every pin's layer and shapes, so each
+# drops into the same place in the chip. That hand-off is built first
+# (make handoff).
 REFERENCE_LEF = build/handoff/$(TOP).lef
-lef_pins_compare = $(if $(filter fast,$(GRADE)),python3 scripts/compare_lef_pins.py $(REFERENCE_LEF) $(1))
+LEF_REFERENCE_COMPARE = $(filter fast,$(GRADE))$(filter b,$(REVISION))
+lef_pins_compare = $(if $(LEF_REFERENCE_COMPARE),python3 scripts/compare_lef_pins.py $(REFERENCE_LEF) $(1))
 
 # The views are made in a make of their own, so that their content stamps
 # are taken on the final database as the layout left it.
@@ -74,7 +77,7 @@ handoff_check_fault: handoff
 	  status=$$?; cat $(HANDOFF_WORK)/moved_pin.log; \
 	  [ $$status -eq 1 ] && grep -q 'FAIL pin table: .*disagrees with the hand-off at .*ffe_res\[5\]' \
 	    $(HANDOFF_WORK)/moved_pin.log
-	$(if $(filter fast,$(GRADE)),{ $(call lef_pins_compare,$(HANDOFF_WORK)/moved_pin.lef); } \
+	$(if $(LEF_REFERENCE_COMPARE),{ $(call lef_pins_compare,$(HANDOFF_WORK)/moved_pin.lef); } \
 	  > $(HANDOFF_WORK)/moved_pin_lef.log; \
 	  status=$$?; cat $(HANDOFF_WORK)/moved_pin_lef.log; \
 	  [ $$status -eq 1 ] && grep -q 'FAIL pin ffe_res\[5\]' $(HANDOFF_WORK)/moved_pin_lef.log)
