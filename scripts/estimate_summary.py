@@ -6,7 +6,7 @@ the power recovery's setup margin that follows from it.
 estimate_summary.py --eco-margin PS [--ends N] DIRECTORY...
 
 Each DIRECTORY holds func_setup_placement.tsv and func_setup_signoff.tsv
-(and the same for shift). At the N worst ends by the placement estimate,
+(and the same for shift). At the N worst register and macro ends by the placement estimate,
 the ends that a recovery down to a margin brings to it, the difference is
 the estimate minus sign-off; its largest value in the functional mode,
 over every directory, added to the ECO's own setup margin, is the least margin at which the
@@ -28,6 +28,14 @@ def compare(directory, mode, ends):
     if placement.database == signoff.database:
         raise ValueError(f"{directory}: {mode}: the estimate and sign-off timed one database, "
                          f"{placement.database}; the estimate is of the database before routing")
+    # Port ends are timed against virtual clocks whose latency the sign-off
+    # takes from the built tree and this session does not, so only register
+    # and macro pins are compared.
+    for report in (placement, signoff):
+        report.slack = {pin: slack for pin, slack in report.slack.items() if "/" in pin}
+        report.worst = min(report.slack.values(), default=None)
+        if report.worst is None:
+            raise ValueError(f"{report.path}: no register or macro endpoint")
     if len(placement.slack) < ends:
         raise ValueError(f"{placement.path}: {len(placement.slack)} endpoints, fewer than {ends}")
     worst_ends = sorted(placement.slack, key=lambda pin: (placement.slack[pin], pin))[:ends]
