@@ -12,3 +12,12 @@ include $(REVB_DIR)/../config.mk
 # 10 ps plus the most by which the sign-off's parasitics read a worst end
 # below the placement estimate after the recovery
 export POWER_RECOVERY_MARGIN = 20
+
+# Global route: no repair there. Its estimate reads the recovered paths
+# worse than the sign-off does, and on revision B's second layout its setup
+# repair, which sizes all cells together before detailed routing, met 71
+# ends under the 10 ps margin by taking 3,400 cells back to LVT and SLVT
+# (run r24). The margin above already keeps those ends at 10 ps or more on
+# the sign-off's parasitics; the ECO after routing repairs setup and hold on
+# the flow's extraction of the routed layout.
+export SKIP_INCREMENTAL_REPAIR = 1
