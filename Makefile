@@ -229,7 +229,7 @@ own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_
 else ifeq ($(REVISION),b)
 own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
   clip_priority clip_priority_fault equivalence_base_fault final_outline_compare outline_compare_fault \
-  handoff_checksums_check handoff_checksums_fault
+  handoff_checksums_check handoff_checksums_fault eco_changes_fault
 else
 own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
   clip_priority clip_priority_fault base_origin base_origin_fault
@@ -244,7 +244,8 @@ endif
 # reports run after a failing sign-off too, where an open design needs them
 # most, each even if one before it failed, and the target then exits with
 # the sign-off's failure, or else with the first report's.
-SIGNOFF_REPORTS = hold_report hold_account gate_timing power_report area_report closure_map closure_map_fault
+SIGNOFF_REPORTS = hold_report hold_account gate_timing power_report area_report closure_map closure_map_fault \
+  $(OUTLINE_REPORTS)
 
 .PHONY: signoff
 signoff:

@@ -69,3 +69,21 @@ handoff_checksums_fault:
 final_outline_compare:
 	$(MAKE) --no-print-directory outline_compare OUTLINE_REFERENCE=build/layout/patched/$(TOP).def \
 	  OUTLINE_CHECKED=$(SIGNOFF_VIEWS)/$(TOP).def
+
+# Cells that the timing ECO after routing added or changed against the
+# routed layout before it: threshold swaps and upsizing buy back the power
+# recovery's saving. Run with the reports after the sign-off.
+ECO_CHANGES = python3 scripts/eco_changes.py $(LAYOUT_RESULTS)/6_final.def $(ECO_RESULTS)/$(TOP).def
+OUTLINE_REPORTS = eco_changes
+
+.PHONY: eco_changes eco_changes_fault
+eco_changes:
+	$(ECO_CHANGES)
+
+# The report must fail on a DEF without cells
+eco_changes_fault:
+	mkdir -p $(CHECK_OUT)
+	printf 'VERSION 5.8 ;\nDESIGN $(TOP) ;\nEND DESIGN\n' > $(CHECK_OUT)/no_cells.def
+	! python3 scripts/eco_changes.py $(CHECK_OUT)/no_cells.def $(ECO_RESULTS)/$(TOP).def > $(CHECK_OUT)/no_cells.log
+	grep 'ECO CHANGES FAIL: .*no_cells.def: no COMPONENTS section' $(CHECK_OUT)/no_cells.log
+	@echo "ECO changes on a bad input: failed as it must"
