@@ -123,3 +123,23 @@ square derivative's plan gave DR-17 to DR-21.
      - medium
      - The square's views carry the cell name ``lesath_nlec_square`` and the LEF has the die's size. Its pin table in the integration notes is its own.
      - ``make OUTLINE=square handoff handoff_check_fault`` (runs r22 and r23)
+   * - DR-22
+     - The power recovery's margin was to come from ``make extraction_delta``, which needs a routed database and its sign-off, so a clean checkout could only read it from an earlier build, and its figure (3.4 to 6.6 ps, run r17) compares routed extractions and is under the ECO's own setup margin of 10 ps.
+     - high
+     - A fixed margin of 20 ps in ``flow/revb/config.mk``: the ECO's 10 ps plus 9.63 ps, the most by which the placement estimate of the tree's database read a worst functional register end above the sign-off's parasitics of the finished layout (``make estimate_delta`` on release 1.4's 1.0 GHz grade; the square read its worst ends 4.6 ps better at sign-off). No stage reads a margin or a figure from a build. The ECO's changes are counted by ``make REVISION=b eco_changes``.
+     - run r24 (the derivation, and the ECO's count: 36 hold buffers, 16 cells sized up, no threshold lowered); the release run r25 rebuilt revision B's DEF from a clean checkout to the working folder's bytes
+   * - DR-23
+     - The expected power outside the macros, 16.44 to 16.52 mW, lay inside the 0.19 mW seen between two like trials, and a miss had no pending row and no stated hand-off.
+     - high
+     - Revision B saves beyond the square's recovery: the sizing recovery without the threshold pass that the router took back whole, a threshold recovery by slack of its own, and no repair at global route, whose estimate undid 3,400 of the recovered cells. The README names the 1.0 GHz grade's hand-off per release.
+     - run r24 (attempts 1 to 3) and the release run r25's sign-off of ``lesath_nlec_b``
+   * - DR-24
+     - Revision B keeps the cell name, the LEF and the revision field of release 1.4's 1.0 GHz grade, so nothing told their views apart.
+     - high
+     - Revision B's views sit in ``build/revb/lesath_nlec_rev_b``, and the integration notes list a checksum of every hand-off view of both layouts, written by ``make REVISION=b handoff_checksums``.
+     - ``make REVISION=b handoff_checksums_check`` on both hand-offs and ``handoff_checksums_fault``, which fails on release 1.4's views with revision B's SS model and on revision B's with release 1.4's GDS (release run r25)
+   * - DR-25
+     - The plan gave about 0.3 points of utilization headroom for the cells that the recovery and hold repair add, but the check judges the floorplan DEF, written before either step, and the figure is 54.27%.
+     - medium
+     - The headroom of 0.23 points bounds the synthesized netlist; cells added later show in the routed utilization of ``make area_report``.
+     - ``make REVISION=b layout_check``: 54.27% at the floorplan (runs r24 and r25)

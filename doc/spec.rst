@@ -570,3 +570,67 @@ after the tree's repair the square gives its setup slack back: a session of
 its own (``flow/square/power.tcl``) runs the repair's power recovery down to
 20 ps of setup margin, which moves cells with slack to higher thresholds and
 smaller sizes. In the tree's own session the same command changed nothing.
+
+Revision B of the 1.0 GHz grade
+===============================
+
+Release 1.4's 1.0 GHz grade draws 16.86 mW outside the macros on the
+workload, over the goal of 16.5 mW, and its released layers can't change.
+Revision B, ``lesath_nlec_b``, is that grade's next all-layer layout: the
+RTL in ``rtl/`` synthesized at 1.0 GHz and laid out anew in the 2:1 block's
+frozen outline, pins, macro places, power grid and spare pool, with a
+fresh pool of release 1.4's mix (608 spares and 32 ties, all unused and
+tied off). It has no step, no patch and no ``[frozen]`` table: its placed
+netlist is proved against ``rtl/``. The top module and hand-off cell stay
+``lesath_nlec``, with ``NUM_PRODUCTS`` = 10 and the 1.0 GHz grade's
+constraint files, clocks, modes, port budgets and power goals, so revision
+B drops into the chip in place of release 1.4's 1.0 GHz layout.
+``make REVISION=b`` builds it in ``build/revb`` from the files in
+``flow/revb``, which read the 2:1 block's flow files and leave them as they
+are. The fast grade stays release 1.4's layout.
+
+Revision B's synthesized netlist is 4,582.6 um2 of cells with their scan
+growth, so with the macros' 1,357.7 um2 in the frozen core of
+10,945.6 um2 the floorplan holds 54.27%, 0.23 points (25 um2) under the top
+of the tolerance. That headroom bounds the synthesized netlist only: the
+check judges the floorplan, and the cells that the recovery and the hold
+repair add later show in the routed utilization.
+
+The revision field in INFO reads 1 as in release 1.4, since the function is
+the same. Neither the part nor the LEF tells the two layouts apart, so
+revision B's hand-off views sit in a folder of their own
+(``build/revb/lesath_nlec_rev_b``), and the integration notes give a
+checksum of every view of both layouts.
+
+Power recovery
+--------------
+
+After the tree's repair, a session of its own (``flow/revb/power.tcl``)
+gives setup slack back for power in three steps, down to a fixed margin on
+placement parasitics:
+
+1. The router's power recovery sizes cells down without threshold swaps.
+   With them, on revision B's first layout it took its whole pass back and
+   changed no cell.
+2. Each LVT or SLVT cell on a timed path goes to RVT (SLVT to LVT where RVT
+   is too slow) if the worst slack at its pins stays at the margin, flops
+   first, since their clock pins switch every cycle, then by falling slack.
+   The clock tree, the clock gates and the spare pool keep their
+   thresholds.
+3. Swaps on paths that a neighbour's new input load took under the margin
+   are undone until no end is under it.
+
+The margin is 20 ps: the ECO's own setup margin of 10 ps, so that the ECO
+after routing does not buy the saving back, plus 9.63 ps, the most by which
+the placement estimate of the tree's database read one of the 50 worst
+functional register ends above the sign-off's parasitics of the finished
+layout (``make estimate_delta`` on release 1.4's 1.0 GHz grade, run r24;
+the square's worst ends read 4.6 ps better at sign-off). No stage reads a
+margin or a figure from a build.
+
+The global route does no repair in revision B. Its estimate reads the
+recovered paths worse than the sign-off does, and its setup repair, which
+sizes all cells together before detailed routing, took 3,400 of the
+recovered cells back to LVT and SLVT on the second layout. The ECO after
+routing repairs setup and hold on the flow's extraction of the routed
+layout, which reads setup worse than the sign-off at every worst end.

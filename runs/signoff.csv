@@ -21,6 +21,28 @@ lesath_nlec,setup_slack_ns,0.027708
 lesath_nlec,synth_cells,29526
 lesath_nlec,timed_endpoints,19544
 lesath_nlec,wire_length_um,213736
+lesath_nlec_b,bench_cycles,32940
+lesath_nlec_b,bench_latency_cycles,4
+lesath_nlec_b,bench_peak_gsym_s,4
+lesath_nlec_b,bench_sustained_gsym_s,3.2
+lesath_nlec_b,bench_table_lag_symbols,5
+lesath_nlec_b,bench_weight_lag_symbols,4
+lesath_nlec_b,bench_workload_end_ns,32919
+lesath_nlec_b,bench_workload_start_ns,14919
+lesath_nlec_b,cell_area_um2,4773.38
+lesath_nlec_b,core_area_um2,10946.1
+lesath_nlec_b,die_area_um2,11594.6
+lesath_nlec_b,excepted_endpoints,212
+lesath_nlec_b,exceptions,6
+lesath_nlec_b,hold_slack_ns,0.00647
+lesath_nlec_b,max_delays_ns,1
+lesath_nlec_b,period_ns,1
+lesath_nlec_b,power_mw,51.4965
+lesath_nlec_b,power_outside_macros_mw,15.8629
+lesath_nlec_b,setup_slack_ns,0.022509
+lesath_nlec_b,synth_cells,29526
+lesath_nlec_b,timed_endpoints,19544
+lesath_nlec_b,wire_length_um,211873
 lesath_nlec_base,bench_cycles,32940
 lesath_nlec_base,bench_latency_cycles,4
 lesath_nlec_base,bench_peak_gsym_s,4
