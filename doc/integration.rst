@@ -405,7 +405,9 @@ them on top of the Liberty power, which makes the 1.0 GHz grade's total of
 52.3 mW (35.6 mW of it in macros) and the fast grade's 56.9 mW (37.9 mW in
 macros), and their IR drops of 2.39% and 2.55%, conservative. These figures
 come from the sign-off's power check of each grade's release run, on the
-workload run at TT, and are estimates.
+workload run at TT, and are estimates. Revision B of the 1.0 GHz grade has
+the 1.0 GHz grade's macro figures, and its total is 51.5 mW (35.6 mW in
+macros, run r24) with an IR drop of 2.38%.
 
 In both grades the activity comes from the bench's workload run in a
 simulation without cell delays. Glitches are therefore left out of every
@@ -509,6 +511,71 @@ the same clock and with the same accesses per symbol: each table macro
 draws 4.45 mW of Liberty power on the workload and the delay buffer
 2.83 mW, 35.6 mW in all with the requirements' 15.0 mW for IR analysis
 added, estimates as above.
+
+Revision B of the 1.0 GHz grade
+===============================
+
+Revision B is the 1.0 GHz grade laid out anew from release 1.4's RTL (see
+the specification, Revision B of the 1.0 GHz grade), a drop-in replacement
+for release 1.4's 1.0 GHz layout. ``make REVISION=b signoff`` builds its
+views into ``build/revb/lesath_nlec_rev_b``. The cell, library and file
+names are ``lesath_nlec`` as in release 1.4, and so are the ports, the
+behaviour, the clocks, the modes, the port budgets, the constraint files
+and the revision field in INFO, which reads 1 in both. The LEF is byte for
+byte release 1.4's: ``make REVISION=b handoff`` compares it in size and in
+every pin with release 1.4's 1.0 GHz LEF and stops on any difference, and
+``make REVISION=b outline_compare`` finds the die, the rows, the macros'
+places and orientations, the pins and the power grid's wiring equal in
+both DEFs.
+
+Everything below the abstract differs: revision B's own synthesis holds
+CLIP and the revision as ordinary logic, its spare pool is unused, and its
+cells and wires are its own. Its GDS, netlist, parasitics and timing models
+must therefore never be mixed with release 1.4's. Neither the part nor the
+LEF tells the two layouts apart, so the views are told apart by their
+folder and by the checksums below, written by ``make REVISION=b
+handoff_checksums`` from both hand-offs. ``make REVISION=b
+handoff_checksums_check`` compares both folders with the table, and its
+fault run sees it fail on release 1.4's folder with revision B's SS model
+and on revision B's with release 1.4's GDS. The constraints and the LEF are
+the same in both.
+
+.. include:: handoff_checksums.rst
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4, 1.0 GHz grade
+     - Revision B
+   * - Hand-off folder
+     - ``build/handoff`` (``make signoff``)
+     - ``build/revb/lesath_nlec_rev_b`` (``make REVISION=b signoff``)
+   * - Logic of CLIP and the revision
+     - a metal-only patch on 208 spares
+     - synthesized with the rest; 608 spares unused
+   * - Worst setup at SS, hold at FF
+     - +27.7 ps, +7.1 ps
+     - +22.5 ps, +6.5 ps
+   * - Mean ``clk_core`` arrival at the port registers, SS
+     - 195.2 ps (release 1.2)
+     - 197.0 ps
+   * - Port register skew, SS
+     - 11.0 ps (release 1.2)
+     - 12.1 ps
+   * - Power on the workload, of it outside the macros
+     - 52.5 mW, 16.86 mW
+     - 51.5 mW, 15.86 mW
+   * - SLVT share, static IR drop
+     - 11.30%, 2.39%
+     - 7.74%, 2.38%
+
+The figures of revision B come from its recorded sign-off (run r24,
+attempt 3). For the SRAM power statement revision B counts like the
+1.0 GHz grade, at the same clock and with the same accesses per symbol:
+each table macro draws 4.45 mW of Liberty power on the workload and the
+delay buffer 2.83 mW, 35.6 mW in all with the requirements' 15.0 mW for IR
+analysis added, estimates as above.
 
 Release 1.4: revision, CLIP and spare cells
 ===========================================

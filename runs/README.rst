@@ -415,5 +415,7 @@ The records below give the paths and report lines behind each row.
 - ``r21_square_floorplans.rst``: the square derivative's outline, and its two floorplans compared at placement.
 - ``r22_square_closure.rst``: the square derivative's three attempts, its power recovery and its sign-off.
 - ``r23_release.rst``: the release run of 1.5 from a clean clone, the square derivative and both 2:1 grades, with each design's summary.
+- ``r24_revb_closure.rst``: revision B of the 1.0 GHz grade: the power recovery's margin, three attempts, the power by unit before and after, and the recorded sign-off.
+- ``r25_release.rst``: the release run of 1.6 from a clean clone: revision B, release 1.4's layouts of both grades and the square, with each design's summary and reports.
 
-Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3), ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 14), ``r18_fast_patched_routed.png`` (the patched fast grade of 1.4, attempt 14), and ``r18_patched_spares.png`` and ``r18_fast_patched_spares.png`` (the same two layouts with their spares marked by use, from ``make spare_picture``), ``r21_quarter_congestion.png`` and ``r21_centre_congestion.png`` (the square's two floorplans at placement) and ``r22_square_routed.png`` (the routed square derivative, attempt 3).
+Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3), ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 14), ``r18_fast_patched_routed.png`` (the patched fast grade of 1.4, attempt 14), and ``r18_patched_spares.png`` and ``r18_fast_patched_spares.png`` (the same two layouts with their spares marked by use, from ``make spare_picture``), ``r21_quarter_congestion.png`` and ``r21_centre_congestion.png`` (the square's two floorplans at placement) ``r22_square_routed.png`` (the routed square derivative, attempt 3) and ``r24_revb_routed.png`` (revision B of the 1.0 GHz grade, attempt 3).

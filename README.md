@@ -7,10 +7,23 @@ FIR cannot model (a 512-entry pattern table and ten Volterra products of
 symbol pairs), subtracts it and adapts by sign-error LMS. It is one flat
 ASAP7 block with five SRAM macros, closed at SS (0.63 V, 100 C) in two speed
 grades: at 1.0 GHz, and at a 0.9 ns core clock (1.11 GHz) in the fast grade.
-Both grades have the same RTL, netlist, outline and pins. Release 1.4 adds a
-register by a metal-only patch on spare cells. Release 1.5 adds
-`lesath_nlec_square`, release 1.4's function laid out anew at 1.0 GHz in a
-square outline for a chip that tiles its ports two by two.
+Release 1.4 adds a register by a metal-only patch on spare cells. Release
+1.5 adds `lesath_nlec_square`, release 1.4's function laid out anew at
+1.0 GHz in a square outline for a chip that tiles its ports two by two.
+Release 1.6 adds revision B of the 1.0 GHz grade, release 1.4's function
+laid out anew in the same 2:1 outline and pins, which meets the grade's
+power goal. All layouts share the RTL in `rtl/` and the pins, but each
+grade and release has a netlist and layout of its own:
+
+| Grade | Hand-off layout | Cell name, outline | Build |
+|---|---|---|---|
+| 1.0 GHz | revision B of release 1.6 (`lesath_nlec_b`), which replaces release 1.4's patched layout | `lesath_nlec`, 2:1 | `make REVISION=b signoff`, views in `build/revb/lesath_nlec_rev_b` |
+| 0.9 ns (fast) | release 1.4's patched layout | `lesath_nlec`, 2:1 | `make GRADE=fast signoff`, views in `build/fast/handoff` |
+| 1.0 GHz, square | release 1.5's square derivative | `lesath_nlec_square`, square | `make OUTLINE=square signoff`, views in `build/square/handoff` |
+
+Release 1.4's 1.0 GHz layout (`make signoff`, views in `build/handoff`)
+stays buildable and carries the same cell name and LEF as revision B; the
+integration notes give a checksum of every view of both.
 
 ![Routed block of the 1.0 GHz grade, run r14](runs/r14_routed.png)
 
@@ -21,6 +34,8 @@ square outline for a chip that tiles its ports two by two.
 ![Release 1.4's patched fast grade, run r18, attempt 14](runs/r18_fast_patched_routed.png)
 
 ![Release 1.5's square derivative, run r22, attempt 3](runs/r22_square_routed.png)
+
+![Release 1.6's revision B of the 1.0 GHz grade, run r24, attempt 3](runs/r24_revb_routed.png)
 
 ## Releases
 
@@ -39,6 +54,8 @@ Only the branch is kept, so each release is named by its commit.
 | 1.4, fast grade | e37bfbb | r19, of r18's attempt 14 | yes (SIGNOFF PASS with `--release`, recorded) | the same change on the fast grade's base, on 208 spares (`make GRADE=fast patch`) |
 | 1.5, square derivative | f663898 | r23 (`runs/r23_release.rst`), of r22's attempt 3 (`runs/r22_square_closure.rst`) | yes (SIGNOFF PASS with `--release`, recorded) | `lesath_nlec_square`: release 1.4's RTL synthesized and laid out anew at 1.0 GHz in a square outline of 106.92 um (`make OUTLINE=square`), power recovery after the tree |
 | 1.5, 2:1 grades | f663898 | r23 | as release 1.4: the fast grade yes (SIGNOFF PASS with `--release`), the 1.0 GHz grade no (power outside the macros 16.86 mW, goal 16.5) | release 1.4's layouts, rebuilt in r23 to r19's DEFs |
+| 1.6, revision B of the 1.0 GHz grade | fe5b10f | r25 (`runs/r25_release.rst`), of r24's attempt 3 (`runs/r24_revb_closure.rst`) | yes (SIGNOFF PASS with `--release`, recorded) | `lesath_nlec_b`: release 1.4's RTL synthesized and laid out anew in the frozen 2:1 outline and pins with a power recovery after the tree, 15.86 mW outside the macros; the 1.0 GHz grade's hand-off |
+| 1.6, release 1.4's layouts and the square | fe5b10f | r25 | as in r23: the fast grade and the square yes (SIGNOFF PASS with `--release`), release 1.4's 1.0 GHz layout no (16.86 mW, goal 16.5) | rebuilt to r23's DEFs; `make signoff` runs its reports after a failing sign-off |
 
 Release 1.4's bases are named by bf529cb, the commit from which the release
 run r19 built them in a clean checkout (DEFs 5a9a84f5... and fe3dcf65...),
@@ -60,35 +77,35 @@ outside the macros.
 
 ## Targets and results
 
-| Target | Requirement or goal | 1.0 (r09) | 1.1 (r11) | 1.2 (r14) | Fast grade, 1.3 (r16) | Square, 1.5 (r22) |
-|---|---|---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup slack >= 0 | +35.2 ps | +34.4 ps | +37.8 ps | 0.9 ns: +30.3 ps | +37.7 ps |
-| Setup at TT and FF, func | >= 0 | +291.9 ps, +338.5 ps | +262.1 ps, +319.7 ps | +268.4 ps, +319.7 ps | +205.1 ps, +244.2 ps | +250.3 ps, +310.8 ps |
-| Hold at FF, TT and SS | >= 0 | +4.4, +8.8, +13.4 ps | +3.4, +10.3, +12.7 ps | +5.0, +10.6, +15.0 ps | +4.5, +9.4, +15.4 ps | +7.5, +12.2, +21.2 ps |
-| Scan shift (both clocks 100 MHz), setup at SS, TT, FF and hold at FF | >= 0 | +783.6, +858.0, +897.0 ps, +4.4 ps | +742.9, +832.9, +881.2 ps, +3.4 ps | +723.1, +821.0, +873.0 ps, +5.0 ps | +637.7, +729.0, +777.1 ps, +4.5 ps | +733.8, +827.8, +876.9 ps, +7.5 ps |
-| Power on the workload, TT (estimate) | 1.1: at most 55.0 mW | 61.5 mW | 52.3 mW | 52.3 mW | 56.9 mW (goal 61.0) | 52.0 mW |
-| Power outside the macros, TT | 1.1: at most 16.5 mW | 18.86 mW | **16.64 mW, open** | **16.68 mW, open** | 19.05 mW (goal 19.5) | 16.37 mW |
-| Of it registers, logic, clock tree, leakage | none | 7.55, 8.55, 2.76, 0.68 mW | 5.74, 8.60, 2.30, 0.68 mW | 5.78, 8.49, 2.41, 0.69 mW | 6.61, 9.74, 2.70, 0.73 mW | 5.89, 8.01, 2.47, 0.69 mW |
-| Macro power, Liberty plus the requirements' 15.0 mW (estimate) | none | 42.6 mW | 35.6 mW | 35.6 mW | 37.9 mW | 35.6 mW |
-| Skew at the port registers, SS | sign-off's limit: 50 ps (clk_core) | 10.8 ps | 10.4 ps | 11.0 ps | 11.9 ps (limit 45 ps) | 10.0 ps |
-| Clock insertion at the port registers, SS | none stated | 176.6 ps | 196.0 ps | 195.2 ps | 198.9 ps | 207.3 ps |
-| Clock skew, clock slew at TT | sign-off's limit: 60 ps slew | 25.5 ps, 32.7 ps | 25.5 ps, 27.7 ps | 19.6 ps, 26.4 ps | 19.4 ps, 26.6 ps | 17.1 ps, 25.9 ps |
-| Residual latency | at most 4 cycles | 4 | 4 | 4 | 4 | 4 |
-| Table update visible | from symbol n+5 | n+5 | n+5 | n+5 | n+5 | n+5 |
-| Weight update visible | by symbol n+8 | n+4 | n+4 | n+4 | n+4 | n+4 |
-| Peak and sustained throughput | 4.0 and 3.2 Gsymbol/s | 4.000, 3.200 | 4.000, 3.200 | 4.000, 3.200 | 4.444, 3.556 (goal 4.44 and 3.55) | 4.000, 3.200 |
-| SLVT share | at most 25% of cells | 8.81% | 7.43% | 10.06% | 23.18% | 12.03% |
-| Static IR drop | at most 3% a rail | 2.73% | 2.40% | 2.39% | 2.55% | 2.43% |
-| Outline | 2:1; die at most 11,595 um2 | 152.28 x 76.14 um | same | same | same | square, at most 108.0 um a side and 11,664 um2: 106.92 x 106.92 um |
-| Utilization with scan flops at the floorplan | 54% +/- 0.5 | 53.99% | **56.20%, open** | 54.44% | 54.41% | 54.13% |
-| Signal layers | up to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| DRC | no class beyond a stock block's | 0 router markers | 0 router markers | 0 router markers | 0 router markers | 0 router markers |
-| Scan | full scan, 9 chains, flushed | 4,343 flops | 4,419 flops | 4,419 flops | 4,419 flops | 4,423 flops |
-| Cells | about 50,000 planned; at most 64,000 | 30,569 synthesized, 32,505 placed | 32,003 synthesized, 34,337 placed | 29,582 synthesized, 32,162 placed | 29,582 synthesized, 32,420 placed | 29,526 synthesized, 32,660 placed |
-| Cell area at the floorplan, routed | none | 4,552.2 um2, 4,746.0 um2 | 4,794.4 um2, 5,000.0 um2 | 4,601.8 um2, 4,819.2 um2 | 4,598.4 um2, 4,845.7 um2 | 4,582.6 um2, 4,817.1 um2 |
-| Routed utilization, with taps | none | 56.32% | 58.64% | 56.98% | 57.23% | 56.87% |
-| Hold buffers (tree, global route, ECO) | none | 247 (172, 10, 65) | 331 (296, 13, 22) | 156 (143, 0, 13) | 146 (132, 6, 8) | 172 (139, 2, 31) |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% |
+| Target | Requirement or goal | 1.0 (r09) | 1.1 (r11) | 1.2 (r14) | Fast grade, 1.3 (r16) | Square, 1.5 (r22) | Revision B, 1.6 (r24) |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS | 1.0 GHz, setup slack >= 0 | +35.2 ps | +34.4 ps | +37.8 ps | 0.9 ns: +30.3 ps | +37.7 ps | +22.5 ps |
+| Setup at TT and FF, func | >= 0 | +291.9 ps, +338.5 ps | +262.1 ps, +319.7 ps | +268.4 ps, +319.7 ps | +205.1 ps, +244.2 ps | +250.3 ps, +310.8 ps | +243.2 ps, +307.0 ps |
+| Hold at FF, TT and SS | >= 0 | +4.4, +8.8, +13.4 ps | +3.4, +10.3, +12.7 ps | +5.0, +10.6, +15.0 ps | +4.5, +9.4, +15.4 ps | +7.5, +12.2, +21.2 ps | +6.5, +13.3, +21.9 ps |
+| Scan shift (both clocks 100 MHz), setup at SS, TT, FF and hold at FF | >= 0 | +783.6, +858.0, +897.0 ps, +4.4 ps | +742.9, +832.9, +881.2 ps, +3.4 ps | +723.1, +821.0, +873.0 ps, +5.0 ps | +637.7, +729.0, +777.1 ps, +4.5 ps | +733.8, +827.8, +876.9 ps, +7.5 ps | +708.6, +812.8, +867.1 ps, +6.5 ps |
+| Power on the workload, TT (estimate) | 1.1: at most 55.0 mW | 61.5 mW | 52.3 mW | 52.3 mW | 56.9 mW (goal 61.0) | 52.0 mW | 51.5 mW |
+| Power outside the macros, TT | 1.1: at most 16.5 mW | 18.86 mW | **16.64 mW, open** | **16.68 mW, open** | 19.05 mW (goal 19.5) | 16.37 mW | 15.86 mW |
+| Of it registers, logic, clock tree, leakage | none | 7.55, 8.55, 2.76, 0.68 mW | 5.74, 8.60, 2.30, 0.68 mW | 5.78, 8.49, 2.41, 0.69 mW | 6.61, 9.74, 2.70, 0.73 mW | 5.89, 8.01, 2.47, 0.69 mW | 5.67, 7.71, 2.48, 0.67 mW |
+| Macro power, Liberty plus the requirements' 15.0 mW (estimate) | none | 42.6 mW | 35.6 mW | 35.6 mW | 37.9 mW | 35.6 mW | 35.6 mW |
+| Skew at the port registers, SS | sign-off's limit: 50 ps (clk_core) | 10.8 ps | 10.4 ps | 11.0 ps | 11.9 ps (limit 45 ps) | 10.0 ps | 12.1 ps |
+| Clock insertion at the port registers, SS | none stated | 176.6 ps | 196.0 ps | 195.2 ps | 198.9 ps | 207.3 ps | 197.0 ps |
+| Clock skew, clock slew at TT | sign-off's limit: 60 ps slew | 25.5 ps, 32.7 ps | 25.5 ps, 27.7 ps | 19.6 ps, 26.4 ps | 19.4 ps, 26.6 ps | 17.1 ps, 25.9 ps | 22.5 ps, 26.8 ps |
+| Residual latency | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 |
+| Table update visible | from symbol n+5 | n+5 | n+5 | n+5 | n+5 | n+5 | n+5 |
+| Weight update visible | by symbol n+8 | n+4 | n+4 | n+4 | n+4 | n+4 | n+4 |
+| Peak and sustained throughput | 4.0 and 3.2 Gsymbol/s | 4.000, 3.200 | 4.000, 3.200 | 4.000, 3.200 | 4.444, 3.556 (goal 4.44 and 3.55) | 4.000, 3.200 | 4.000, 3.200 |
+| SLVT share | at most 25% of cells | 8.81% | 7.43% | 10.06% | 23.18% | 12.03% | 7.74% |
+| Static IR drop | at most 3% a rail | 2.73% | 2.40% | 2.39% | 2.55% | 2.43% | 2.38% |
+| Outline | 2:1; die at most 11,595 um2 | 152.28 x 76.14 um | same | same | same | square, at most 108.0 um a side and 11,664 um2: 106.92 x 106.92 um | 152.28 x 76.14 um, release 1.4's outline, pins and grid |
+| Utilization with scan flops at the floorplan | 54% +/- 0.5 | 53.99% | **56.20%, open** | 54.44% | 54.41% | 54.13% | 54.27% |
+| Signal layers | up to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| DRC | no class beyond a stock block's | 0 router markers | 0 router markers | 0 router markers | 0 router markers | 0 router markers | 0 router markers |
+| Scan | full scan, 9 chains, flushed | 4,343 flops | 4,419 flops | 4,419 flops | 4,419 flops | 4,423 flops | 4,423 flops |
+| Cells | about 50,000 planned; at most 64,000 | 30,569 synthesized, 32,505 placed | 32,003 synthesized, 34,337 placed | 29,582 synthesized, 32,162 placed | 29,582 synthesized, 32,420 placed | 29,526 synthesized, 32,660 placed | 29,526 synthesized, 33,014 placed |
+| Cell area at the floorplan, routed | none | 4,552.2 um2, 4,746.0 um2 | 4,794.4 um2, 5,000.0 um2 | 4,601.8 um2, 4,819.2 um2 | 4,598.4 um2, 4,845.7 um2 | 4,582.6 um2, 4,817.1 um2 | 4,582.6 um2, 4,773.4 um2 |
+| Routed utilization, with taps | none | 56.32% | 58.64% | 56.98% | 57.23% | 56.87% | 56.57% |
+| Hold buffers (tree, global route, ECO) | none | 247 (172, 10, 65) | 331 (296, 13, 22) | 156 (143, 0, 13) | 146 (132, 6, 8) | 172 (139, 2, 31) | 163 (127, 0, 36) |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% |
 
 Bench figures come from the bench's own runs, the SLVT share from
 `scripts/vt_share.py`, the hold buffers from `make hold_report` and the
@@ -101,23 +118,78 @@ energy per symbol and 5% for faster cells), and 4.44 and 3.55 Gsymbol/s.
 Release 1.3's 1.0 GHz grade is the layout of 1.2, to the same DEF, so its
 figures are those of the 1.2 column. The square's column is its recorded
 sign-off (run r22, attempt 3), against the 1.0 GHz grade's goals and its own
-outline goals. Figures that pass through the macros rest on
+outline goals. Revision B's column is its recorded sign-off (run r24,
+attempt 3), against the 1.0 GHz grade's goals. Figures that pass through the macros rest on
 their typical-only abstract views and are estimates.
 
 Cell area by class, from `make area_report` on the floorplan DEF and the
 sign-off DEF of each release run (um2):
 
-| Class | 1.0 floorplan, routed | 1.1 floorplan, routed | 1.2 floorplan, routed | Fast grade floorplan, routed | Square floorplan, routed |
-|---|---|---|---|---|---|
-| Registers | 1,583.7, 1,587.5 | 1,611.8, 1,613.7 | 1,612.5, 1,615.0 | 1,611.9, 1,618.2 | 1,612.3, 1,634.5 |
-| Clock gates | 18.9, 18.9 | 32.8, 33.1 | 32.8, 37.2 | 32.8, 37.2 | 32.8, 37.2 |
-| Inverters (behind register QN) | 310.9 (133.4), 349.1 (141.7) | 289.4 (97.6), 341.5 (102.2) | 266.8 (91.8), 326.5 (93.2) | 266.1 (91.3), 337.7 (95.2) | 265.1 (89.9), 331.5 (97.4) |
-| Buffers | 0.7, 53.5 | 6.2, 52.6 | 5.6, 57.1 | 5.3, 60.0 | 2.7, 55.2 |
-| Logic | 2,638.0, 2,648.8 | 2,854.1, 2,854.9 | 2,684.0, 2,691.0 | 2,682.3, 2,700.6 | 2,669.7, 2,660.6 |
-| Hold buffers | 0.0, 19.6 | 0.1, 29.2 | 0.1, 14.0 | 0.1, 12.1 | 0.0, 15.2 |
-| Clock-tree buffers | 0.0, 46.9 | 0.0, 52.0 | 0.0, 55.1 | 0.0, 55.8 | 0.0, 59.4 |
-| Scan-enable tree | 0.0, 21.7 | 0.0, 23.1 | 0.0, 23.4 | 0.0, 24.2 | 0.0, 23.5 |
-| Standard cells | 4,552.2, 4,746.0 | 4,794.4, 5,000.0 | 4,601.8, 4,819.2 | 4,598.4, 4,845.7 | 4,582.6, 4,817.1 |
+| Class | 1.0 floorplan, routed | 1.1 floorplan, routed | 1.2 floorplan, routed | Fast grade floorplan, routed | Square floorplan, routed | Revision B floorplan, routed |
+|---|---|---|---|---|---|---|
+| Registers | 1,583.7, 1,587.5 | 1,611.8, 1,613.7 | 1,612.5, 1,615.0 | 1,611.9, 1,618.2 | 1,612.3, 1,634.5 | 1,612.3, 1,629.4 |
+| Clock gates | 18.9, 18.9 | 32.8, 33.1 | 32.8, 37.2 | 32.8, 37.2 | 32.8, 37.2 | 32.8, 37.2 |
+| Inverters (behind register QN) | 310.9 (133.4), 349.1 (141.7) | 289.4 (97.6), 341.5 (102.2) | 266.8 (91.8), 326.5 (93.2) | 266.1 (91.3), 337.7 (95.2) | 265.1 (89.9), 331.5 (97.4) | 265.1 (89.9), 336.8 (96.9) |
+| Buffers | 0.7, 53.5 | 6.2, 52.6 | 5.6, 57.1 | 5.3, 60.0 | 2.7, 55.2 | 2.7, 53.8 |
+| Logic | 2,638.0, 2,648.8 | 2,854.1, 2,854.9 | 2,684.0, 2,691.0 | 2,682.3, 2,700.6 | 2,669.7, 2,660.6 | 2,669.7, 2,620.9 |
+| Hold buffers | 0.0, 19.6 | 0.1, 29.2 | 0.1, 14.0 | 0.1, 12.1 | 0.0, 15.2 | 0.0, 13.9 |
+| Clock-tree buffers | 0.0, 46.9 | 0.0, 52.0 | 0.0, 55.1 | 0.0, 55.8 | 0.0, 59.4 | 0.0, 57.6 |
+| Scan-enable tree | 0.0, 21.7 | 0.0, 23.1 | 0.0, 23.4 | 0.0, 24.2 | 0.0, 23.5 | 0.0, 23.7 |
+| Standard cells | 4,552.2, 4,746.0 | 4,794.4, 5,000.0 | 4,601.8, 4,819.2 | 4,598.4, 4,845.7 | 4,582.6, 4,817.1 | 4,582.6, 4,773.4 |
+
+## Release 1.6: revision B of the 1.0 GHz grade
+
+Revision B (`lesath_nlec_b`) is the 1.0 GHz grade's next all-layer layout:
+`make REVISION=b` synthesizes `rtl/` and lays it out in `build/revb` in the
+2:1 block's frozen outline, pins, macro places, power grid and spare pool,
+from the files in `flow/revb` (see the specification, Revision B of the
+1.0 GHz grade). CLIP and the revision are ordinary synthesized logic, and
+the 608 spares and 32 ties are all unused. The released flow files are not
+edited, so release 1.4's layouts of both grades and the square still build
+to their released DEFs.
+
+- **Power.** A session after the tree's repair sizes cells down with the
+  router's power recovery, then takes LVT and SLVT cells to RVT where the
+  worst slack at their pins stays at 20 ps (flops first), and the global
+  route does no repair of its own. The margin is the ECO's 10 ps plus
+  9.63 ps, the most by which the placement estimate read a worst end above
+  the sign-off (`make estimate_delta`, run r24). Power outside the macros
+  went from 16.86 mW (the same layout without a working recovery) to
+  **15.86 mW**, 0.64 mW under the goal of 16.5 mW, against a spread of
+  0.19 mW between like trials.
+- **Outline.** The die, rows, macros, pins and power grid equal release
+  1.4's 1.0 GHz DEF (`make REVISION=b outline_compare`), and the LEF equals
+  release 1.4's in size and every pin. 54.27% at the floorplan.
+- **Sign-off.** SIGNOFF PASS, recorded, with +22.5 ps of setup at SS and
+  +6.5 ps of hold at FF, 7.74% SLVT and 2.38% IR drop (run r24, attempt 3).
+  The timing ECO after routing added 36 hold buffers and sized 16 cells up,
+  and lowered no threshold (`make REVISION=b eco_changes`).
+- **Release run.** From a clean clone of fe5b10f with an empty build
+  folder, revision B's DEF came out to the working folder's bytes and gave
+  SIGNOFF PASS with `--release`; release 1.4's layouts of both grades and
+  the square came out to r23's DEFs with r23's verdicts (run r25). **The
+  1.0 GHz grade of release 1.6, revision B, is signed off.**
+- **Hand-off.** The views are in `build/revb/lesath_nlec_rev_b`, named
+  `lesath_nlec` as release 1.4's. The integration notes list a checksum of
+  every view of both 1.0 GHz layouts (`make REVISION=b handoff_checksums`),
+  which `handoff_checksums_check` compares and `handoff_checksums_fault`
+  shows failing on swapped views.
+
+Power on the workload by unit, from `make power_report` (mW):
+
+| Unit | Release 1.4, 1.0 GHz (r23) | Revision B, no working recovery (r24, attempt 1) | Revision B (r24, attempt 3) |
+|---|---|---|---|
+| Volterra sections, registers and logic | 3.86, 6.15 | 3.86, 6.19 | 3.72, 5.54 |
+| clock tree buffers | 2.14 | 2.20 | 2.20 |
+| table units | 1.73 | 1.73 | 1.68 |
+| estimate and residual | 1.04 | 1.03 | 0.96 |
+| sample slots, flags and residual registers | 0.60 | 0.60 | 0.58 |
+| delay line | 0.52 | 0.53 | 0.50 |
+| ring node and mailbox | 0.32 | 0.31 | 0.29 |
+| pin registers, reset and sweep | 0.30 | 0.23 | 0.22 |
+| output ports | 0.15 | 0.14 | 0.13 |
+| hold buffers | 0.05 | 0.04 | 0.04 |
+| outside the macros (sign-off) | 16.86 | 16.86 | 15.86 |
 
 ## Release 1.5: the square derivative
 
@@ -197,6 +269,17 @@ grade (19.28 to 19.37 mW); we did not split those figures by cell.
 
 ## Closed and open
 
+Closed in release 1.6:
+
+- The 1.0 GHz grade's power goal, open since release 1.1, by revision B:
+  15.86 mW outside the macros against 16.5 mW, with every other sign-off
+  check passed (run r24).
+- `make signoff` runs its reports (hold, clock gates, power, area, closure
+  map) after a failing sign-off too and then exits with the failure; the
+  release run r25 shows it on release 1.4's 1.0 GHz grade.
+- The review's findings DR-22 to DR-25 are in `doc/design_review.rst`, each
+  with its covering run.
+
 Closed in release 1.5:
 
 - The square derivative `lesath_nlec_square`, signed off at 1.0 GHz with
@@ -271,10 +354,10 @@ Open:
   BUFx4 could go at a gain) did not lower it. What is left is mostly the
   lanes' Volterra multiply, update and product logic (6.6 mW) and their
   registers (3.8 mW), which work on every symbol.
-  The square derivative's power recovery after the tree (run r22) took the
-  same function from 16.71 to 16.37 mW in its own layout. It would need a
-  new base layout of the 2:1 grade, whose released layers release 1.5
-  leaves as they are, so it was not tried there.
+  This row stays for release 1.4's layout, which `make signoff` still
+  builds and judges. Revision B of release 1.6, a new layout of the same
+  function in the same outline and pins, meets the goal (15.86 mW) and is
+  the 1.0 GHz grade's hand-off.
 
 ## Building
 
@@ -286,17 +369,19 @@ klayout module, named by `$PYTHON_EXE` (`python3` if unset).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL; synthesis, floorplan and placement; the floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed block; the own checks on bad inputs; then, side by side, the fast grade's bench at 0.9 ns, its placement, floorplan check and early sign-off, and the square derivative's synthesis, placement, floorplan check and its fault on the 2:1 floorplan, equivalence with `rtl/` and early sign-off; the square's equivalence fault on the 2:1 base's netlist is left to `make signoff OUTLINE=square` (own checks), to keep CI near 20 minutes |
+| `make ci` | the test command: bench, coverage and mutants on the RTL; synthesis, floorplan and placement; the floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed block; the own checks on bad inputs; then, side by side, the fast grade's bench at 0.9 ns, its placement, floorplan check and early sign-off, revision B's synthesis, placement, floorplan check, outline comparison with release 1.4's placement and its fault, equivalence with `rtl/` and early sign-off, and the square derivative's synthesis, placement, floorplan check and its fault on the 2:1 floorplan, equivalence with `rtl/` and early sign-off; the square's equivalence fault on the 2:1 base's netlist is left to `make signoff OUTLINE=square` (own checks), to keep CI near 20 minutes |
 | `STEP=base` | with any target below: release 1.4's base, release 1.3's RTL and testbench (`base/`) laid out with the spare cells and signed off as `lesath_nlec_base` or `lesath_nlec_fast_base`; the default, `STEP=patch`, is release 1.4, the base's layout patched to the RTL in `rtl/` |
 | `make patch` | the metal-only patch: the new RTL's synthesis, the changed registers, the patch mapped onto the base's free spares, joined to the base's cones on branches with slack, connected and routed on the base's routed database (`scripts/eco`, `flow/patch_slack.tcl`, `flow/patch.tcl`) |
 | `make extraction_delta` | setup and hold at the worst ends on the flow's extraction against the sign-off's parasitics of the same layout, which sets the ECO's hold margin |
+| `REVISION=b` | with any target below: revision B of the 1.0 GHz grade in `build/revb`, release 1.4's RTL laid out anew in the 2:1 outline and pins with a power recovery after the tree, signed off as `lesath_nlec_b`; no step and no patch; `make outline_compare` compares its die, rows, macros, pins and grid with release 1.4's DEF, `make eco_changes` counts what the ECO after routing changed, and `make handoff_checksums` writes the checksum table of both 1.0 GHz hand-offs, which `make handoff_checksums_check` compares |
+| `make estimate_delta` | setup at the worst register ends on placement estimates of the tree's database against the sign-off's parasitics of the finished layout, which sets revision B's power recovery margin |
 | `OUTLINE=square` | with any target below: the square derivative in `build/square`, release 1.4's RTL laid out anew at 1.0 GHz and signed off as `lesath_nlec_square`; no step and no patch; its floorplan check is `make square_layout_check` (`square_outline_fault` runs it on the 2:1 floorplan), `make placement_figures` gives a placement's slack, trial route and pictures, and `make equivalence_base_fault` runs its proof on the 2:1 base's netlist |
 | `GRADE=fast` | with any target below: the fast grade at a 0.9 ns core clock, in `build/fast`, signed off as `lesath_nlec_fast` (the default, `GRADE=base`, is the 1.0 GHz grade in `build`) |
 | `make model`, `make sim` | the reference model through the linter; every bench run in the simulator, with the CLIP check bound into the mailbox |
 | `make synth`, `make floorplan`, `make place` | one stage each, redone when its inputs' content changes |
 | `make cts route final gds` | clock tree to GDS; `make eco` adds the scripted ECO stage |
 | `make handoff` | the hand-off views, their check and the comparison of the committed pin table with one regenerated from them; `make pin_table` rewrites the grade's table of the integration notes; the fast grade also compares its LEF's pins with the 1.0 GHz grade's, which must be built first |
-| `make signoff` | everything to GDS, the ECO, the hand-off views, the floorplan check, the own checks (proofs included) and the whole sign-off, then `hold_report`, `hold_account`, `gate_timing`, `power_report`, `area_report` and `closure_map` |
+| `make signoff` | everything to GDS, the ECO, the hand-off views, the floorplan check, the own checks (proofs included) and the whole sign-off, then `hold_report`, `hold_account`, `gate_timing`, `power_report`, `area_report` and `closure_map` (and revision B's `eco_changes`), also after a failing sign-off, whose failure it then returns |
 | `make hold_report`, `make hold_causes`, `make hold_account` | hold buffers by stage and endpoint class; the tree's hold misses without them at each corner; the hold slack at their ends on sign-off's parasitics |
 | `make gate_timing`, `make power_report` | each clock gate's clock arrival and enable slack, and each macro's clock arrival against its gate and registers, at SS and FF on sign-off's parasitics; the sign-off's workload power by unit |
 | `make area_report` | the standard-cell area by class and by unit at the floorplan and after routing, with the utilization as the floorplan check counts it; `AREA_FLOORPLAN` and `AREA_ROUTED` name the DEFs of an older layout, and `make database_def DATABASE=... DATABASE_DEF=...` writes the DEF of a layout kept only as a database |
@@ -306,17 +391,29 @@ klayout module, named by `$PYTHON_EXE` (`python3` if unset).
 | `make spare_picture` | the patched layout with its used spares marked (`make spare_picture_fault` shows it failing on three bad lists) |
 
 `build/` holds every result and is never committed. The fast grade's
-results are in `build/fast`.
+results are in `build/fast`, the square's in `build/square` and revision
+B's in `build/revb`.
 
 ## Documents
 
-- `doc/spec.rst`: the specification (pipeline, memories, scan, sizes, floorplan and clocking, speed grades)
+- `doc/spec.rst`: the specification (pipeline, memories, scan, sizes, floorplan and clocking, speed grades, spares, the square derivative and revision B)
 - `doc/interface.rst`: everything seen at the ports and registers, with the outcome wherever two requests meet
 - `doc/design_review.rst`: the plan review, each fault with its fix and covering run
-- `doc/integration.rst`: notes for chip integration: the hand-off views and what the timing models contain, the two speed grades, the pin tables, clocks, resets, scan and the SRAM power statement
+- `doc/integration.rst`: notes for chip integration: the hand-off views and what the timing models contain, the two speed grades, the pin tables, clocks, resets, scan and the SRAM power statement, the square derivative and revision B with the checksums of both 1.0 GHz hand-offs
 - `runs/`: the table of runs, a record of each run that decided something, the layout pictures, and `signoff.csv` with the recorded sign-off figures
 
 ## Known weaknesses
+
+- Revision B's recovery margin of 20 ps comes from release 1.4's and the
+  square's layouts and was not tuned on revision B, whose worst ends read
+  at least 9.7 ps better at sign-off than on the estimate. Its global route
+  does no repair, so setup and hold rest on the ECO after routing, which
+  found no setup end under its margin on attempt 3. The threshold recovery
+  takes about five minutes on 8 threads.
+- In revision B, lane 3's table macro is clocked 0.6 ps after the mean of
+  its registers at SS (0.8 ps at FF), not ahead as the other macros are;
+  hold into it is +6.4 ps at FF, the worst macro input (`make REVISION=b
+  gate_timing`, run r24).
 
 - The bench can't tell a CLIP write that lands one edge later from one in
   which the clear beats a full-scale residual at the same edge, because the
