@@ -46,7 +46,7 @@ Attempts
 
 **Attempt 1: the square's recovery as it is.** The router's power recovery
 after the tree, down to 20 ps (as ``flow/square/power.tcl``). It took its
-only pass back (``30fx`` in its table) and changed no cell. Five trials on
+only pass back and changed no cell. Five trials on
 the tree's database in scratch sessions (a recovery of 50% of the paths,
 one without its last steps, power priced on random inputs, a higher price
 on power, and a margin of 10 ps) did the same. The sign-off failed only on the power goal: 16.864 mW outside the
