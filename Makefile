@@ -199,8 +199,8 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 # equivalence with rtl/ and the early sign-off. One after the other, with
 # the square's equivalence fault, the grades and the square took 25.6
 # minutes on an idle machine, side by side 22.1, and side by side without
-# the fault 18.7; with revision B beside them 17.3, on a machine that ran a
-# sign-off at the same time.
+# the fault 18.7; with revision B beside them 14.3 on an idle machine, and
+# 17.3 beside a sign-off.
 .PHONY: ci ci_fast ci_revb ci_square
 ci: bench place layout_check equivalence early own_check_faults
 	mkdir -p $(CHECK_OUT)

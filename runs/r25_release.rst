@@ -86,6 +86,8 @@ passed before the target returned the failure:
 Not done
 --------
 
-The bases' own sign-offs (``STEP=base``) were not run, as in r23. CI was
-not timed on this clone; its last timing (17.3 minutes with revision B) was
-taken beside a sign-off in the working folder.
+The bases' own sign-offs (``STEP=base``) were not run, as in r23. CI
+(``.ci/run`` with an empty HOME) was timed on a clean clone of the commit
+after this record's first version, whose changes since fe5b10f are
+documents only: it passed in 14.3 minutes on an idle machine, with revision
+B beside the fast grade and the square.
