@@ -2,8 +2,19 @@
 // four pair lanes, and the mailbox between the ring and the core. The fir_ port
 // takes nothing at an edge that samples rst_core_n low, nor until the sweep after
 // reset has ended, and ffe_res_valid stays low over the same edges.
+//
+// DELAY_SYMBOLS is the depth of the transmit-symbol delay buffer: 256, the
+// released blocks', or 512, the derivative lesath_nlec_d512's. The level
+// sets the define NLEC_DELAY_512 for 512, which gives the parameter its
+// default and chooses the delay RAM's wrapper (nlec_delay_line); the two
+// must agree.
 module lesath_nlec #(
-  parameter int NUM_PRODUCTS = 10
+  parameter int NUM_PRODUCTS = 10,
+`ifdef NLEC_DELAY_512
+  parameter int DELAY_SYMBOLS = 512
+`else
+  parameter int DELAY_SYMBOLS = 256
+`endif
 ) (
   input  logic        clk_core,
   input  logic        clk_ring,
@@ -55,7 +66,7 @@ module lesath_nlec #(
 
   logic [3:0]  lane_en;
   logic [3:0]  adapt_en;
-  logic [7:0]  bulk_delay;
+  logic [$clog2(DELAY_SYMBOLS)-1:0] bulk_delay;
   logic [2:0]  step_t;
   logic [2:0]  step_w;
 
@@ -135,7 +146,9 @@ module lesath_nlec #(
   end
 
   // Delay line
-  nlec_delay_line u_delay (
+  nlec_delay_line #(
+    .DEPTH (DELAY_SYMBOLS)
+  ) u_delay (
     .clk         (clk_core),
     .rst         (rst),
     .scan_en     (scan_en),
@@ -203,7 +216,8 @@ module lesath_nlec #(
   );
 
   nlec_mailbox #(
-    .NUM_PRODUCTS (NUM_PRODUCTS)
+    .NUM_PRODUCTS  (NUM_PRODUCTS),
+    .DELAY_SYMBOLS (DELAY_SYMBOLS)
   ) u_mailbox (
     .clk           (clk_core),
     .rst           (rst),

@@ -8,7 +8,8 @@
 // CLIP collects full-scale residuals, one flag a lane, and is cleared by a
 // write of ones, so that a read whose result a ring reset drops loses no flag.
 module nlec_mailbox #(
-  parameter int NUM_PRODUCTS = 10
+  parameter int NUM_PRODUCTS = 10,
+  parameter int DELAY_SYMBOLS = 256
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -22,7 +23,7 @@ module nlec_mailbox #(
   output logic        result_error,
   output logic [3:0]  lane_en,
   output logic [3:0]  adapt_en,
-  output logic [7:0]  bulk_delay,
+  output logic [DELAY_BITS-1:0] bulk_delay,
   output logic [2:0]  step_t,
   output logic [2:0]  step_w,
   output logic        reload,
@@ -40,6 +41,12 @@ module nlec_mailbox #(
 );
 
   localparam logic [3:0] PRODUCTS = 4'(NUM_PRODUCTS);
+
+  // BULK_DELAY holds a position of the delay buffer, 16 to DELAY_SYMBOLS - 16,
+  // and INFO[8] tells the depth: 0 at 256 symbols, 1 at 512
+  localparam int DELAY_BITS = $clog2(DELAY_SYMBOLS);
+  localparam logic [DELAY_BITS-1:0] DELAY_MAX = DELAY_BITS'(DELAY_SYMBOLS - 16);
+  localparam logic DEPTH_512 = DELAY_SYMBOLS == 512;
 
   typedef enum logic [2:0] {
     RELEASE,
@@ -97,7 +104,8 @@ module nlec_mailbox #(
 
   // Refused accesses
   assign select_bad = addr[15:12] == 4'h1 && (wdata[2:0] > 3'd5 || wdata[5:3] > 3'd5);
-  assign delay_bad = lane_en != 4'd0 || wdata[7:0] < 8'd16 || wdata[7:0] > 8'd240;
+  assign delay_bad = lane_en != 4'd0 || wdata[DELAY_BITS-1:0] < DELAY_BITS'(16)
+                  || wdata[DELAY_BITS-1:0] > DELAY_MAX;
 
   assign refused = !(is_config || is_product || is_table)
                 || (cmd_write && is_config && addr[2:0] == 3'd4)
@@ -118,24 +126,24 @@ module nlec_mailbox #(
     case (addr[2:0])
       3'd0: config_rdata = {12'd0, lane_en};
       3'd1: config_rdata = {12'd0, adapt_en};
-      3'd2: config_rdata = {8'd0, bulk_delay};
+      3'd2: config_rdata = {(16-DELAY_BITS)'(0), bulk_delay};
       3'd3: config_rdata = {9'd0, step_w, 1'b0, step_t};
       3'd5: config_rdata = {12'd0, clip};
-      default: config_rdata = {8'd0, revision, PRODUCTS};
+      default: config_rdata = {7'd0, DEPTH_512, revision, PRODUCTS};
     endcase
 
   always_ff @(posedge clk)
     if (rst) begin
       lane_en <= 4'd0;
       adapt_en <= 4'd0;
-      bulk_delay <= 8'd16;
+      bulk_delay <= DELAY_BITS'(16);
       step_t <= 3'd0;
       step_w <= 3'd0;
     end else if (ready && config_write) begin
       case (addr[2:0])
         3'd0: lane_en <= wdata[3:0];
         3'd1: adapt_en <= wdata[3:0];
-        3'd2: bulk_delay <= wdata[7:0];
+        3'd2: bulk_delay <= wdata[DELAY_BITS-1:0];
         3'd3: begin
           step_t <= wdata[2:0];
           step_w <= wdata[6:4];
