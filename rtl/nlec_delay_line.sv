@@ -12,7 +12,8 @@
 // define of the level, and not by a generate block, so that the RAM stays
 // u_ram in every layout; DEPTH must agree with it (see lesath_nlec).
 module nlec_delay_line #(
-  parameter int DEPTH = 256
+  parameter int DEPTH = 256,
+  localparam int POS_BITS = $clog2(DEPTH)
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -27,8 +28,7 @@ module nlec_delay_line #(
   output logic [95:0] window
 );
 
-  // Position of a symbol in the buffer, and of its word in the macro
-  localparam int POS_BITS = $clog2(DEPTH);
+  // Word of a position in the macro
   localparam int WORD_BITS = POS_BITS - 2;
 
   logic [POS_BITS-1:0]  write_pos;

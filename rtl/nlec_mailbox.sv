@@ -9,7 +9,8 @@
 // write of ones, so that a read whose result a ring reset drops loses no flag.
 module nlec_mailbox #(
   parameter int NUM_PRODUCTS = 10,
-  parameter int DELAY_SYMBOLS = 256
+  parameter int DELAY_SYMBOLS = 256,
+  localparam int DELAY_BITS = $clog2(DELAY_SYMBOLS)
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -44,7 +45,6 @@ module nlec_mailbox #(
 
   // BULK_DELAY holds a position of the delay buffer, 16 to DELAY_SYMBOLS - 16,
   // and INFO[8] tells the depth: 0 at 256 symbols, 1 at 512
-  localparam int DELAY_BITS = $clog2(DELAY_SYMBOLS);
   localparam logic [DELAY_BITS-1:0] DELAY_MAX = DELAY_BITS'(DELAY_SYMBOLS - 16);
   localparam logic DEPTH_512 = DELAY_SYMBOLS == 512;
 
