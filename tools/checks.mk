@@ -12,7 +12,8 @@ SCAN_FLUSH_SIMULATION = $(SIMULATOR) sim -nospecify --top scan_flush_tb \
 # Each case starts from X. The RTL has no timescale of its own.
 XCHECK_DIR = $(BUILD)/own/xcheck
 XCHECK_CASES = core ring both
-XCHECK_RTL = $(SIMULATOR) sim --timescale 1ns/1ps --top reset_xcheck_tb $(sort $(wildcard model/cells/TIE*.v)) \
+XCHECK_RTL = $(SIMULATOR) sim --timescale 1ns/1ps --top reset_xcheck_tb $(addprefix -D ,$(RTL_DEFINES)) \
+  $(sort $(wildcard model/cells/TIE*.v)) \
   model/cells/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) tests/xcheck/reset_xcheck_tb.sv
 XCHECK_NETLIST = $(SIMULATOR) sim -nospecify --top reset_xcheck_tb \
   -f $(OWN_CELLS)/cells.f $(MACRO_MODELS) $(OWN_NETLIST) tests/xcheck/reset_xcheck_tb.sv
@@ -55,7 +56,8 @@ equivalence_base_fault: $(BASE_SYNTH_DIR)/$(TOP).v
 	PLACED_DB=$(BASE_PLACED_DB) NETLIST=$(EQCHECK_FAULT_DIR)/placed.v $(LAYOUT) -no_init -exit tools/eqcheck/placed_netlist.tcl
 	tclsh tools/eqcheck/remove_port.tcl $(EQCHECK_FAULT_DIR)/placed.v $(EQCHECK_FAULT_DIR)/in/net.v scan_out
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIBS)) --remove-port scan_out \
-	  --findings $(EQCHECK_FAULT_DIR)/in/ref.found -o $(EQCHECK_FAULT_DIR)/in/ref.v $(BASE_RTL_FILES)
+	  $(addprefix -D ,$(RTL_DEFINES)) --findings $(EQCHECK_FAULT_DIR)/in/ref.found -o $(EQCHECK_FAULT_DIR)/in/ref.v \
+	  $(BASE_RTL_FILES)
 	for lib in $(SS_LIBS) $(SRAM_LIBS); do \
 	  zcat -f $$lib > $(EQCHECK_FAULT_DIR)/in/lib/$$(basename $$lib .gz); done
 	cp -r $(BASE_SYNTH_DIR)/stages $(EQCHECK_FAULT_DIR)/in/stages

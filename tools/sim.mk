@@ -8,7 +8,7 @@ BENCH_MODELS = $(sort $(wildcard model/cells/*.v)) $(sort $(wildcard model/macro
 BENCH_SOURCES = $(BENCH_MODELS) $(RTL_FILES) model/nlec_model.sv tb/lesath_nlec_tb.sv $(BENCH_CHECKS)
 
 # One run: the sources and the run's plusargs follow
-BENCH_SIMULATION = $(SIMULATOR) sim --top lesath_nlec_tb --timescale 1ns/1ps --seed 1
+BENCH_SIMULATION = $(SIMULATOR) sim --top lesath_nlec_tb --timescale 1ns/1ps --seed 1 $(addprefix -D ,$(RTL_DEFINES))
 
 .PHONY: sim
 sim:

@@ -1,6 +1,6 @@
 # gatesyn script: lesath_nlec at the slow corner
-# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES [NUM_PRODUCTS]
-lassign $argv out_dir sdc_file rtl_files products
+# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES [NUM_PRODUCTS] [DEFINES]
+lassign $argv out_dir sdc_file rtl_files products defines
 set top lesath_nlec
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -38,6 +38,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_core_n rst_ring_n}
 
+# A level's defines, such as NLEC_DELAY_512 for the 512-symbol derivative
+foreach define $defines {
+    read_rtl -define $define
+}
 read_rtl -top $top {*}[expr {$products eq "" ? {} : [list -parameter NUM_PRODUCTS=$products]}] {*}$rtl_files
 link_design $top
 

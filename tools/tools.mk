@@ -49,13 +49,16 @@ synth_base: $(BASE_SYNTH_DIR)/$(TOP).v
 # period; the layout reads the grade's own constraints, $(TOP).sdc.
 # Arguments: folder, stamp name, RTL files.
 SYNTH_CORE_PERIOD_PS ?= $(CORE_PERIOD_PS)
+# A level's RTL defines (RTL_DEFINES, set by the Makefile) go to synthesis,
+# the reference of the equivalence proofs and the simulator.
 define synth_rule
 $(1)/$(TOP).v: $$(call content_stamp,$(2),$(3) tools/synth.tcl constraints/*.sdc \
-    $$(call value_stamp,synth_periods,$(CORE_PERIOD_PS) $(SYNTH_CORE_PERIOD_PS)))
+    $$(call value_stamp,synth_periods,$(CORE_PERIOD_PS) $(SYNTH_CORE_PERIOD_PS)) \
+    $$(if $(RTL_DEFINES),$$(call value_stamp,synth_defines,$(RTL_DEFINES))))
 	rm -rf $(1) && mkdir -p $(1)
 	$$(call flatten_sdc,constraints/func.sdc,$(1)/$(TOP).sdc)
 	$$(call flatten_sdc,constraints/func.sdc,$(1)/target.sdc,$(SYNTH_CORE_PERIOD_PS))
-	set -o pipefail; $(SYNTH) tools/synth.tcl $(1) $(1)/target.sdc "$(3)" 2>&1 | tee $(1)/synth.log
+	set -o pipefail; $(SYNTH) tools/synth.tcl $(1) $(1)/target.sdc "$(3)" "" "$(RTL_DEFINES)" 2>&1 | tee $(1)/synth.log
 endef
 $(eval $(call synth_rule,$(SYNTH_DIR),synth,$(NEW_RTL_FILES)))
 $(eval $(call synth_rule,$(BASE_SYNTH_DIR),synth_base,$(BASE_RTL_FILES)))
@@ -82,7 +85,7 @@ equivalence: $(BASE_SYNTH_DIR)/$(TOP).v
 	PLACED_DB=$(PLACED_DB) NETLIST=$(EQCHECK_DIR)/placed.v $(LAYOUT) -no_init -exit tools/eqcheck/placed_netlist.tcl
 	tclsh tools/eqcheck/remove_port.tcl $(EQCHECK_DIR)/placed.v $(EQCHECK_DIR)/in/net.v scan_out
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIBS)) --remove-port scan_out \
-	  --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(BASE_RTL_FILES)
+	  $(addprefix -D ,$(RTL_DEFINES)) --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(BASE_RTL_FILES)
 	for lib in $(SS_LIBS) $(SRAM_LIBS); do \
 	  zcat -f $$lib > $(EQCHECK_DIR)/in/lib/$$(basename $$lib .gz); done
 	cp -r $(BASE_SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
