@@ -68,6 +68,29 @@ else ifneq ($(REVISION),a)
 $(error REVISION is a or b, not '$(REVISION)')
 endif
 
+# Delay buffer: DELAY=256 (the default) is every released design's depth;
+# DELAY=512 is the derivative lesath_nlec_d512, rtl/ at a delay buffer of 512
+# symbol times (the define NLEC_DELAY_512), synthesized at the 1.0 GHz
+# grade's clock and laid out anew in a 2:1 outline of its own, with revision
+# B's flow, in its own build folder with its own sign-off configuration and
+# flow files under flow/d512/. It has no step: no base, no patch.
+DELAY ?= 256
+ifeq ($(DELAY),512)
+ifneq ($(GRADE)$(OUTLINE)$(REVISION),basewidea)
+$(error DELAY=512 is the derivative lesath_nlec_d512 only, not GRADE=$(GRADE) OUTLINE=$(OUTLINE) REVISION=$(REVISION))
+endif
+ifeq ($(origin STEP),command line)
+$(error DELAY=512 has no step: it lays out rtl/ and is never patched)
+endif
+BUILD := build/d512
+SIGNOFF_NAME := $(TOP)_d512
+DESIGN_JSON := design_d512.json
+STEP := none
+RTL_DEFINES := NLEC_DELAY_512
+else ifneq ($(DELAY),256)
+$(error DELAY is 256 or 512, not '$(DELAY)')
+endif
+
 # Step: release 1.4 is a metal-only patch of a base layout that holds
 # release 1.3's function and a pool of spare cells. STEP=base signs off that
 # base (release 1.3's RTL and testbench under base/); the default,
@@ -116,6 +139,9 @@ endif
 ifeq ($(REVISION),b)
 include flow/revb/revb.mk
 endif
+ifeq ($(DELAY),512)
+include flow/d512/d512.mk
+endif
 include flow/layout.mk
 include flow/backend_targets.mk
 include flow/handoff.mk
@@ -128,6 +154,9 @@ include flow/square/targets.mk
 endif
 ifeq ($(REVISION),b)
 include flow/revb/targets.mk
+endif
+ifeq ($(DELAY),512)
+include flow/d512/targets.mk
 endif
 LAYOUT_CHECK ?= layout_check
 

@@ -296,9 +296,10 @@ if {![info exists ::sram_clock_pins]} {
 #
 # A macro's inputs hold for 50 ps after its clock, so a gated macro is
 # clocked ahead of the registers that drive it. Its clock gates share a
-# buffer of their own, fed two levels above the nearest leaf buffer and
-# placed beside the driver of the net that it taps, which keeps the gates'
-# pins and wire off the tree that was balanced without them.
+# buffer of their own, fed MACRO_GATE_FEED_LEVELS (by default two) levels
+# above the nearest leaf buffer and placed beside the driver of the net that
+# it taps, which keeps the gates' pins and wire off the tree that was
+# balanced without them.
 set flops {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
@@ -363,7 +364,11 @@ dict for {key pins} $macros {
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL"} {
     set macro [[lindex [input_loads [$gated getNet]] 0] getInst]
-    dict lappend macro_gates $macro [list [lindex $pins 0] [upper_net [upper_net $feed]]]
+    set gate_feed $feed
+    for {set level 0} {$level < $::env(MACRO_GATE_FEED_LEVELS)} {incr level} {
+      set gate_feed [upper_net $gate_feed]
+    }
+    dict lappend macro_gates $macro [list [lindex $pins 0] $gate_feed]
     $inst swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
     continue
   }

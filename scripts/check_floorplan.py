@@ -19,8 +19,17 @@ ASPECT_SETTING = "0.5"
 # Outline figures that another outline replaces (--outline): its aspect,
 # its fixed row count and the edges on which each macro master may face
 OUTLINE = {"name": "2:1", "aspect": ASPECT, "aspect_setting": ASPECT_SETTING, "rows": None,
-           "side_tolerance_um": None,
+           "side_tolerance_um": None, "delay_macro": None,
            "pin_edges": {"fakeregfile_64x64": ["east"], "fakeregfile_128x64": ["east"]}}
+
+
+def is_delay_macro(name, component):
+    """The delay line's macro: the one fakeregfile_64x64, or the instance that
+    the outline names where the delay line shares the tables' master."""
+    if OUTLINE["delay_macro"] is not None:
+        return name == OUTLINE["delay_macro"]
+    return component["master"] == "fakeregfile_64x64"
+
 
 # Macros
 HALO_UM = 2.16
@@ -232,10 +241,11 @@ def check_outline(check, floorplan, placed, masters):
                  f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um is {shape}")
     if OUTLINE["side_tolerance_um"] is not None:
         tolerance = OUTLINE["side_tolerance_um"]
+        height = "height" if aspect == 1 else f"{aspect:g} times the height"
         for label, box in (("die", (x0, y0, x1, y1)), ("core", core)):
-            difference = ((box[2] - box[0]) - (box[3] - box[1])) / dbu
+            difference = ((box[2] - box[0]) - aspect * (box[3] - box[1])) / dbu
             check.expect(abs(difference) <= tolerance + 1e-9,
-                         f"{label} width and height differ by {difference:.3f} um (at most {tolerance} um)")
+                         f"{label} width and {height} differ by {difference:.3f} um (at most {tolerance} um)")
     if OUTLINE["rows"] is not None:
         row_height = round(ROW_HEIGHT_UM * dbu)
         rows = round((core[3] - core[1]) / row_height)
@@ -297,7 +307,7 @@ def check_macros(check, placed, masters, core):
         facing = xs and (mean > middle if toward == "east" else mean < middle)
         check.expect(facing, f"{label}: the logic on its pins lies to the {toward} "
                      f"(mean x {mean / dbu:.1f} um)")
-        if component["master"] == "fakeregfile_64x64":
+        if is_delay_macro(name, component):
             mid = (core[1] + core[3]) / 2
             check.expect(box[0] - core[0] < 1 * dbu and abs((box[1] + box[3]) / 2 - mid) < 2 * dbu,
                          f"{label} stands at the west edge, mid-height")
@@ -369,7 +379,7 @@ def check_pins(check, placed, boxes, macros):
     def mean_y(pins):
         return sum(placed["pins"][p]["at"][1] for p in pins) / len(pins)
 
-    delay = [b for n, b in boxes.items() if macros[n]["master"] == "fakeregfile_64x64"]
+    delay = [b for n, b in boxes.items() if is_delay_macro(n, macros[n])]
     transmit = bits(placed, "fir_tx_sym", 0, 15) + ["fir_tx_valid"]
     if delay:
         box = delay[0]

@@ -32,6 +32,26 @@ foreach from {u_mailbox u_delay} {
   }
 }
 
+# The west edge's reaches, where FIGURES_WEST is set: the fir_ inputs to
+# their pin registers, and the sample and symbol registers to the lanes and
+# the delay line
+proc worst_slack { paths } {
+  return [expr { [llength $paths] ? [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "none" }]
+}
+set west {}
+if { [info exists ::env(FIGURES_WEST)] } {
+  lappend west [list "fir_rx_* to pin registers" \
+    [worst_slack [find_timing_paths -path_delay max -from [get_ports fir_rx_*] -group_path_count 1]]]
+  lappend west [list "fir_tx_* to pin registers" \
+    [worst_slack [find_timing_paths -path_delay max -from [get_ports fir_tx_*] -group_path_count 1]]]
+  foreach lane {0 1 2 3} {
+    lappend west [list "rx_sample to lane $lane" [worst_slack [find_timing_paths -path_delay max \
+      -from [get_cells -quiet rx_sample*] -to [get_cells -quiet u_lane?${lane}?.*] -group_path_count 1]]]
+  }
+  lappend west [list "tx_sym to the delay line" [worst_slack [find_timing_paths -path_delay max \
+    -from [get_cells -quiet tx_sym*] -to [get_cells -quiet u_delay.*] -group_path_count 1]]]
+}
+
 # Trial global route with the flow's layers and capacity cuts
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
@@ -49,6 +69,9 @@ foreach reach $reaches {
   lassign $reach from lane slack
   puts $channel [format "worst slack %-9s to lane %d   %8s ps" $from $lane \
     [expr { [string is double $slack] ? [format %.1f $slack] : $slack }]]
+}
+foreach reach $west {
+  puts $channel [format "worst slack %-27s %8s ps" {*}$reach]
 }
 close $channel
 

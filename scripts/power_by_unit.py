@@ -52,10 +52,10 @@ def main():
     for name, (master, power) in cells.items():
         if master.startswith(SKIPPED) or power == 0.0:
             continue
-        if master.startswith("fakeregfile_128x64"):
-            sums["table macros (Liberty part)"][2] += power
-        elif master.startswith("fakeregfile_64x64"):
+        if master.startswith("fakeregfile_64x64") or (name.startswith("u_delay.") and master.startswith("fakeregfile_")):
             sums["delay macro (Liberty part)"][2] += power
+        elif master.startswith("fakeregfile_128x64"):
+            sums["table macros (Liberty part)"][2] += power
         elif re.match(r"^(clkbuf|clkload)", name) or name.endswith("clk_buffer"):
             sums["clock tree buffers"][2] += power
         elif re.match(r"^hold\d+$", name):
