@@ -7,6 +7,40 @@ exactly enough to verify the block from. Wherever two requests can meet on one
 address or resource the outcome is stated, or the order is stated as free.
 How the block is built is in the Lesath-NLEC specification.
 
+Two depths of the delay buffer
+==============================
+
+The block comes at one of two depths of its transmit-symbol delay buffer,
+``DELAY_SYMBOLS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Designs
+     - Bulk delay D
+     - BULK_DELAY
+     - INFO[8]
+   * - 256 symbol times
+     - ``lesath_nlec`` (both grades), ``lesath_nlec_b``, ``lesath_nlec_square``
+     - 16 to 240
+     - [7:0]
+     - 0
+   * - 512 symbol times
+     - ``lesath_nlec_d512``
+     - 16 to 496
+     - [8:0]
+     - 1
+
+Everything else in this description holds at both depths. Where a rule
+names the depth, it is written as ``DELAY_SYMBOLS``.
+
+Software reads INFO[8] before it writes BULK_DELAY, and never relies on a
+refusal for a value wider than the register: the register keeps only its
+own bits of the written value, so on a block of 256 symbol times a write of
+300 (0x012C) keeps 0x2C = 44, which lies inside 16 to 240 and is accepted
+with good status, and the window then sits 256 symbol times too close.
+
 Clocks and cycles
 =================
 
@@ -191,8 +225,8 @@ Symbol pairing
 --------------
 
 Symbols are numbered from 0 in the order in which they are accepted after a
-core reset. The delay buffer keeps the last 256 symbol times of all four
-pairs. Let N(t) be the number of the newest symbol accepted at or before edge
+core reset. The delay buffer keeps the last ``DELAY_SYMBOLS`` symbol times
+(256 or 512) of all four pairs. Let N(t) be the number of the newest symbol accepted at or before edge
 t. The sample accepted at edge t is matched with a window of six symbols of
 its own pair:
 
@@ -200,10 +234,11 @@ its own pair:
 
    window[j] = symbol N(t) - D - j,   j = 0 .. 5
 
-where D is the bulk delay (BULK_DELAY, 16 to 240). When both valids come in
+where D is the bulk delay (BULK_DELAY, 16 to ``DELAY_SYMBOLS`` - 16: 16 to
+240 at a depth of 256, 16 to 496 at 512). When both valids come in
 the same cycles, sample n therefore uses symbols n-D down to n-D-5. A symbol
 number below 0 reads as code 0 (level -15), the value that the clearing sweep
-leaves in the buffer.
+leaves in the buffer, at every delay up to the largest.
 
 Product k of a pair multiplies two window symbols chosen by that pair's
 selection register SEL[k] = {b, a}: p[k] = level(window[a]) x level(window[b]),
@@ -273,8 +308,10 @@ Bulk delay
 ----------
 
 D may change only while every lane is disabled. A write of BULK_DELAY while
-any LANE_EN bit is set, or with a value outside 16 to 240, is refused with an
-error and changes nothing. An accepted write reloads the symbol window from
+any LANE_EN bit is set, or whose bits that the register keeps ([7:0] at a
+depth of 256, [8:0] at 512) hold a value outside 16 to ``DELAY_SYMBOLS`` -
+16, is refused with an error and changes nothing. Bits above the register's
+are ignored, as for every register. An accepted write reloads the symbol window from
 the buffer at the new delay before the access completes, so every sample
 accepted after the ring side sees the access done uses the new delay, even
 when no symbol came between the write and the next sample. Symbols keep being
@@ -288,8 +325,9 @@ Clearing sweep
 --------------
 
 After a core reset the core clears all five macros. The four tables (128
-words each) are cleared in parallel and the delay buffer (64 words) within
-the same time. Let R be the first edge at which ``rst_core_n`` is sampled
+words each) are cleared in parallel and the delay buffer (64 words at a depth
+of 256, 128 words at 512) within the same time, so the timing below holds at
+both depths. Let R be the first edge at which ``rst_core_n`` is sampled
 high. Transfers on the ``fir_`` port sampled before edge R+130 are ignored,
 and those from edge R+130 on are accepted. Until then ``ffe_res_valid`` stays
 low, every lane is disabled, and the mailbox reports the core not ready, so
@@ -488,7 +526,7 @@ Core address map
    * - 0x0002
      - BULK_DELAY
      - RW
-     - [7:0] D, 16 to 240
+     - D: [7:0], 16 to 240, at a depth of 256; [8:0], 16 to 496, at 512
      - 16
    * - 0x0003
      - STEP
@@ -498,7 +536,7 @@ Core address map
    * - 0x0004
      - INFO
      - RO
-     - [3:0] NUM_PRODUCTS, [7:4] revision
+     - [3:0] NUM_PRODUCTS, [7:4] revision, [8] depth (0: 256, 1: 512)
      - 
    * - 0x0005
      - CLIP
