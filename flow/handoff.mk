@@ -31,8 +31,10 @@ HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --rtl rtl/$(TOP).sv --top
 # grades' tables differ only in the budgets that follow the core period.
 # The square's table names its own make command in its header.
 # Arguments: LEF, regenerated table.
-PIN_TABLE = doc/pin_table$(if $(filter fast,$(GRADE)),_fast)$(if $(filter square,$(OUTLINE)),_square).rst
-PIN_TABLE_COMMAND = $(if $(filter square,$(OUTLINE)),make OUTLINE=square pin_table)
+PIN_TABLE = doc/pin_table$(if $(filter fast,$(GRADE)),_fast)$(if $(filter square,$(OUTLINE)),_square)$(if \
+  $(filter 512,$(DELAY)),_d512).rst
+PIN_TABLE_COMMAND = $(if $(filter square,$(OUTLINE)),make OUTLINE=square pin_table)$(if \
+  $(filter 512,$(DELAY)),make DELAY=512 pin_table)
 pin_table_compare = rm -f $(2) && tclsh scripts/pin_table.tcl $(1) $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(2) \
   $(if $(PIN_TABLE_COMMAND),'$(PIN_TABLE_COMMAND)') \
   && python3 scripts/compare_pin_table.py $(PIN_TABLE) $(2) $(if $(PIN_TABLE_COMMAND),'$(PIN_TABLE_COMMAND)')

@@ -294,8 +294,9 @@ def check_macros(check, placed, masters, core):
         box = boxes[name]
         label = f"{component['master']} at ({box[0] / dbu:.2f}, {box[1] / dbu:.2f})"
         edge = pin_edge(component, master)
-        allowed = OUTLINE["pin_edges"][component["master"]]
-        check.expect(edge in allowed, f"{label} has its pins on the {edge} edge ({' or '.join(allowed)} allowed)")
+        allowed = OUTLINE["pin_edges"].get(component["master"], [])
+        check.expect(edge in allowed, f"{label} has its pins on the {edge} edge "
+                     f"({' or '.join(allowed) if allowed else 'no master of this outline'} allowed)")
         xs = []
         for inst in loads[name]:
             place = placed["components"][inst]["place"]

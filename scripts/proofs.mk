@@ -5,6 +5,11 @@
 
 PROOF_DIR = $(BUILD)/proofs
 
+# The proofs elaborate the level's depth: its defines for the whole RTL, and
+# the mailbox's parameter for the CLIP proof on the mailbox alone
+export RTL_DEFINES
+export MAILBOX_PARAMETERS = $(if $(filter NLEC_DELAY_512,$(RTL_DEFINES)),DELAY_SYMBOLS=512)
+
 # Mutants proved equivalent, one line each
 # Settings can follow the number, as in 101:scan_en=0,REGISTER=CONDITION,REGISTER
 # for a clock gate left open: the input is held, the first register is compared

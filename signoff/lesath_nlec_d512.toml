@@ -1,11 +1,10 @@
 include = ["signoff/lesath_nlec_d512.limits.toml", "signoff/implementation.toml"]
 design = "design_d512.json"
 
-# Revision B of the 1.0 GHz grade (make REVISION=b): release 1.4's RTL in
-# rtl/, synthesized at the 1.0 GHz grade's clock and laid out anew in the
-# frozen 2:1 outline and pins. Its layout netlist is build/d512/synth_base,
-# which for revision B is synthesized from rtl/; there is no patch and no
-# [frozen] table.
+# The derivative with a 512-symbol delay buffer (make DELAY=512): rtl/ with
+# the define NLEC_DELAY_512, synthesized at the 1.0 GHz grade's clock and
+# laid out anew in a 2:1 outline of its own. Its layout netlist is
+# build/d512/synth_base; there is no patch and no [frozen] table.
 [files]
 synth = "build/d512/synth_base/lesath_nlec.v"
 def = "build/d512/layout/final/lesath_nlec.def"
@@ -43,3 +42,4 @@ max = 16.5
 top = "lesath_nlec_tb"
 files = ["model/nlec_model.sv", "tb/lesath_nlec_tb.sv", "tb/nlec_mailbox_clip_check.sv"]
 plusargs = ["+test=mailbox", "+test=mailbox +seed=2"]
+defines = { NLEC_DELAY_512 = "1" }

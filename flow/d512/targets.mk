@@ -39,3 +39,17 @@ placement_figures: $(FIGURES_PLACED).odb $(FIGURES_PLACED).def
 	  PICTURES_STEM=$(abspath $(FIGURES_DIR))/placement RUN_SCRIPT=$(abspath scripts/placement_pictures.tcl) \
 	  run > /dev/null
 	cat $(FIGURES_DIR)/placement.txt
+
+# The derivative's check must fail on revision B's 2:1 floorplan and
+# placement, built beside it (make REVISION=b place)
+RELEASED_LAYOUT = build/revb/layout
+.PHONY: d512_outline_fault
+d512_outline_fault:
+	test -f $(RELEASED_LAYOUT)/2_floorplan.def && test -f $(RELEASED_LAYOUT)/3_place.def || \
+	  { echo "d512_outline_fault: no floorplan in $(RELEASED_LAYOUT)"; exit 1; }
+	mkdir -p $(CHECK_OUT)
+	! $(D512_CHECK) --floorplan $(RELEASED_LAYOUT)/2_floorplan.def --placed $(RELEASED_LAYOUT)/3_place.def \
+	  $(addprefix --lef ,$(BLOCK_LEFS)) > $(CHECK_OUT)/released_outline.log
+	grep 'FAIL core of 274 rows' $(CHECK_OUT)/released_outline.log
+	grep "FAIL fakeregfile_64x64 at .* (no master of this outline allowed)" $(CHECK_OUT)/released_outline.log
+	@echo "Derivative's floorplan check on revision B's floorplan: failed as it must"

@@ -13,6 +13,10 @@ cp -r rtl "$folder"
 if [ -n "$patch_file" ]; then
   patch -s -p1 -d "$folder" < "$patch_file"
 fi
+# The mailbox's parameters at the level's depth (MAILBOX_PARAMETERS)
+for parameter in ${MAILBOX_PARAMETERS:-}; do
+  echo "-G$parameter"
+done > "$folder/parameters.f"
 cp tests/formal/nlec_clip_priority.sby tests/formal/nlec_clip_priority.sv \
   tests/formal/TIEHIx1_ASAP7_75t_L.sv tests/formal/TIELOx1_ASAP7_75t_L.sv "$folder"
 

@@ -14,9 +14,14 @@ cp -r rtl "$folder/original"
 cp -r rtl "$folder/mutant"
 patch -s -p1 -d "$folder/mutant" < "tests/cases/mutant_$number.patch"
 
+# The level's defines (RTL_DEFINES) head both file lists
 files=$(python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
-printf 'original/%s\n' $files > "$folder/original.f"
-printf 'mutant/%s\n' $files > "$folder/mutant.f"
+for copy in original mutant; do
+  for define in ${RTL_DEFINES:-}; do
+    echo "-D$define"
+  done > "$folder/$copy.f"
+  printf "$copy/%s\n" $files >> "$folder/$copy.f"
+done
 printf '%s\n' "$@" > "$folder/settings.txt"
 cp tests/formal/nlec_equiv.sby tests/formal/nlec_equiv.tcl tests/formal/*.sv tests/formal/*.v model/macros/*.v "$folder"
 
