@@ -4,7 +4,6 @@ package nlec_model_pkg;
   localparam int NUM_LANES = 4;
   localparam int MAX_PRODUCTS = 10;
   localparam int TABLE_SIZE = 512;
-  localparam int BUFFER_SIZE = 256;
   localparam int WINDOW = 6;
   localparam int SWEEP_CYCLES = 130;
   localparam int STAGES = 5;
@@ -65,7 +64,11 @@ package nlec_model_pkg;
     return (c0 << 5) | ((c1 >> 1) << 2) | (c2 >> 2);
   endfunction
 
-  class nlec_model;
+  // DELAY_SYMBOLS is the depth of the delay buffer, 256 or 512
+  class nlec_model #(int DELAY_SYMBOLS = 256);
+    localparam bit DEPTH_512 = DELAY_SYMBOLS == 512;
+    typedef nlec_model #(DELAY_SYMBOLS) model_t;
+
     int num_products;
 
     // reset and clearing sweep
@@ -87,7 +90,7 @@ package nlec_model_pkg;
     int entry[NUM_LANES][TABLE_SIZE];
 
     // delay buffer
-    bit [15:0] symbol_ram[BUFFER_SIZE];
+    bit [15:0] symbol_ram[DELAY_SYMBOLS];
     longint    symbol_count;
 
     // pipeline (stage d holds the sample taken d edges ago)
@@ -144,8 +147,8 @@ package nlec_model_pkg;
       clip = '0;
     endfunction
 
-    function nlec_model copy();
-      nlec_model other = new(num_products);
+    function model_t copy();
+      model_t other = new(num_products);
       other.in_reset = in_reset;
       other.edges = edges;
       other.ready_edge = ready_edge;
@@ -175,7 +178,7 @@ package nlec_model_pkg;
     endfunction
 
     // Two models that hold the same state give the same outputs from now on.
-    function bit same(nlec_model other);
+    function bit same(model_t other);
       if (num_products != other.num_products || in_reset != other.in_reset) return 0;
       if (ready_edge != other.ready_edge || edges != other.edges) return 0;
       if (lane_en != other.lane_en || adapt_en != other.adapt_en) return 0;
@@ -202,7 +205,7 @@ package nlec_model_pkg;
             if (pipe_product[d][p][k] != other.pipe_product[d][p][k]) return 0;
         end
       end
-      for (int i = 0; i < BUFFER_SIZE; i++) if (symbol_ram[i] != other.symbol_ram[i]) return 0;
+      for (int i = 0; i < DELAY_SYMBOLS; i++) if (symbol_ram[i] != other.symbol_ram[i]) return 0;
       for (int p = 0; p < NUM_LANES; p++)
         for (int i = 0; i < TABLE_SIZE; i++) if (entry[p][i] != other.entry[p][i]) return 0;
       return 1;
@@ -235,6 +238,11 @@ package nlec_model_pkg;
       return OBJ_NONE;
     endfunction
 
+    // BULK_DELAY keeps [7:0] at a depth of 256 and [8:0] at 512
+    function int kept_delay(bit [15:0] data);
+      return int'(data) % DELAY_SYMBOLS;
+    endfunction
+
     // An access that the core refuses sets ERROR and changes nothing.
     function bit refuses(mb_access_t access);
       int lane, item;
@@ -244,7 +252,8 @@ package nlec_model_pkg;
       case (object)
         OBJ_INFO: return 1;
         OBJ_SEL: return access.data[2:0] > 5 || access.data[5:3] > 5;
-        OBJ_BULK_DELAY: return lane_en != 0 || access.data[7:0] < 16 || access.data[7:0] > 240;
+        OBJ_BULK_DELAY: return lane_en != 0 || kept_delay(access.data) < 16
+                               || kept_delay(access.data) > DELAY_SYMBOLS - 16;
         default: return 0;
       endcase
     endfunction
@@ -257,7 +266,7 @@ package nlec_model_pkg;
         OBJ_ADAPT_EN: return {12'h0, adapt_en};
         OBJ_BULK_DELAY: return 16'(delay);
         OBJ_STEP: return 16'((step_weight << 4) | step_table);
-        OBJ_INFO: return 16'((REVISION << 4) | num_products);
+        OBJ_INFO: return 16'((int'(DEPTH_512) << 8) | (REVISION << 4) | num_products);
         OBJ_CLIP: return {12'h0, clip};
         OBJ_SEL: return 16'((sel_b[lane][item] << 3) | sel_a[lane][item]);
         OBJ_WEIGHT: return 16'(weight[lane][item]);
@@ -290,7 +299,7 @@ package nlec_model_pkg;
       case (object)
         OBJ_LANE_EN: lane_en = access.data[3:0];
         OBJ_ADAPT_EN: adapt_en = access.data[3:0];
-        OBJ_BULK_DELAY: delay = int'(access.data[7:0]);
+        OBJ_BULK_DELAY: delay = kept_delay(access.data);
         OBJ_STEP: begin
           step_table = int'(access.data[2:0]);
           step_weight = int'(access.data[6:4]);
@@ -309,7 +318,7 @@ package nlec_model_pkg;
     function int window_code(int lane, int j);
       longint number = symbol_count - 1 - delay - j;
       if (number < 0) return 0;
-      return int'(symbol_ram[number % BUFFER_SIZE][4 * lane +: 4]);
+      return int'(symbol_ram[number % DELAY_SYMBOLS][4 * lane +: 4]);
     endfunction
 
     // One rising edge of clk_core with the given pin inputs. A mailbox access, when
@@ -375,7 +384,7 @@ package nlec_model_pkg;
 
       // symbol into the delay buffer
       if (beat.tx_valid && edges >= ready_edge) begin
-        symbol_ram[symbol_count % BUFFER_SIZE] = beat.tx_sym;
+        symbol_ram[symbol_count % DELAY_SYMBOLS] = beat.tx_sym;
         symbol_count++;
       end
 

@@ -4,6 +4,15 @@
 package nlec_tb_pkg;
   import nlec_model_pkg::*;
 
+  // depth of the delay buffer, from the level's define
+`ifdef NLEC_DELAY_512
+  localparam int DELAY_SYMBOLS = 512;
+`else
+  localparam int DELAY_SYMBOLS = 256;
+`endif
+
+  typedef nlec_model #(DELAY_SYMBOLS) core_model;
+
   function automatic void bench_fail(string reason);
     $display("BENCH FAIL %s", reason);
     $error("%s", reason);
@@ -135,8 +144,8 @@ package nlec_tb_pkg;
   } cycle_rec_t;
 
   class residual_checker;
-    nlec_model  models[$];
-    nlec_model  snapshot[$];
+    core_model  models[$];
+    core_model  snapshot[$];
     cycle_rec_t log[$];
     bit         access_open = 0;
     bit         armed = 0;
@@ -144,7 +153,7 @@ package nlec_tb_pkg;
     int         replayed = 0;
 
     function new();
-      nlec_model first = new();
+      core_model first = new();
       models.push_back(first);
     endfunction
 
@@ -153,7 +162,7 @@ package nlec_tb_pkg;
                        $signed(res[47:32]), $signed(res[63:48]));
     endfunction
 
-    function string compare(nlec_model model, cycle_rec_t rec);
+    function string compare(core_model model, cycle_rec_t rec);
       logic [63:0] expected;
       if (!armed) return "";
       if (rec.valid !== model.out_valid)
@@ -169,7 +178,7 @@ package nlec_tb_pkg;
 
     // one copy of each distinct state
     function void merge();
-      nlec_model distinct[$];
+      core_model distinct[$];
       foreach (models[i]) begin
         bit duplicate = 0;
         foreach (distinct[j])
@@ -183,7 +192,7 @@ package nlec_tb_pkg;
     endfunction
 
     function void advance(cycle_rec_t rec);
-      nlec_model kept[$];
+      core_model kept[$];
       string first_error = "";
       foreach (models[i]) begin
         string error;
@@ -210,7 +219,7 @@ package nlec_tb_pkg;
       access_open = 1;
     endfunction
 
-    function bit replay(nlec_model model, int from, inout string error, inout longint error_cycle);
+    function bit replay(core_model model, int from, inout string error, inout longint error_cycle);
       for (int i = from; i < log.size(); i++) begin
         string mismatch;
         replayed++;
@@ -229,10 +238,10 @@ package nlec_tb_pkg;
 
     // Replays the recorded cycles from one state with the access landing at each edge
     // from first to last in turn, and keeps every outcome that matches the core.
-    function void search(nlec_model start, mb_access_t access, longint first, longint last,
+    function void search(core_model start, mb_access_t access, longint first, longint last,
                          bit may_skip, bit check_read, bit [15:0] read_value,
-                         ref nlec_model found[$], inout string error, inout longint error_cycle);
-      nlec_model prefix = start.copy();
+                         ref core_model found[$], inout string error, inout longint error_cycle);
+      core_model prefix = start.copy();
       bit effective = access.write && !start.refuses(access);
       bit prefix_ok = 1;
       bit value_seen = 0;
@@ -240,7 +249,7 @@ package nlec_tb_pkg;
         cycle_rec_t rec = log[i];
         string mismatch;
         if (effective && rec.cycle >= first && rec.cycle <= last && prefix.can_land(access)) begin
-          nlec_model landed = prefix.copy();
+          core_model landed = prefix.copy();
           void'(landed.step(rec.beat, 1, access));
           mismatch = compare(landed, rec);
           if (mismatch == "") begin
@@ -277,7 +286,7 @@ package nlec_tb_pkg;
     // may_skip, never), and a read returned what the object held at that edge.
     function void resolve(mb_access_t access, longint first, longint last, bit may_skip,
                           bit check_read, bit [15:0] read_value);
-      nlec_model found[$];
+      core_model found[$];
       string error = "no state matched";
       longint error_cycle = -1;
       foreach (snapshot[s])
@@ -334,6 +343,7 @@ module lesath_nlec_tb;
   real   core_period = 1.0;
   real   ring_high_ns = RING_HIGH_NS;
   real   ring_low_ns = RING_LOW_NS;
+  real   ring_stretch_ns = 0.0;
 
   // clocks, resets and ports
   logic clk_core = 1'b0;
@@ -718,6 +728,68 @@ module lesath_nlec_tb;
     end
   endtask
 
+  // MB_CMD and the MB_STATUS read one idle cycle behind it, with the low phase of
+  // the idle cycle stretched by timed_stretch core cycles. The caller runs the
+  // ring at whole core cycles, and MB_CMD's first byte is taken a quarter cycle
+  // after a core edge, so every later ring edge keeps that phase. The stretch
+  // from which DONE shows then moves one for one with the edge at which the core
+  // raises the acknowledge.
+  int timed_stretch = 0;
+  bit timed_done = 0;
+
+  task automatic ring_command_timed(input byte unsigned command, output byte unsigned code,
+                                    output byte unsigned status);
+    byte unsigned frames[2][4] = '{'{8'h00, 8'h80 | 8'(MB_CMD), command, 8'hee},
+                                   '{8'h00, 8'(MB_STATUS), 8'h5a, 8'hee}};
+    int replies_seen;
+    real next_ns;
+    real aligned_ns;
+    wait (!master_busy);
+    @(posedge clk_ring);
+    next_ns = $realtime + ring_high_ns + ring_low_ns;
+    aligned_ns = ($ceil(next_ns / core_period - 0.75 - 1.0e-6) + 0.75) * core_period;
+    ring_stretch_ns = aligned_ns > next_ns ? aligned_ns - next_ns : 0.0;
+    @(negedge clk_ring);
+    replies_seen = replies;
+    for (int f = 0; f < 2; f++) begin
+      for (int i = 0; i < 4; i++) begin
+        ring_in_frame <= 1'b1;
+        ring_in_data <= frames[f][i];
+        if (f == 0 && i == 3) begin
+          @(posedge clk_ring);
+          command_taken_ns = $realtime;
+        end
+        @(negedge clk_ring);
+      end
+      ring_in_frame <= 1'b0;
+      ring_in_data <= 8'($urandom);
+      if (f == 0) begin
+        @(posedge clk_ring);
+        ring_stretch_ns = real'(timed_stretch) * core_period;
+      end
+      @(negedge clk_ring);
+    end
+    repeat (2) @(negedge clk_ring);
+    if (replies != replies_seen + 2 || earlier_reply.size() != 4 || last_reply.size() != 4)
+      fail("timed MB_CMD and MB_STATUS frames did not both come back");
+    code = earlier_reply[3];
+    status = last_reply[2];
+  endtask
+
+  task automatic mb_timed_start_body(bit write, bit [15:0] addr, bit [15:0] data);
+    byte unsigned code, status;
+    set_payload(write, addr, data);
+    mb_current = '{write, addr, data};
+    scoreboard.open_access();
+    mb_issue = core_cycle;
+    ring_command_timed({7'h0, write}, code, status);
+    if (code != CODE_DONE) fail($sformatf("MB_CMD for %h gave code %h", addr, code));
+    shadow[MB_CMD] = {7'h0, write};
+    mailbox_accesses++;
+    mb_landing_floor = longint'($floor(command_taken_ns / core_period + 0.5 + 1.0e-6)) + 1;
+    timed_done = status[STATUS_DONE];
+  endtask
+
   task automatic read_status(output byte unsigned status);
     ring_read(MB_STATUS, status);
   endtask
@@ -759,6 +831,9 @@ module lesath_nlec_tb;
     if (mb_current.addr == ADDR_INFO && !mb_current.write && scoreboard.snapshot[0].num_products == 0) begin
       if (rdata[3:0] < 6 || rdata[3:0] > MAX_PRODUCTS)
         fail($sformatf("INFO reads %0d products", rdata[3:0]));
+      if (rdata[8] !== 1'(DELAY_SYMBOLS == 512))
+        fail($sformatf("INFO[8] reads %b, but the level is built for %0d symbol times", rdata[8],
+                       DELAY_SYMBOLS));
       foreach (scoreboard.snapshot[i]) scoreboard.snapshot[i].num_products = int'(rdata[3:0]);
     end
     refused = scoreboard.snapshot[0].refuses(mb_current);
@@ -777,7 +852,7 @@ module lesath_nlec_tb;
   endtask
 
   // One process runs every mailbox access, for the same reason as the ring master.
-  typedef enum int {MB_ACCESS, MB_WATCHED, MB_START, MB_FINISH, MB_ABANDON} mb_op_e;
+  typedef enum int {MB_ACCESS, MB_WATCHED, MB_START, MB_FINISH, MB_ABANDON, MB_TIMED} mb_op_e;
 
   mb_op_e    agent_op;
   bit        agent_write;
@@ -800,6 +875,10 @@ module lesath_nlec_tb;
       end
       MB_START: mb_start_body(agent_write, agent_addr, agent_data, agent_flag);
       MB_FINISH: mb_finish_body(agent_rdata);
+      MB_TIMED: begin
+        mb_timed_start_body(agent_write, agent_addr, agent_data);
+        mb_finish_body(agent_rdata);
+      end
       default: mb_abandon_body(agent_flag);
     endcase
     agent_busy = 0;
@@ -833,6 +912,14 @@ module lesath_nlec_tb;
   task automatic mb_bounded_write(bit [15:0] addr, bit [15:0] data);
     bit [15:0] unused;
     mb_call(MB_WATCHED, 1, addr, data, 1, unused);
+  endtask
+
+  // whether DONE showed in the status read right behind the write
+  task automatic mb_timed_write(bit [15:0] addr, bit [15:0] data, int stretch, output bit done);
+    bit [15:0] unused;
+    timed_stretch = stretch;
+    mb_call(MB_TIMED, 1, addr, data, 0, unused);
+    done = timed_done;
   endtask
 
   task automatic mb_read(bit [15:0] addr, output bit [15:0] data);
@@ -917,7 +1004,8 @@ module lesath_nlec_tb;
     rst_core_n <= 1'b1;
     wait_ready();
     mb_read(ADDR_INFO, info);
-    $display("INFO: %0d products a lane, revision %0d", info[3:0], info[7:4]);
+    $display("INFO: %0d products a lane, revision %0d, delay buffer of %0d symbol times", info[3:0],
+             info[7:4], info[8] ? 512 : 256);
   endtask
 
   task automatic configure(bit [15:0] step, bit [3:0] lanes, bit [3:0] adapt, bit random_selections);
@@ -1152,8 +1240,8 @@ module lesath_nlec_tb;
   endtask
 
   task automatic test_modes();
-    int bad_delays[4] = '{15, 241, 0, 255};
-    int new_delays[3] = '{240, 16, 97};
+    int bad_delays[4] = '{15, DELAY_SYMBOLS - 15, 0, DELAY_SYMBOLS - 1};
+    int new_delays[3] = '{DELAY_SYMBOLS - 16, 16, 97};
     bit [15:0] data;
     bringup();
     configure(16'h0032, 4'hf, 4'hf, 1);
@@ -1210,7 +1298,7 @@ module lesath_nlec_tb;
       source.rate = RATE_IDLE;
       wait_core(10);
       mb_write(ADDR_LANE_EN, 16'h0000);
-      mb_write(ADDR_BULK_DELAY, 16'hc300 | 16'(delay));
+      mb_write(ADDR_BULK_DELAY, (16'hc300 & ~16'(DELAY_SYMBOLS - 1)) | 16'(delay));
       source.echo_delay = delay;
       mb_write(ADDR_LANE_EN, 16'h000f);
       source.push(0, 16'h0, 1, source.echo_sample());
@@ -1253,6 +1341,13 @@ module lesath_nlec_tb;
     wait_core(200);
     mb_check(ADDR_BULK_DELAY);
     mb_read(ADDR_STEP, data);
+
+    // The two seeds share the tests of the longer buffer, to keep the runs short.
+    if (DELAY_SYMBOLS == 512 && seed % 2 == 1) begin
+      test_long_delays();
+      test_reload_time();
+    end
+    if (DELAY_SYMBOLS == 512 && seed % 2 == 0) test_long_reloads();
   endtask
 
   // Core reset in mid-traffic, with traffic and a command offered from the first cycle after it.
@@ -1357,6 +1452,10 @@ module lesath_nlec_tb;
 
     // full-scale flags
     test_clip_core_reset();
+
+    // The two seeds share the sweep tests, as in test_modes.
+    if (DELAY_SYMBOLS == 512 && seed % 2 == 1) test_sweep_start();
+    if (DELAY_SYMBOLS == 512 && seed % 2 == 0) test_sweep_clears();
   endtask
 
   // Settles an access cut by a reset: it may have landed before the reset or never.
@@ -2005,6 +2104,225 @@ module lesath_nlec_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Delay buffer of 512 symbol times
+  // ------------------------------------------------------------------
+
+  task automatic delay_expect(int delay, string when);
+    bit [15:0] data;
+    mb_read(ADDR_BULK_DELAY, data);
+    if (data !== 16'(delay)) fail($sformatf("BULK_DELAY reads %0d %s, expected %0d", data, when, delay));
+  endtask
+
+  task automatic set_delay(int delay);
+    mb_write(ADDR_LANE_EN, 16'h0000);
+    mb_write(ADDR_BULK_DELAY, 16'(delay));
+    source.echo_delay = delay;
+    mb_write(ADDR_LANE_EN, 16'h000f);
+  endtask
+
+  // A refused write must report ERROR and leave D. The sample after them, with
+  // no symbol in between, shows that the window was not reloaded either.
+  task automatic refuse_delays(int delay, int first, int second);
+    int refused[2] = '{first, second};
+    byte unsigned status;
+    source.rate = RATE_IDLE;
+    wait_core(10);
+    mb_write(ADDR_LANE_EN, 16'h0000);
+    foreach (refused[i]) begin
+      mb_write(ADDR_BULK_DELAY, 16'(refused[i]));
+      read_status(status);
+      if (!status[STATUS_ERROR])
+        fail($sformatf("BULK_DELAY write of %h at a delay of %0d reports no error", 16'(refused[i]), delay));
+    end
+    delay_expect(delay, "after refused writes");
+    mb_write(ADDR_LANE_EN, 16'h000f);
+    source.push(0, 16'h0, 1, source.echo_sample());
+    source.rate = RATE_FOUR_IN_FIVE;
+    wait_core(100);
+  endtask
+
+  // Delays past the first 256 symbol times, and refused writes at both ends of
+  // the range. Traffic has run long enough that the whole buffer holds symbols.
+  task automatic test_long_delays();
+    int long_delays[4] = '{241, 256, 257, DELAY_SYMBOLS - 16};
+    source.samples = SAMPLES_ECHO;
+    source.symbols = SYMBOLS_RANDOM;
+    source.rate = RATE_FOUR_IN_FIVE;
+    mb_write(ADDR_ADAPT_EN, 16'h000f);
+    foreach (long_delays[i]) begin
+      set_delay(long_delays[i]);
+      wait_core(200);
+    end
+    delay_expect(DELAY_SYMBOLS - 16, "under traffic");
+
+    // The second write of each pair also sets bits above [8:0], which the register ignores.
+    refuse_delays(DELAY_SYMBOLS - 16, DELAY_SYMBOLS - 15, 16'hfe00 | (DELAY_SYMBOLS - 15));
+    set_delay(16);
+    refuse_delays(16, 15, 16'h0200 | 15);
+  endtask
+
+  // Reloads in both directions while symbols keep coming
+  task automatic test_long_reloads();
+    int reloads[6] = '{DELAY_SYMBOLS - 16, 16, 255, 257, DELAY_SYMBOLS - 17, 17};
+    source.samples = SAMPLES_ECHO;
+    source.symbols = SYMBOLS_RANDOM;
+    source.rate = RATE_FOUR_IN_FIVE;
+    mb_write(ADDR_ADAPT_EN, 16'h000f);
+    foreach (reloads[i]) begin
+      set_delay(reloads[i]);
+      wait_core(100);
+    end
+
+    // Symbols come on every cycle from the command on, and the last one falls at
+    // a spread of points around the reload. The sample after the next LANE_EN
+    // write has no symbol before it, so a window that lost a symbol shows.
+    source.rate = RATE_IDLE;
+    wait_core(10);
+    mb_write(ADDR_LANE_EN, 16'h0000);
+    for (int i = 0; i < 10; i++) begin
+      longint issued = mb_issue;
+      int delay = i % 2 ? 16 + i : DELAY_SYMBOLS - 16 - i;
+      fork
+        mb_write(ADDR_BULK_DELAY, 16'(delay));
+        begin
+          wait (mb_issue != issued);
+          for (int j = 0; j < 30 + 4 * i; j++) source.push(1, 16'($urandom), j % 2, source.echo_sample());
+        end
+      join
+      wait_script_done();
+      source.echo_delay = delay;
+      mb_write(ADDR_LANE_EN, 16'h000f);
+      source.push(0, 16'h0, 1, source.echo_sample());
+      wait_core(8);
+      mb_write(ADDR_LANE_EN, 16'h0000);
+    end
+    source.rate = RATE_FOUR_IN_FIVE;
+    mb_write(ADDR_LANE_EN, 16'h000f);
+    wait_core(200);
+  endtask
+
+  // A reload adds at most 12 cycles to a BULK_DELAY write. For a refused write,
+  // which does not reload, bisection finds the stretch from which DONE shows, and
+  // every accepted write must show DONE at that stretch plus 12. The ring runs at
+  // a period of four core cycles here, because at eight the refused write shows
+  // DONE even with the idle cycle shortened. The writes alternate between the
+  // ends of the range, idle and at full rate, and a few bubbles before each one
+  // move the symbols against the ring, since the length of a reload depends on
+  // where the newest symbol stands in its word.
+  localparam int RELOAD_CYCLES = 12;
+
+  task automatic timed_delay(int delay, int stretch, output bit done);
+    mb_timed_write(ADDR_BULK_DELAY, 16'(delay), stretch, done);
+  endtask
+
+  task automatic test_reload_time();
+    int early = -1;
+    int late = 16;
+    int bound;
+    bit done;
+    source.rate = RATE_IDLE;
+    wait_core(10);
+    mb_write(ADDR_LANE_EN, 16'h0000);
+    ring_high_ns = 2.0 * core_period;
+    ring_low_ns = 2.0 * core_period;
+
+    // refused write
+    timed_delay(15, early, done);
+    if (done) fail("DONE of a refused BULK_DELAY write shows with a shortened idle cycle, too early to time");
+    timed_delay(15, late, done);
+    if (!done) fail($sformatf("no DONE of a refused BULK_DELAY write at a stretch of %0d cycles", late));
+    while (late - early > 1) begin
+      int middle = (early + late) / 2;
+      timed_delay(15, middle, done);
+      if (done) late = middle;
+      else early = middle;
+    end
+    bound = late + RELOAD_CYCLES;
+
+    // accepted writes
+    for (int trial = 0; trial < 12; trial++) begin
+      int delay = trial % 2 ? 16 : DELAY_SYMBOLS - 16;
+      source.rate = RATE_IDLE;
+      wait_core(1 + trial % 3);
+      if (trial >= 4) source.rate = RATE_FULL;
+      timed_delay(delay, bound, done);
+      if (!done)
+        fail($sformatf("a reload to %0d %s takes over %0d cycles: no DONE at a stretch of %0d, and a refused write shows it from %0d",
+                       delay, trial >= 4 ? "at full rate" : "idle", RELOAD_CYCLES, bound, late));
+    end
+
+    // the length of one reload at full rate, for the log
+    early = late - 1;
+    while (bound - early > 1) begin
+      int middle = (early + bound) / 2;
+      timed_delay(DELAY_SYMBOLS - 16, middle, done);
+      if (done) bound = middle;
+      else early = middle;
+    end
+    $display("a reload to %0d at full rate adds %0d cycles to a BULK_DELAY write", DELAY_SYMBOLS - 16,
+             bound - late);
+    ring_high_ns = RING_HIGH_NS;
+    ring_low_ns = RING_LOW_NS;
+
+    // the window after a reload with no symbol behind it
+    source.rate = RATE_IDLE;
+    wait_core(10);
+    mb_write(ADDR_BULK_DELAY, 16'd16);
+    source.echo_delay = 16;
+    mb_write(ADDR_LANE_EN, 16'h000f);
+    source.push(0, 16'h0, 1, source.echo_sample());
+    source.rate = RATE_FOUR_IN_FIVE;
+    wait_core(100);
+  endtask
+
+  // symbols of no code 0 in every position, so that a word that the sweep misses shows
+  task automatic fill_buffer();
+    source.rate = RATE_IDLE;
+    wait_script_done();
+    for (int i = 0; i < DELAY_SYMBOLS + 16; i++) source.push(1, 16'($urandom) | 16'h1111, 0, 64'h0);
+    wait_script_done();
+  endtask
+
+  // Transfers offered on every cycle from edge R: the first taken must be at R+130.
+  task automatic test_sweep_start();
+    bit [15:0] data;
+    source.rate = RATE_IDLE;
+    wait_script_done();
+
+    // A pin input changed a quarter cycle after edge n is taken at edge n+1, so
+    // beat i below is taken at edge R+i.
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_core_n <= 1'b0;
+    repeat (6) @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_core_n <= 1'b1;
+    for (int i = 0; i < SWEEP_CYCLES + 10; i++) source.push(1, 16'($urandom), 1, source.echo_sample());
+    source.echo_delay = 16;
+    source.rate = RATE_FULL;
+    mb_start(1, ADDR_LANE_EN, 16'h000f, 1);
+    mb_finish(data);
+    for (int p = 0; p < NUM_LANES; p++) mb_write(weight_addr(p, 0), 16'h0123 + 16'(p));
+    wait_core(100);
+  endtask
+
+  // At a delay of 496 the window must read code 0 for every symbol numbered below 0.
+  task automatic test_sweep_clears();
+    fill_buffer();
+    pulse_core_reset(4);
+    wait_ready();
+    mb_write(ADDR_BULK_DELAY, 16'(DELAY_SYMBOLS - 16));
+    mb_write(ADDR_LANE_EN, 16'h000f);
+    for (int p = 0; p < NUM_LANES; p++) begin
+      mb_write(weight_addr(p, 0), 16'h0123 + 16'(p));
+      mb_write(table_addr(p, 0), 16'h0456 + 16'(p));
+    end
+    source.echo_delay = DELAY_SYMBOLS - 16;
+    source.rate = RATE_FULL;
+    wait_core(DELAY_SYMBOLS + 20);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
 
@@ -2049,7 +2367,8 @@ module lesath_nlec_tb;
           clk_ring = 1'b1;
           #(ring_high_ns);
           clk_ring = 1'b0;
-          #(ring_low_ns);
+          #(ring_low_ns + ring_stretch_ns);
+          ring_stretch_ns = 0.0;
         end
       end
     join_none
