@@ -133,6 +133,7 @@ value_stamp = $(shell mkdir -p $(BUILD)/stamps; \
 all: gds
 
 include tools/tools.mk
+include tools/release_equivalence.mk
 ifeq ($(OUTLINE),square)
 include flow/square/square.mk
 endif
@@ -149,6 +150,7 @@ include scripts/checks.mk
 include scripts/proofs.mk
 include tools/checks.mk
 include tools/sim.mk
+include tests/depth_mutants.mk
 ifeq ($(OUTLINE),square)
 include flow/square/targets.mk
 endif
@@ -220,27 +222,28 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 	grep 'FLW-0943\] Spare flops are not tied off at spare_[^ ]*/CLK, ' $(CHECK_OUT)/stitch_spare_named.log
 	@echo "Own checks on bad inputs: all seven failed as they must"
 
-# Continuous integration: the 1.0 GHz grade, then side by side the fast
-# grade's bench at its clock, its placement, floorplan check and early
-# sign-off, revision B through placement, its floorplan check, its outline
-# against release 1.4's, its equivalence with rtl/ and the early sign-off,
-# and the square derivative through placement, its floorplan check, its
-# equivalence with rtl/ and the early sign-off. One after the other, with
-# the square's equivalence fault, the grades and the square took 25.6
-# minutes on an idle machine, side by side 22.1, and side by side without
-# the fault 18.7; with revision B beside them 14.3 on an idle machine, and
-# 17.3 beside a sign-off.
-.PHONY: ci ci_fast ci_revb ci_square
-ci: bench place layout_check equivalence early own_check_faults
+# Continuous integration: the 1.0 GHz grade and the proof of the default
+# RTL against release 1.6's, then side by side the fast grade's bench at its
+# clock, its placement, floorplan check and early sign-off, revision B
+# through placement, its floorplan check, its outline against release 1.4's,
+# its equivalence with rtl/ and the early sign-off, the square derivative
+# through placement, its floorplan check, its equivalence with rtl/ and the
+# early sign-off, and the 512-symbol derivative's bench at 512, synthesis,
+# placement, floorplan check, equivalence and early sign-off. With the three
+# before the derivative, CI took 14.3 minutes on an idle machine and 17.3
+# beside a sign-off.
+.PHONY: ci ci_fast ci_revb ci_square ci_d512
+ci: bench place layout_check equivalence early own_check_faults release_equivalence
 	mkdir -p $(CHECK_OUT)
 	$(MAKE) --no-print-directory GRADE=fast ci_fast > $(CHECK_OUT)/ci_fast.log 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory REVISION=b ci_revb > $(CHECK_OUT)/ci_revb.log 2>&1 & revb=$$!; \
+	$(MAKE) --no-print-directory DELAY=512 ci_d512 > $(CHECK_OUT)/ci_d512.log 2>&1 & d512=$$!; \
 	$(MAKE) --no-print-directory OUTLINE=square ci_square > $(CHECK_OUT)/ci_square.log 2>&1; square=$$?; \
-	wait $$fast; fast=$$?; wait $$revb; revb=$$?; \
-	cat $(CHECK_OUT)/ci_fast.log $(CHECK_OUT)/ci_revb.log $(CHECK_OUT)/ci_square.log; \
-	echo "CI: fast grade exit $$fast, revision B exit $$revb, square derivative exit $$square"; \
-	[ $$fast -eq 0 ] && [ $$revb -eq 0 ] && [ $$square -eq 0 ]
-	@echo "CI: all steps passed, both grades, revision B and the square derivative"
+	wait $$fast; fast=$$?; wait $$revb; revb=$$?; wait $$d512; d512=$$?; \
+	cat $(CHECK_OUT)/ci_fast.log $(CHECK_OUT)/ci_revb.log $(CHECK_OUT)/ci_square.log $(CHECK_OUT)/ci_d512.log; \
+	echo "CI: fast grade exit $$fast, revision B exit $$revb, square derivative exit $$square, 512-symbol derivative exit $$d512"; \
+	[ $$fast -eq 0 ] && [ $$revb -eq 0 ] && [ $$square -eq 0 ] && [ $$d512 -eq 0 ]
+	@echo "CI: all steps passed, both grades, revision B and both derivatives"
 
 ci_fast: place layout_check early
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_OUT)/bench
@@ -254,11 +257,21 @@ ci_square: place square_layout_check square_outline_fault equivalence early
 # comparison's fault, its equivalence with rtl/ and the early sign-off
 ci_revb: place layout_check outline_compare outline_compare_fault equivalence early
 
+# The 512-symbol derivative's bench, then synthesis and placement, its
+# floorplan check, its equivalence with rtl/ at 512 and the early sign-off
+ci_d512:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_OUT)/bench
+	$(MAKE) --no-print-directory place d512_layout_check equivalence early
+
 # Own checks of what the sign-off does not judge
 .PHONY: own_checks
 ifeq ($(OUTLINE),square)
 own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
   clip_priority clip_priority_fault square_outline_fault equivalence_base_fault
+else ifeq ($(DELAY),512)
+own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
+  clip_priority clip_priority_fault equivalence_base_fault d512_outline_fault depth_mutants \
+  release_equivalence_fault
 else ifeq ($(REVISION),b)
 own_checks: vt_share scan_flush xcheck proofs own_check_faults own_check_faults_scripts proofs_fault \
   clip_priority clip_priority_fault equivalence_base_fault final_outline_compare outline_compare_fault \
