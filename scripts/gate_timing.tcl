@@ -146,6 +146,10 @@ if {$macros != 5} {
 puts $report "\ntable\twrite_register_setup"
 set loops 0
 foreach cell [get_cells -filter "ref_name =~ fakeregfile_128x64*"] {
+  # the 512-symbol derivative's delay line has the tables' master
+  if {[string match u_delay.* [get_full_name $cell]]} {
+    continue
+  }
   set unit [join [lrange [split [get_full_name $cell] .] 0 end-2] .]
   set pins {}
   foreach register $registers {
