@@ -12,7 +12,7 @@ export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_ENABLE_INVERTER = INVx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_$(PRIMARY_VT_TAG)
 export MACRO_GATE_BUFFER = BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG)
-export MACRO_GATE_FEED_LEVELS ?= 2
+export MACRO_GATE_TAP ?= leaf
 
 # Repair margins, in ps
 # Hold is repaired to zero on the estimates of the tree and the global

@@ -296,10 +296,28 @@ if {![info exists ::sram_clock_pins]} {
 #
 # A macro's inputs hold for 50 ps after its clock, so a gated macro is
 # clocked ahead of the registers that drive it. Its clock gates share a
-# buffer of their own, fed MACRO_GATE_FEED_LEVELS (by default two) levels
-# above the nearest leaf buffer and placed beside the driver of the net that
-# it taps, which keeps the gates' pins and wire off the tree that was
-# balanced without them.
+# buffer of their own, fed two levels above the nearest leaf buffer and
+# placed beside the driver of the net that it taps, which keeps the gates'
+# pins and wire off the tree that was balanced without them.
+#
+# With MACRO_GATE_TAP = nearest the buffer takes, of the tree's nets that
+# see the clock no later than that net, the one whose driver lies nearest
+# the gates. Two levels above the nearest leaf, a tap can lie far from the
+# macro and late, and its long wire to the gates then takes the macro's lead
+# away.
+proc tap_arrival {net} {
+  set driver [$net getFirstOutput]
+  set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set value [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+  if {$value eq "" || $value > 1e6} {
+    utl::error FLW 990 "No clock arrival at the driver of [$net getName]."
+  }
+  return $value
+}
+if {$::env(MACRO_GATE_TAP) eq "nearest"} {
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+}
 set flops {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
@@ -320,6 +338,7 @@ dict for {key pins} $macros {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set nearest ""
   set nearest_distance 0
+  set taps {}
   set strongest ""
   foreach entry [buffered_nets [$port getNet]] {
     lassign $entry net polarity
@@ -348,6 +367,17 @@ dict for {key pins} $macros {
       set nearest_distance $distance
     }
   }
+  # Taps of the nearest mode: every net of the tree with this polarity
+  if {$::env(MACRO_GATE_TAP) eq "nearest"} {
+    foreach entry [buffered_nets [$port getNet]] {
+      lassign $entry net polarity
+      set driver [$net getFirstOutput]
+      if {$polarity == $inverted && $driver ne "NULL"} {
+        lassign [center [$driver getInst]] tap_x tap_y
+        dict set taps $net [list [tap_arrival $net] [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]]
+      }
+    }
+  }
   if {$nearest eq ""} {
     # clock without a tree
     foreach iterm $pins {
@@ -364,11 +394,18 @@ dict for {key pins} $macros {
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL"} {
     set macro [[lindex [input_loads [$gated getNet]] 0] getInst]
-    set gate_feed $feed
-    for {set level 0} {$level < $::env(MACRO_GATE_FEED_LEVELS)} {incr level} {
-      set gate_feed [upper_net $gate_feed]
+    set tap [upper_net [upper_net $feed]]
+    if {$::env(MACRO_GATE_TAP) eq "nearest" && [dict exists $taps $tap]} {
+      lassign [dict get $taps $tap] latest nearest_distance
+      dict for {net figures} $taps {
+        lassign $figures tap_arrival distance
+        if {$tap_arrival <= $latest && $distance < $nearest_distance} {
+          set tap $net
+          set nearest_distance $distance
+        }
+      }
     }
-    dict lappend macro_gates $macro [list [lindex $pins 0] $gate_feed]
+    dict lappend macro_gates $macro [list [lindex $pins 0] $tap]
     $inst swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
     continue
   }

@@ -7,15 +7,23 @@ include $(D512_DIR)/../revb/config.mk
 
 # Floorplan
 export D512_ROWS = 276
+# The east tables stand 5.4 um, one strap pitch, east of revision B's places
+# in the larger core. In revision B's places lane 2's products straddled its
+# table and their nets overflowed M6 over it at global route; shifted, the
+# products sit west of the table and the trial route's M6 demand at placement
+# fell from 76,975 to 68,110 (revision B 64,106).
+export D512_EAST_SHIFT = 5.4
 export FOOTPRINT_TCL = $(D512_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(D512_DIR)/pins.tcl
 
-# Clock tree: each macro's clock gates tap the tree three levels above the
-# nearest leaf buffer, one more than revision B. Two levels up, revision B's
-# lane 3 table gates tapped a net 20 um west of the table, shared with the
-# delay line's gates and 9 ps later than the other tables' taps, and its pins
-# saw the clock 0.6 ps after its registers' mean (run r24).
-export MACRO_GATE_FEED_LEVELS = 3
+# Clock tree: each macro's clock gates tap, of the nets two levels above a
+# leaf buffer, the one whose driver lies nearest them. Two levels above the
+# nearest leaf, revision B's lane 3 table gates tapped a net 20 um west of
+# the table, shared with the delay line's gates and 9 ps later than the other
+# tables' taps, and its pins saw the clock 0.6 ps after its registers' mean
+# (run r24). Three levels up, every macro's gates tapped the root, and their
+# five long nets overflowed M6 over the south tables at global route.
+export MACRO_GATE_TAP = nearest
 
 # Power recovery down to 10 ps of setup margin on placement parasitics: the
 # ECO's own 10 ps plus the most by which the placement estimate of revision

@@ -211,8 +211,9 @@ set t0_x [expr { max($quarter - $stagger - $table_width / 2.0, \
   $delay_x + $delay_width + $min_facing) }]
 set t3_x [expr { max($quarter + $stagger - $table_width / 2.0, \
   $t0_x + $table_width + $separation) }]
-set t1_x [expr { $three_quarter - $stagger - $table_width / 2.0 }]
-set t2_x [expr { max($three_quarter + $stagger - $table_width / 2.0, \
+set east_shift $::env(D512_EAST_SHIFT)
+set t1_x [expr { $three_quarter - $stagger - $table_width / 2.0 + $east_shift }]
+set t2_x [expr { max($three_quarter + $stagger - $table_width / 2.0 + $east_shift, \
   $t1_x + $table_width + $separation) }]
 
 place_at [dict get $tables 0] [snap_to_site $t0_x] $north_y
