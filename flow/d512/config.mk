@@ -16,13 +16,14 @@ export D512_EAST_SHIFT = 5.4
 export FOOTPRINT_TCL = $(D512_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(D512_DIR)/pins.tcl
 
-# Clock tree: each macro's clock gates tap, of the nets two levels above a
-# leaf buffer, the one whose driver lies nearest them. Two levels above the
-# nearest leaf, revision B's lane 3 table gates tapped a net 20 um west of
-# the table, shared with the delay line's gates and 9 ps later than the other
-# tables' taps, and its pins saw the clock 0.6 ps after its registers' mean
-# (run r24). Three levels up, every macro's gates tapped the root, and their
-# five long nets overflowed M6 over the south tables at global route.
+# Clock tree: each macro's clock gates tap, of the tree's nets that see the
+# clock no later than the net two levels above the nearest leaf buffer, the
+# one whose driver lies nearest them. Two levels above the nearest leaf,
+# revision B's lane 3 table gates tapped a net 20 um west of the table,
+# shared with the delay line's gates and 9 ps later than the other tables'
+# taps, and its pins saw the clock 0.6 ps after its registers' mean (run
+# r24). The nearest of all taps, whatever their arrival, clocked three
+# macros after their registers here.
 export MACRO_GATE_TAP = nearest
 
 # Power recovery down to 10 ps of setup margin on placement parasitics: the
