@@ -49,6 +49,10 @@ xcheck_fault:
 BASE_PLACED_DB = build/layout/3_place.odb
 EQCHECK_FAULT_DIR = $(BUILD)/eqcheck_fault
 
+# What the checker says on the 2:1 base's netlist: points that differ, or at
+# the 512-symbol derivative the delay line's macro of another master
+EQCHECK_FAULT_SAYS = $(if $(filter 512,$(DELAY)),box u_delay\.u_ram\.u_macro of type cell:fakeregfile_128x64 has no partner,diagnosis: points that differ)
+
 .PHONY: equivalence_base_fault
 equivalence_base_fault: $(BASE_SYNTH_DIR)/$(TOP).v
 	test -f $(BASE_PLACED_DB) || { echo "equivalence_base_fault: no placed database $(BASE_PLACED_DB)"; exit 1; }
@@ -64,6 +68,6 @@ equivalence_base_fault: $(BASE_SYNTH_DIR)/$(TOP).v
 	sed 's/^budget_wall_s: .*/budget_wall_s: 120/' tools/eqcheck/$(TOP).yaml > $(EQCHECK_FAULT_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_FAULT_DIR)) && ! $(EQUIV) --config job.yaml > eqcheck.log 2>&1
 	! grep 'Verdict: EQUIVALENT' $(EQCHECK_FAULT_DIR)/eqcheck.log
-	grep -m 1 'diagnosis: points that differ' $(EQCHECK_FAULT_DIR)/eqcheck.log
+	grep -m 1 '$(EQCHECK_FAULT_SAYS)' $(EQCHECK_FAULT_DIR)/eqcheck.log
 	grep 'Verdict: ' $(EQCHECK_FAULT_DIR)/eqcheck.log
 	@echo "Equivalence with rtl/ on the 1.3 base's placed netlist: failed as it must"
