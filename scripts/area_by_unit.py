@@ -96,9 +96,9 @@ def cell_class(name, master):
     return "logic"
 
 
-def outside_line(master, lef):
+def outside_line(name, master, lef):
     if lef[master]["class"].startswith("BLOCK"):
-        return "table macros" if master.startswith("fakeregfile_128x64") else "delay macro"
+        return "delay macro" if name.startswith("u_delay.") else "table macros"
     for prefix, line in (("TAPCELL", "tap cells"), ("FILLER", "filler cells"), ("DECAP", "decap cells")):
         if master.startswith(prefix):
             return line
@@ -148,7 +148,7 @@ def split_layout(layout, lef):
     outside = {line: [0, 0] for line in OUTSIDE}
     kind = {}
     for name, master in components.items():
-        line = outside_line(master, lef)
+        line = outside_line(name, master, lef)
         if line:
             outside[line][0] += 1
             outside[line][1] += area(master)
