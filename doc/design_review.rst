@@ -6,8 +6,9 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. The table keeps every fault that
 could be shown with a failing case, the fix that went into the specification,
 and the bench run or flow run that shows it fixed. A second reading of the
-plan against the requirements gave DR-7 to DR-11, and a reading of the
-square derivative's plan gave DR-17 to DR-21.
+plan against the requirements gave DR-7 to DR-11, a reading of the
+square derivative's plan gave DR-17 to DR-21, and a reading of the
+512-symbol derivative's plan gave DR-26 to DR-29.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +144,23 @@ square derivative's plan gave DR-17 to DR-21.
      - medium
      - The headroom of 0.23 points bounds the synthesized netlist; cells added later show in the routed utilization of ``make area_report``.
      - ``make REVISION=b layout_check``: 54.27% at the floorplan (runs r24 and r25)
+   * - DR-26
+     - A parameter that chose the delay RAM by a generate block would have put it in a scope of its own, so every released layout's ``u_delay/u_ram`` would have been renamed while the equivalence proofs still passed.
+     - high
+     - ``DELAY_SYMBOLS`` sets widths, the range and INFO[8]. The define ``NLEC_DELAY_512`` chooses the wrapper with no new scope, and the default netlist is compared with release 1.6's before any layout.
+     - the default's synthesized netlist is byte for byte release 1.6's, so every instance name is too (run r26); ``make release_equivalence`` in CI; the release run r27 rebuilt every released layout to run r25's DEFs
+   * - DR-27
+     - Every level ran the one bench, so a 256-deep netlist would have met a 512-deep model, or the derivative's checks would have elaborated 256 against a 512-deep layout.
+     - high
+     - Each level names its depth once: ``design_d512.json`` sets the define for the design and the bench, and the Makefile's ``RTL_DEFINES`` for synthesis, the equivalence proofs, the simulator and the formal proofs. The bench takes the depth from the define, checks INFO[8] and runs that depth's tests. The released levels run release 1.6's stimulus, traced pin for pin.
+     - the bench of every level and ``make depth_mutants``, which catches INFO[8] inverted and the write position's top bit stuck at both depths (run r26, release run r27)
+   * - DR-28
+     - A driver for the derivative that writes 300 to BULK_DELAY on a released block gets 44, accepted with good status, and the window sits 256 symbol times too close.
+     - medium
+     - INFO[8] reads 0 at 256 and 1 at 512. The interface description and the integration notes say that software reads it before writing BULK_DELAY and never relies on a refusal for a value wider than the register.
+     - the bench's INFO[8] check at both depths and its mutant in ``make depth_mutants`` (run r26)
+   * - DR-29
+     - The plan reused revision B's flow without an expected power figure or an outcome for a miss.
+     - medium
+     - Expected 15.9 to 16.0 mW outside the macros, from revision B's 15.86 mW and a slightly larger core. A miss goes to ``signoff/pending`` with its figure and three attempts.
+     - the derivative's sign-off, 15.91 mW outside the macros, with power by unit against revision B's (run r26, release run r27)

@@ -577,6 +577,81 @@ each table macro draws 4.45 mW of Liberty power on the workload and the
 delay buffer 2.83 mW, 35.6 mW in all with the requirements' 15.0 mW for IR
 analysis added, estimates as above.
 
+Derivative with a 512-symbol delay buffer
+=========================================
+
+``lesath_nlec_d512`` is the 1.0 GHz grade's function with a transmit-symbol
+delay buffer of 512 symbol times, for a PHY whose echo path is longer than
+240 symbol times (see the specification, Derivative with a 512-symbol delay
+buffer). BULK_DELAY runs from 16 to 496 and is nine bits wide, and INFO[8]
+reads 1. Everything else at the ports is the 1.0 GHz grade's: the pins, their
+edges, layers and order, the clocks, modes, constraint files and port
+budgets. ``make DELAY=512 signoff`` builds its views into
+``build/d512/handoff``. Every view carries the cell name
+``lesath_nlec_d512``, the LEF has the die's size, and the pin table below is
+its own, regenerated from its LEF by ``make DELAY=512 pin_table`` and
+compared with that LEF by ``make DELAY=512 handoff``.
+
+Software must read INFO[8] before it writes BULK_DELAY. A released block
+keeps only BULK_DELAY[7:0], so a driver written for the derivative that
+writes 300 to a released block gets 44, which is accepted with good status,
+and the window then sits 256 symbol times too close. Software must never
+rely on a refusal for a value wider than the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2:1 block, revision B
+     - ``lesath_nlec_d512``
+   * - Die, LEF size
+     - 152.28 x 76.14 um
+     - 153.36 x 76.68 um (11,759.6 um2)
+   * - Core, rows, margins
+     - 147.96 x 73.98 um, 274 rows, 2.16 um east and west and 1.08 um north and south
+     - 149.04 x 74.52 um, 276 rows, the same margins
+   * - Table macros (lower left, orientation)
+     - T0 (30.56, 41.42) MY, T1 (102.65, 41.42) MY, T2 (115.29, 1.10) MY, T3 (43.20, 1.10) MY
+     - T0 (30.56, 41.95) MY, T1 (108.86, 41.95) MY, T2 (121.66, 1.10) MY, T3 (43.20, 1.10) MY
+   * - Delay-line macro
+     - ``fakeregfile_64x64`` at (2.16, 24.05) MY
+     - ``fakeregfile_128x64`` at (2.16, 21.55) MY
+   * - Spares
+     - 608 spares and 32 ties in 32 groups, all unused and tied off
+     - the same
+   * - Worst setup at SS, hold at FF
+     - +22.5 ps, +6.5 ps
+     - +18.9 ps, +7.1 ps
+   * - Mean ``clk_core`` arrival at the port registers, SS
+     - 197.0 ps
+     - 196.7 ps
+   * - Port register skew, SS
+     - 12.1 ps
+     - 10.6 ps
+   * - Power on the workload, of it outside the macros
+     - 51.5 mW, 15.86 mW
+     - 54.0 mW, 15.91 mW
+   * - Static IR drop
+     - 2.38%
+     - 2.38%
+
+The derivative's figures come from its sign-off in run r26, and revision B's
+from run r24.
+
+.. include:: pin_table_d512.rst
+
+For the SRAM power statement the derivative counts like the 1.0 GHz grade,
+at the same clock and with the same accesses per symbol. Each table macro
+draws 4.45 mW of Liberty power on the workload. The delay buffer's new
+macro, a ``fakeregfile_128x64``, draws 2.83 mW, as the 64-word macro did,
+because it is read and written as often. Both are estimates from the
+macros' abstract views, as above. For IR analysis the sign-off keys the
+macros' power by master, so the delay buffer counts as 3.5 mW, the tables'
+figure, rather than the 1.0 mW that the requirements give the 64-word
+buffer. That is 17.5 mW for the five macros and 38.1 mW of macro power in
+all, a bound above the buffer's own draw, and the static drop stays at
+2.38% under it.
+
 Release 1.4: revision, CLIP and spare cells
 ===========================================
 

@@ -634,3 +634,148 @@ sizes all cells together before detailed routing, took 3,400 of the
 recovered cells back to LVT and SLVT on the second layout. The ECO after
 routing repairs setup and hold on the flow's extraction of the routed
 layout, which reads setup worse than the sign-off at every worst end.
+
+Derivative with a 512-symbol delay buffer
+=========================================
+
+A PHY whose echo path through the DAC, the hybrid, the ADC and the linear
+FIR is longer than 240 symbol times cannot place the window on its echo.
+``lesath_nlec_d512`` doubles the transmit-symbol delay buffer to 512 symbol
+times, so the bulk delay runs from 16 to 496, and keeps the rest of the
+function. The buffer moves to the tables' macro, ``fakeregfile_128x64``, so
+the chip's memory list does not grow. It is a new base-layer layout at
+1.0 GHz in a 2:1 outline of its own, with revision B's flow, spare pool and
+power recovery. ``make DELAY=512`` builds it in ``build/d512`` from the
+files in ``flow/d512``, which read revision B's and the 2:1 block's flow
+files and leave them as they are.
+
+Depth parameter
+---------------
+
+The top takes a second parameter, ``DELAY_SYMBOLS``, beside
+``NUM_PRODUCTS``. It sets the delay line's depth, the widths of the write,
+fetch and jump positions and of the macro's addresses, BULK_DELAY's width
+and range (16 to ``DELAY_SYMBOLS`` - 16) and INFO[8]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DELAY_SYMBOLS``
+     - Delay RAM
+     - Position, word
+     - BULK_DELAY
+     - INFO[8]
+     - Designs
+   * - 256 (default)
+     - ``nlec_sram_64x64``, 64 words
+     - [7:0], position[7:2]
+     - [7:0], 16 to 240
+     - 0
+     - every released design
+   * - 512
+     - ``nlec_sram_128x64``, 128 words
+     - [8:0], position[8:2]
+     - [8:0], 16 to 496
+     - 1
+     - ``lesath_nlec_d512``
+
+The wrapper of the delay RAM is chosen by the define ``NLEC_DELAY_512``
+and not by a generate block. A generate block is a scope of its own, so it
+would have renamed ``u_delay/u_ram`` in every released layout. The same
+define gives ``DELAY_SYMBOLS`` its default of 512, because the sign-off's
+bench may not override a parameter of the design. Each level names its
+depth once: ``design_d512.json`` sets the define for the design and the
+bench, and the Makefile sets it for synthesis, the equivalence proofs, the
+simulator runs and the formal proofs (``RTL_DEFINES``). The released levels
+set nothing and elaborate 256.
+
+At the default, ``rtl/`` is release 1.6's design. Its synthesized netlist is
+byte for byte release 1.6's, and ``make release_equivalence`` proves it
+equal at every port to release 1.6's RTL, which it rebuilds from ``rtl/``
+with a reverse patch and checks file by file against their hashes.
+
+At 512 the sweep clears the buffer's 128 words over its whole length, in
+parallel with the tables, so the first accepted ``fir_`` transfer stays at
+edge R+130. The read restarts seven symbols behind its new place after a
+reload, as at 256, so a reload still completes within 12 cycles. The write
+leads the read by 14 to 501 positions, so no read meets a write on one word.
+
+A block of 256 symbol times keeps only BULK_DELAY[7:0], so a driver that
+writes 300 to it gets 44, which is accepted. Software must therefore read
+INFO[8] before it writes BULK_DELAY, and never rely on a refusal for a value
+wider than the register.
+
+Outline and floorplan
+---------------------
+
+The derivative's synthesized netlist is 4,260.7 um2 of cells and 322.7 um2
+of scan growth (4,427 flops), and its macros are five of 280.9 um2, so at
+54% the core needs (4,260.7 + 322.7 + 1,404.5) / 0.54 = 11,089 um2, which
+is 275.8 rows of 0.27 um at 2:1. We fixed 276 rows: a core of 149.04 x
+74.52 um at 53.91% (275 rows would give 54.31%). The die margins are the 2:1
+block's, 2.16 um east and west and 1.08 um north and south, so the die is
+153.36 x 76.68 um (11,759.6 um2) and stays 2:1 to the site.
+
+The floorplan is revision B's in the larger core, with two changes. The
+delay line's macro is now 33.6 um tall at the west edge, at mid-height and
+facing east, and the ``fir_tx`` pins stand beside it. This leaves 18.5 um of
+west edge above and below it for the ``fir_rx`` pins, against 21 um in the
+2:1 block. The east tables stand 5.4 um (one strap pitch) east of their
+places in revision B's rule. In those places lane 2's products spread
+around its table, and their nets overflowed M6 over the south tables at
+global route. Shifted, the products sit west of the table, as in revision B.
+We measured both at placement (run r26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Worst setup at SS
+     - Trial route M6 demand
+     - Overflow
+     - Window to the lanes, worst slack
+   * - revision B
+     - -51.9 ps
+     - 64,106
+     - 0
+     - 40.3 ps
+   * - derivative, revision B's places
+     - -31.0 ps
+     - 76,975
+     - 0 (41 edges at global route)
+     - 43.9 ps
+   * - derivative, east tables 5.4 um east
+     - -22.5 ps
+     - 68,110
+     - 0
+     - 49.4 ps
+
+The ``fir_rx`` inputs kept 310 ps or more of slack to their pin registers
+and the samples over 660 ps to the lanes, so the narrower west edge costs
+nothing in timing.
+
+Clock tree
+----------
+
+A macro's clock gates take their clock from a buffer of their own that taps
+the register tree. Revision B taps two levels above the leaf buffer nearest
+the gates. There, lane 3's table tapped a net 20 um west of the table,
+shared with the delay line's gates and 9 ps later than the other tables'
+taps, so its pins saw the clock 0.6 ps after its registers (run r24). The
+derivative takes, of the tree's nets that see the clock no later than that
+tap at placement, the one whose driver lies nearest the gates
+(``MACRO_GATE_TAP = nearest``). The tap is then never later and never
+farther than revision B's rule would give. The nearest tap without the
+bound on its arrival clocked three macros after their registers.
+
+Power recovery
+--------------
+
+The derivative runs revision B's recovery after the tree's repair, down to
+10 ps of setup on placement parasitics. The margin is derived as for
+revision B, from the layout before it: the ECO's own 10 ps plus the most by
+which the placement estimate of revision B's tree database read one of its
+50 worst functional ends above the sign-off's parasitics of revision B's
+finished layout. ``make REVISION=b estimate_delta`` found no such end: the
+estimate read every one of them 1.74 ps or more worse (14.2 ps on average),
+so the margin adds nothing to the ECO's.

@@ -65,6 +65,29 @@ lesath_nlec_base,setup_slack_ns,0.027609
 lesath_nlec_base,synth_cells,29582
 lesath_nlec_base,timed_endpoints,19528
 lesath_nlec_base,wire_length_um,207153
+lesath_nlec_d512,bench_cycles,32940
+lesath_nlec_d512,bench_latency_cycles,4
+lesath_nlec_d512,bench_peak_gsym_s,4
+lesath_nlec_d512,bench_sustained_gsym_s,3.2
+lesath_nlec_d512,bench_table_lag_symbols,5
+lesath_nlec_d512,bench_weight_lag_symbols,4
+lesath_nlec_d512,bench_workload_end_ns,32919
+lesath_nlec_d512,bench_workload_start_ns,14919
+lesath_nlec_d512,cell_area_um2,4792.08
+lesath_nlec_d512,core_area_um2,11106.5
+lesath_nlec_d512,die_area_um2,11759.6
+lesath_nlec_d512,die_aspect_difference_um,0
+lesath_nlec_d512,excepted_endpoints,212
+lesath_nlec_d512,exceptions,6
+lesath_nlec_d512,hold_slack_ns,0.007112
+lesath_nlec_d512,max_delays_ns,1
+lesath_nlec_d512,period_ns,1
+lesath_nlec_d512,power_mw,54.0471
+lesath_nlec_d512,power_outside_macros_mw,15.913
+lesath_nlec_d512,setup_slack_ns,0.018946
+lesath_nlec_d512,synth_cells,29528
+lesath_nlec_d512,timed_endpoints,19564
+lesath_nlec_d512,wire_length_um,215639
 lesath_nlec_fast,bench_cycles,34530
 lesath_nlec_fast,bench_latency_cycles,4
 lesath_nlec_fast,bench_peak_gsym_s,4.444
