@@ -8,7 +8,9 @@ symbol pairs), subtracts it and adapts by sign-error LMS. It is one flat
 ASAP7 block with five SRAM macros, closed at SS (0.63 V, 100 C) in two speed
 grades: at 1.0 GHz, and at a 0.9 ns core clock (1.11 GHz) in the fast grade.
 A square derivative of the 1.0 GHz grade serves a chip that tiles its ports
-two by two.
+two by two, and a derivative with a delay buffer of 512 symbol times
+(`lesath_nlec_d512`) serves a PHY whose echo path is longer than 240 symbol
+times.
 
 <img src="runs/r24_revb_routed.png" width="400" alt="Routed revision B of the 1.0 GHz grade, run r24, attempt 3">
 
@@ -119,8 +121,10 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 step. The hand-off check and the square's GDS renaming need a Python with
 the klayout module, named by `$PYTHON_EXE` (`python3` if unset).
 
-All layouts share the RTL in `rtl/` and the pins, but each grade and
-release has a netlist and layout of its own. The hand-off designs are built
+All layouts share the RTL in `rtl/` and the pins' names, edges and order,
+but each grade and release has a netlist and layout of its own. The
+released designs elaborate the RTL's default delay buffer of 256 symbol
+times; `lesath_nlec_d512` sets the define `NLEC_DELAY_512` for 512. The hand-off designs are built
 as follows.
 
 | Grade | Hand-off layout | Cell name, outline | Build |
@@ -128,6 +132,7 @@ as follows.
 | 1.0 GHz | revision B of release 1.6 (`lesath_nlec_b`), which replaces release 1.4's patched layout | `lesath_nlec`, 2:1 | `make REVISION=b signoff`, views in `build/revb/lesath_nlec_rev_b` |
 | 0.9 ns (fast) | release 1.4's patched layout | `lesath_nlec`, 2:1 | `make GRADE=fast signoff`, views in `build/fast/handoff` |
 | 1.0 GHz, square | release 1.5's square derivative | `lesath_nlec_square`, square | `make OUTLINE=square signoff`, views in `build/square/handoff` |
+| 1.0 GHz, 512-symbol delay buffer | release 1.7's derivative | `lesath_nlec_d512`, 2:1 of its own | `make DELAY=512 signoff`, views in `build/d512/handoff` |
 
 Release 1.4's 1.0 GHz layout (`make signoff`, views in `build/handoff`)
 stays buildable and carries the same cell name and LEF as revision B. The
@@ -160,14 +165,14 @@ integration notes give a checksum of every view of both.
 | `make spare_picture` | the patched layout with its used spares marked (`make spare_picture_fault` shows it failing on three bad lists) |
 
 `build/` holds every result and is never committed. The fast grade's
-results are in `build/fast`, the square's in `build/square` and revision
-B's in `build/revb`.
+results are in `build/fast`, the square's in `build/square`, revision B's
+in `build/revb` and the 512-symbol derivative's in `build/d512`.
 
 ## Documents
 
-- The [specification](doc/spec.rst) covers the pipeline, memories, scan, sizes, floorplan and clocking, speed grades, spares, the square derivative and revision B.
+- The [specification](doc/spec.rst) covers the pipeline, memories, scan, sizes, floorplan and clocking, speed grades, spares, the square derivative, revision B and the 512-symbol derivative.
 - The [interface description](doc/interface.rst) gives everything seen at the ports and registers, with the outcome wherever two requests meet.
 - The [plan review](doc/design_review.rst) lists each fault with its fix and covering run.
-- The [integration notes](doc/integration.rst) describe the hand-off views and what the timing models contain, the two speed grades, the pin tables, clocks, resets, scan and the SRAM power statement, and the square derivative and revision B with the checksums of both 1.0 GHz hand-offs.
+- The [integration notes](doc/integration.rst) describe the hand-off views and what the timing models contain, the two speed grades, the pin tables, clocks, resets, scan and the SRAM power statement, the square derivative, the 512-symbol derivative with its software rule, and revision B with the checksums of both 1.0 GHz hand-offs.
 - The [release notes](doc/release_notes.rst) give each release's changes, figures and pictures, and the known weaknesses.
 - The [runs](runs/README.rst) folder holds the table of runs, a record of each run that decided something, the layout pictures, and `signoff.csv` with the recorded sign-off figures.
