@@ -158,33 +158,34 @@ layer or shape, and its fault run moves ``ffe_res[5]`` to the opposite edge
 and sees the comparison fail. The 1.0 GHz grade's hand-off must therefore be
 built first.
 
-The grades differ in timing and power. The figures below come from the
-release runs named in the README, at SS for timing and on the bench's
-workload at TT for power (estimates).
+The grades differ in timing and power. The figures below are those of each
+grade's hand-off in the release run of 1.6 (run r25): revision B for the
+1.0 GHz grade and release 1.4's patched layout for the fast grade, at SS for
+timing and on the bench's workload at TT for power (estimates).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.0 GHz grade
-     - Fast grade
+     - 1.0 GHz grade, revision B
+     - Fast grade, release 1.4
    * - ``clk_core`` period, setup uncertainty
      - 1000 ps, 30 ps
      - 900 ps, 27 ps
    * - Worst setup slack at SS, func
-     - +37.8 ps
-     - +30.3 ps
+     - +22.5 ps
+     - +32.5 ps
    * - Worst hold slack at FF
-     - +5.0 ps
-     - +4.5 ps
+     - +6.5 ps
+     - +7.5 ps
    * - Mean ``clk_core`` arrival at the port registers, SS
-     - 195.2 ps
-     - 198.9 ps
+     - 197.0 ps
+     - 195.8 ps
    * - Power on the workload, of it outside the macros
-     - 52.3 mW, 16.7 mW
-     - 56.9 mW, 19.1 mW
+     - 51.5 mW, 15.86 mW
+     - 57.2 mW, 19.37 mW
    * - Static IR drop
-     - 2.39%
+     - 2.38%
      - 2.55%
 
 Pins
