@@ -231,7 +231,8 @@ own_check_faults: $(LAYOUT_WORK)/3_place.def
 # early sign-off, and the 512-symbol derivative's bench at 512, synthesis,
 # placement, floorplan check, equivalence and early sign-off. With the three
 # before the derivative, CI took 14.3 minutes on an idle machine and 17.3
-# beside a sign-off.
+# beside a sign-off; with the derivative, 20.6 minutes beside a whole
+# sign-off and a layout run (run r27).
 .PHONY: ci ci_fast ci_revb ci_square ci_d512
 ci: bench place layout_check equivalence early own_check_faults release_equivalence
 	mkdir -p $(CHECK_OUT)
