@@ -8,6 +8,83 @@ is kept, so each release is named by its commit. The README's table of
 releases gives each release's commit, release run and state, and the run
 records hold the report lines behind every figure below.
 
+Release 1.7: a derivative with a 512-symbol delay buffer
+========================================================
+
+Release 1.7 is commit 319a8e2, signed off in the release run r27 of run
+r26's attempt 4 (`run r26 <../runs/r26_d512_closure.rst>`__,
+`run r27 <../runs/r27_release.rst>`__).
+
+``lesath_nlec_d512`` doubles the transmit-symbol delay buffer to 512 symbol
+times, so BULK_DELAY runs from 16 to 496, for a PHY whose echo path is
+longer than 240 symbol times. The buffer moves to the tables' macro,
+``fakeregfile_128x64``, so the chip's memory list does not grow. It is a new
+base-layer layout at 1.0 GHz in a 2:1 outline of its own, with revision B's
+flow, spare pool and power recovery (``make DELAY=512``, see the
+specification, Derivative with a 512-symbol delay buffer). Every released
+layout keeps its bytes.
+
+- **Parameter.** ``rtl/`` has a second top-level parameter,
+  ``DELAY_SYMBOLS`` (256 or 512), for the delay line's depth, the positions'
+  and addresses' widths, BULK_DELAY's width and range and INFO[8]. The
+  define ``NLEC_DELAY_512`` chooses the delay RAM's wrapper with no new
+  scope and sets the default, because the bench may not override a
+  parameter. At the default every released netlist is byte for byte
+  release 1.6's, and ``make release_equivalence`` (in CI) proves ``rtl/``
+  equal to release 1.6's RTL at every port.
+- **Depth of a level.** ``design_d512.json`` and the Makefile's
+  ``RTL_DEFINES`` give the derivative's depth to every check: the bench on
+  RTL and netlists, synthesis, equivalence, mutants, coverage, the reset
+  X-check and the formal proofs.
+- **Bench.** The bench takes the depth from the define and checks INFO[8].
+  At 256 it drives release 1.6's stimulus pin for pin. At 512 it adds bulk
+  delays of 241, 256, 257 and 496, refused writes of 15 and 497, reloads in
+  both directions in mid-traffic and within 12 cycles at both ends, the
+  sweep of the 128-word buffer with the first transfer at R+130, and
+  symbols below 0 as code 0 at a delay of 496. ``make depth_mutants``
+  catches INFO[8] inverted and the write position's top bit stuck at both
+  depths.
+- **Layout.** 276 rows, a die of 153.36 x 76.68 um (11,759.6 um2), 53.92% at
+  the floorplan. The east tables stand 5.4 um east of revision B's places,
+  which kept lane 2's products west of its table and the global route free
+  of overflow. The macros' clock gates tap the nearest tree net no later
+  than revision B's tap, so every macro is clocked ahead of its registers.
+  The power recovery's margin is 10 ps, derived from revision B's layout.
+- **Result.** SIGNOFF PASS with the release bars: +18.9 ps of setup at SS,
+  +7.1 ps of hold at FF, 54.0 mW on the workload and **15.91 mW** outside
+  the macros against 16.5 mW, SLVT 6.13%, IR drop 2.38% with the delay
+  buffer counted at 3.5 mW.
+- **Software.** A released block keeps only BULK_DELAY[7:0]. Software
+  reads INFO[8] before it writes BULK_DELAY and never relies on a refusal
+  for a value wider than the register.
+- **Documents.** The README is short again, with one picture and a column
+  per hand-off design, and these release notes hold the detail that it
+  carried.
+
+The same release run rebuilt release 1.4's bases and patched layouts of
+both grades, the square and revision B to run r25's DEFs, with run r25's
+verdicts.
+
+Known weaknesses added in 1.7:
+
+- The proof against release 1.6's RTL compares ports with the registers
+  free, because the reference names its registers by cell number. The
+  byte-equal netlists cover the registers.
+- Each 512-only test of the bench runs in one seed, and the bench's 12 runs
+  took 39.1 s at 512 on a loaded machine, close to its 40 s.
+- The rule that a released block keeps 44 of a write of 300 is not run on
+  a released level, whose stimulus is frozen at release 1.6's.
+- The reload-length test at 512 runs the ring clock at four core cycles
+  while it measures, and takes a refused write as its reference time. Its
+  eight trials at full rate reach a few symbol positions, not all.
+- Clearing the buffer's words for symbols -512 to -502 cannot be seen at
+  the ports at any allowed delay. The R+130 test moves symbol and sample
+  acceptance together, so a gate that opened early for symbols alone would
+  show only in later windows.
+- The derivative's floorplan and pin scripts are copies of the 2:1 block's
+  with their changes, as the square's are, because the released scripts
+  are not edited.
+
 Release 1.6: revision B of the 1.0 GHz grade
 ============================================
 

@@ -417,6 +417,15 @@ fill and taps, macros aside.
      - 0
      - 33,119 placed
      - 11,760 die
+   * - r27 release run of 1.7, the derivative and every released layout, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``: the derivative, revision B, the square and the fast grade SIGNOFF PASS; release 1.4's 1.0 GHz grade FAIL on the power goal alone
+     - +18.9 d512, +22.5 B, +37.7 square, +32.5 fast, +27.7 1.0 GHz (sign-off)
+     - 0
+     - +7.1 d512, +6.5 B, +7.5 square, +7.5 fast, +7.1 1.0 GHz (sign-off)
+     - 0
+     - 0
+     - DEFs equal r25's and r26's
+     - 11,760, 11,595 and 11,432 die
 
 The records below give the paths and report lines behind each row.
 
@@ -445,5 +454,6 @@ The records below give the paths and report lines behind each row.
 - ``r24_revb_closure.rst``: revision B of the 1.0 GHz grade: the power recovery's margin, three attempts, the power by unit before and after, and the recorded sign-off.
 - ``r25_release.rst``: the release run of 1.6 from a clean clone: revision B, release 1.4's layouts of both grades and the square, with each design's summary and reports.
 - ``r26_d512_closure.rst``: the 512-symbol derivative: the default's netlists against release 1.6's, the bench at both depths, the floorplan at placement, four attempts, the macros' clocks, power by unit against revision B and the recorded sign-off.
+- ``r27_release.rst``: the release run of 1.7 from a clean clone: the 512-symbol derivative and every released layout, with each design's verdict.
 
 Pictures: ``r03_placed.png`` (placed block), ``r05_routed.png``, ``r09_routed.png``, ``r11_routed.png``, ``r14_routed.png`` (routed block of r05 and of releases 1.0, 1.1 and 1.2), ``r16_fast_routed.png`` (the fast grade of release 1.3), ``r18_patched_routed.png`` (the patched 1.0 GHz grade of 1.4, attempt 14), ``r18_fast_patched_routed.png`` (the patched fast grade of 1.4, attempt 14), and ``r18_patched_spares.png`` and ``r18_fast_patched_spares.png`` (the same two layouts with their spares marked by use, from ``make spare_picture``), ``r21_quarter_congestion.png`` and ``r21_centre_congestion.png`` (the square's two floorplans at placement), ``r22_square_routed.png`` (the routed square derivative, attempt 3), ``r24_revb_routed.png`` (revision B of the 1.0 GHz grade, attempt 3) and ``r26_d512_routed.png`` (the 512-symbol derivative, attempt 4).

@@ -91,13 +91,19 @@ Only the branch is kept, so each release is named by its commit.
 | 1.5, 2:1 grades | f663898 | r23 | as release 1.4: the fast grade yes (SIGNOFF PASS with `--release`), the 1.0 GHz grade no (power outside the macros 16.86 mW, goal 16.5) | release 1.4's layouts, rebuilt in r23 to r19's DEFs |
 | 1.6, revision B of the 1.0 GHz grade | fe5b10f | [r25](runs/r25_release.rst), of [r24](runs/r24_revb_closure.rst)'s attempt 3 | yes (SIGNOFF PASS with `--release`, recorded) | `lesath_nlec_b`: release 1.4's RTL synthesized and laid out anew in the frozen 2:1 outline and pins with a power recovery after the tree, 15.86 mW outside the macros; the 1.0 GHz grade's hand-off |
 | 1.6, release 1.4's layouts and the square | fe5b10f | r25 | as in r23: the fast grade and the square yes (SIGNOFF PASS with `--release`), release 1.4's 1.0 GHz layout no (16.86 mW, goal 16.5) | rebuilt to r23's DEFs; `make signoff` runs its reports after a failing sign-off |
+| 1.7, 512-symbol derivative | 319a8e2 | [r27](runs/r27_release.rst), of [r26](runs/r26_d512_closure.rst)'s attempt 4 | yes (SIGNOFF PASS with `--release`, recorded) | `lesath_nlec_d512`: `rtl/` with `DELAY_SYMBOLS` = 512 (bulk delay 16 to 496, INFO[8] = 1), the delay buffer on a `fakeregfile_128x64`, laid out anew at 1.0 GHz in a 2:1 outline of 153.36 x 76.68 um with revision B's flow (`make DELAY=512`), 15.91 mW outside the macros |
+| 1.7, released layouts | 319a8e2 | r27 | as in r25: revision B, the fast grade and the square yes (SIGNOFF PASS with `--release`), release 1.4's 1.0 GHz layout no (16.86 mW, goal 16.5) | rebuilt to r25's DEFs from `rtl/` at its default, whose netlists are byte for byte release 1.6's; the short README and the release notes |
 
 ## Closed and open
 
-Release 1.6 closes the 1.0 GHz grade's power goal, open since release 1.1.
-Revision B draws 15.86 mW outside the macros against 16.5 mW and passes
-every other sign-off check (run r24). `make signoff` now runs its reports
-after a failing sign-off too and then returns the failure (run r25). The
+Release 1.7 adds `lesath_nlec_d512`, signed off with the release bars from
+a clean checkout (run r27): +18.9 ps of setup at SS, +7.1 ps of hold at FF
+and 15.91 mW outside the macros against 16.5 mW, with every macro clocked
+ahead of its registers. At the default the RTL is release 1.6's design, by
+byte-equal netlists and a proof in CI, and every released layout rebuilt to
+its released DEF with its released verdict. Software for the derivative
+must read INFO[8] before it writes BULK_DELAY (see the integration notes).
+Release 1.6 closed the 1.0 GHz grade's power goal with revision B. The
 [release notes](doc/release_notes.rst) list what each release closed.
 
 Open:
