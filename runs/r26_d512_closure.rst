@@ -1,6 +1,6 @@
-===================================================
+====================================================
 r26: the 512-symbol derivative, from RTL to sign-off
-===================================================
+====================================================
 
 We added ``DELAY_SYMBOLS`` to ``rtl/``, showed that the default is release
 1.6's design, and laid out ``lesath_nlec_d512`` (``make DELAY=512``) in four
