@@ -306,10 +306,10 @@ reported as cleared data.
 
 At every edge that samples it low, ``ring_out_frame`` is cleared, no frame is
 taken and the mailbox request is dropped. The ring-side registers (MB_ADDR,
-MB_WDATA, MB_CMD, MB_RDATA and the status bits) are cleared. A frame that was
-passing through at the reset is neither executed nor forwarded, so the next
-node sees it cut short, and a frame that starts in the first cycle after the
-reset is taken. The ring is broken at this block while the reset lasts.
+MB_WDATA, MB_CMD, MB_RDATA and DONE, ERROR and ABORTED) are cleared. A frame
+that was passing through at the reset is neither executed nor forwarded, so the
+next node sees it cut short, and a frame that starts in the first cycle after
+the reset is taken. The ring is broken at this block while the reset lasts.
 
 The core keeps filtering with its configuration unchanged, and sees the
 request fall through its synchronizer. An access that it had already captured

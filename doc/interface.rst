@@ -338,13 +338,14 @@ Table access
 ------------
 
 A mailbox read of a table entry takes the read port in a cycle in which no
-sample reads the table at X0 (no sample, or the sample of a disabled lane), and returns the entry as written by every write up to and including
-that edge, forwarding included. A mailbox write of a table entry enters the
-write register in a cycle in which no update does, so it is ordered among the
-updates and forwarded like one: an update computed after it builds on the
-written value, and one computed before it is overwritten. With valid high at
-most four cycles in five a slot comes within five cycles. During a full-rate
-burst with adaptation on, a table access waits for the first bubble.
+sample reads the table at X0 (no sample, or the sample of a disabled lane), and
+returns the entry that a sample at X0 in that cycle would read. A mailbox write
+of a table entry enters the write register in a cycle in which no update does,
+so it is ordered among the updates and forwarded like one: an update computed
+after it builds on the written value, and one computed before it is
+overwritten. With valid high at most four cycles in five a slot comes within
+five cycles. During a full-rate burst with adaptation on, a table access waits
+for the first bubble.
 
 Resets
 ======
@@ -362,7 +363,7 @@ Each reset acts on its own domain only. Both are synchronous, active low.
      - lanes and adaptation disabled, D = 16, STEP = 0, SEL = 0, weights 0; clearing sweep; ready from edge R+130
    * - ``rst_ring_n``
      - ``ring_out_frame`` is cleared; no frame is taken; the request is dropped
-     - ring-side registers 0; a frame already in progress is neither executed nor forwarded
+     - ring-side registers 0, except READY and BUSY, which follow their synchronized flags; a frame already in progress is neither executed nor forwarded
 
 The read data and result registers of the core-side engine have no reset.
 They change only when an access completes, so a core reset just after a read
@@ -400,7 +401,8 @@ change of the frame bit.
 
 Frames not addressed here pass with only byte 0 changed. Every node forwards
 each byte with a latency of one cycle: a byte sampled at edge k leaves on
-``ring_out_data`` from edge k+1. A write takes effect when byte 3 arrives, so
+``ring_out_data`` from edge k+1. ``ring_out_data`` is free while
+``ring_out_frame`` is low. A write takes effect when byte 3 arrives, so
 a frame cut short before it changes nothing and keeps its status byte.
 
 Response codes
@@ -466,14 +468,17 @@ Ring-side registers
      - RO
      - read data [15:8]
 
+Unused bits of the ring-side registers read as 0, and MB_CMD keeps bit 0 only.
+
 BUSY is high from an accepted MB_CMD write until the acknowledge has been seen
 low again, so it can read 1 for a few ring cycles after a ring reset while an
 old acknowledge falls. READY is the synchronized core-ready flag. DONE is set
 when an access completes, and DONE and ABORTED are cleared by the next accepted
 MB_CMD write. ERROR is the core's result of the last completed access and holds
 until the next one completes. ABORTED is set when a request is withdrawn
-because the core stopped being ready. MB_RDATA reads 0 after a write or a
-refused access.
+because the core stopped being ready. MB_RDATA reads 0 after a completed write
+or an access that the core refused. A write refused on the ring and an access
+withdrawn with ABORTED leave MB_RDATA and ERROR unchanged.
 
 Mailbox handshake
 -----------------
@@ -591,7 +596,7 @@ Every case below has one outcome, or the order is stated as free.
    * - mailbox TABLE write and updates of the same entry
      - the write takes one place in the order of writes; updates computed after it build on the written value, and a write register loaded before it is overwritten at the macro
    * - mailbox TABLE read and updates in flight to the same entry
-     - the read returns the entry as of its own edge; updates written at later edges are not in it
+     - the read returns what a sample at X0 in its cycle would read
    * - mailbox TABLE read or sample read of an entry in the word written at the same edge
      - the other entries come from the macro and the written one from the forwarding history, so every read is exact
    * - a second MB_CMD, MB_ADDR or MB_WDATA write while an access is pending
