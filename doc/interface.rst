@@ -616,7 +616,7 @@ Every case below has one outcome, or the order is stated as free.
    * - core reset during a mailbox access
      - the access is either completed and reported, or withdrawn with ABORTED; it is never performed twice
    * - ring reset during a mailbox access
-     - a captured access completes in the core; its result is not reported, and the ring-side registers are cleared
+     - a captured access completes in the core; its result is not reported, and the ring-side registers take their reset values (see Resets)
    * - CLIP write that clears bit p and a full-scale residual of lane p at the same edge
      - the bit stays set; the write clears only the bits whose lanes are not at full scale at that edge
    * - ring reset during a CLIP read or a clearing CLIP write
